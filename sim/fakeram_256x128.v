@@ -1,0 +1,23 @@
+// Simulation model of the kit macro fakeram_256x128: read-first, one word a cycle, output held while idle.
+module fakeram_256x128 (
+  output reg  [127:0] rd_out,
+  input       [7:0] addr_in,
+  input              we_in,
+  input       [127:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  // A write replaces the whole word. The kit's own model ORs new data into the old word.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
