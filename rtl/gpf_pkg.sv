@@ -29,6 +29,7 @@ package gpf_pkg;
   localparam int SET_W = $clog2(SETS);
   localparam int WAY_W = $clog2(WAYS);
   localparam int LINE_W = $clog2(LINES);
+  localparam int BANK_CREDITS = 4;                      // input line slots the top may fill ahead of xbar_credit
 
   // STAGING BUFFER AND MEDIA IDS
   localparam int SLOTS = 64;
