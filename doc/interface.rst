@@ -1,0 +1,1017 @@
+Persistent flush engine interface
+=================================
+
+The engine (``gpf_top``) takes posted 64-byte line writes and flush barriers
+from four host ports, holds the lines in four bank partitions (``gpf_bank``,
+instances ``u_bank0`` to ``u_bank3``) and writes them to one media port in the
+order that the barriers demand. This note gives what is seen at the pins and
+registers of both levels, and the outcome wherever two requests meet on one
+address or resource. It is written for D = 8 flush domains per host, so there
+are 32 contexts and E = 4 live epochs per context. D is set after the first
+synthesis, and the widths that follow D are marked.
+
+Every ``core_clk`` port is sampled at, or driven from a flop clocked by, the
+rising edge of ``core_clk``. A valid/ready transfer happens at a rising edge
+where both are 1. The sender holds valid and every field stable until the
+transfer, and a receiver may lower ready at any time.
+
+Top ports
+---------
+
+Host ports are packed by host. Host ``h`` owns bits ``[W*h+W-1:W*h]`` of a
+field of ``W`` bits per host (``host_data[256*h+255:256*h]``, for example).
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+   :widths: 18 8 6 10 58
+
+   * - port
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - core clock, 1.176 ns (850 MHz)
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low, both edges synchronized inside
+   * - ``reg_clk``
+     - 1
+     - in
+     -
+     - register port clock, 10 ns
+   * - ``reg_rst_n``
+     - 1
+     - in
+     - async
+     - register port reset, active low, both edges synchronized inside
+   * - ``tck``
+     - 1
+     - in
+     -
+     - TAP clock, 40 ns
+   * - ``trst_n``
+     - 1
+     - in
+     - async
+     - TAP reset, active low, acts asynchronously on the TAP
+   * - ``scan_en``
+     - 1
+     - in
+     - core_clk
+     - scan shift enable, 0 in functional and BIST use
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - 1 in scan test, 0 otherwise
+   * - ``scan_in``
+     - 16
+     - in
+     - core_clk
+     - scan chain inputs
+   * - ``scan_out``
+     - 16
+     - out
+     - core_clk
+     - scan chain outputs
+
+.. list-table:: Host ports (west edge, core_clk)
+   :header-rows: 1
+   :widths: 18 8 6 68
+
+   * - port
+     - width
+     - dir
+     - meaning, per host
+   * - ``host_valid``
+     - 4
+     - in
+     - a beat or a barrier is offered
+   * - ``host_ready``
+     - 4
+     - out
+     - the port takes the offered transfer
+   * - ``host_data``
+     - 1024
+     - in
+     - 256 data bits of a beat, byte ``i`` in bits ``[8i+7:8i]``
+   * - ``host_strb``
+     - 128
+     - in
+     - 32 byte enables of a beat
+   * - ``host_addr``
+     - 184
+     - in
+     - 46-bit line address (byte address bits 51 to 6), first beat
+   * - ``host_last``
+     - 4
+     - in
+     - second beat of a line, or a barrier
+   * - ``host_barrier``
+     - 4
+     - in
+     - the transfer is a flush barrier
+   * - ``host_domain``
+     - 16
+     - in
+     - flush domain, four bits whatever D is, first beat or barrier
+   * - ``host_link_up``
+     - 4
+     - in
+     - level, the host's link is up
+   * - ``host_cmp_valid``
+     - 4
+     - out
+     - one-cycle pulse, a barrier of this host has completed
+   * - ``host_cmp_domain``
+     - 16
+     - out
+     - domain of the completed barrier, with ``host_cmp_valid``
+
+.. list-table:: Media port (east edge, core_clk)
+   :header-rows: 1
+   :widths: 18 8 6 68
+
+   * - port
+     - width
+     - dir
+     - meaning
+   * - ``media_valid``
+     - 1
+     - out
+     - a line beat is offered
+   * - ``media_ready``
+     - 1
+     - in
+     - the controller takes the beat
+   * - ``media_data``
+     - 256
+     - out
+     - data of the beat (beat 0 holds bytes 0 to 31 of the line)
+   * - ``media_strb``
+     - 32
+     - out
+     - byte enables of the beat
+   * - ``media_addr``
+     - 46
+     - out
+     - line address, on both beats
+   * - ``media_last``
+     - 1
+     - out
+     - second beat of the line
+   * - ``media_id``
+     - 7
+     - out
+     - ``{generation, slot[5:0]}``, on both beats
+   * - ``media_ack_valid``
+     - 1
+     - in
+     - one-cycle pulse, a line is persistent
+   * - ``media_ack_id``
+     - 7
+     - in
+     - ``media_id`` of the acknowledged line
+
+.. list-table:: Register port (south edge, reg_clk) and TAP (south edge, tck)
+   :header-rows: 1
+   :widths: 18 8 6 10 58
+
+   * - port
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``cfg_req``
+     - 1
+     - in
+     - reg_clk
+     - request, a level held until ``cfg_ack`` rises
+   * - ``cfg_write``
+     - 1
+     - in
+     - reg_clk
+     - 1 write, 0 read
+   * - ``cfg_addr``
+     - 12
+     - in
+     - reg_clk
+     - byte address of a 32-bit register
+   * - ``cfg_wdata``
+     - 32
+     - in
+     - reg_clk
+     - write data
+   * - ``cfg_ack``
+     - 1
+     - out
+     - reg_clk
+     - acknowledge, a level held until ``cfg_req`` falls
+   * - ``cfg_rdata``
+     - 32
+     - out
+     - reg_clk
+     - read data, valid while ``cfg_ack`` is 1
+   * - ``cfg_error``
+     - 1
+     - out
+     - reg_clk
+     - unmapped address, valid while ``cfg_ack`` is 1
+   * - ``tap_tms``
+     - 1
+     - in
+     - tck
+     - TAP mode select, sampled on the rising edge
+   * - ``tap_tdi``
+     - 1
+     - in
+     - tck
+     - TAP data in, sampled on the rising edge
+   * - ``tap_tdo``
+     - 1
+     - out
+     - tck
+     - TAP data out, changes on the falling edge
+
+Host port protocol
+------------------
+
+A line is two transfers on one host port. The first has ``host_last`` = 0 and
+carries the address, the domain, bytes 0 to 31 and their enables. The second has
+``host_last`` = 1 and carries bytes 32 to 63 and their enables. Its address and
+domain fields are ignored. The port may lower ``host_ready`` between the two
+beats, and other transfers of the same host never come between them.
+
+A barrier is one transfer with ``host_barrier`` = 1. Only ``host_domain`` is
+used. ``host_last`` should be 1, but a transfer with ``host_barrier`` = 1 is a
+barrier whatever ``host_last`` holds.
+
+Each write belongs to a context, ``{host, domain}``, and to the epoch of that
+context that is open when its first beat is accepted. A barrier closes the open
+epoch of its context and opens the next one. Writes and barriers of one host
+are taken in the order in which the port accepts them.
+
+Address hash
+~~~~~~~~~~~~
+
+The bank and the set of a line follow from its 46-bit address ``a``, so a
+testbench can aim lines at one bank or one set. Seven fold bits are formed as
+
+``fold[i] = a[i] ^ a[i+7] ^ a[i+14] ^ a[i+21] ^ a[i+28] ^ a[i+35] ^ a[i+42]``
+
+for ``i`` = 0 to 6, where terms above bit 45 are left out. The bank is
+``fold[1:0]`` and the set is ``fold[6:2]``. Lines of one set share four ways, so
+a fifth line in one set waits for a way.
+
+Ready
+~~~~~
+
+``host_ready[h]`` is 0 in each of these cases, and 1 otherwise:
+
+* the core is in reset, or in the cycles after it that are given under Resets;
+* memory BIST is running;
+* host ``h`` is lost (its link fell) and its drain has not completed, or its
+  link is down;
+* a barrier of host ``h`` waits because its context already has E live epochs;
+* the line's bank has no room or the crossbar serves another host (a bank
+  conflict).
+
+With no bank conflict a port accepts a line every two cycles.
+
+Completions
+~~~~~~~~~~~
+
+``host_cmp_valid[h]`` pulses for one cycle with ``host_cmp_domain`` for each
+completed barrier. There is no back-pressure. A barrier completes when every
+line of its epoch and of every earlier epoch of its context has been
+acknowledged by the media, and only then. A testbench can check this strictly:
+the acknowledgement of each such line is sampled at an edge before the one at
+which the completion pulse is first seen. Completions of one context come in
+barrier order. Completions of different contexts come in any order, and
+completions of different hosts can come in the same cycle.
+
+Completions are not given for epochs closed by a link loss, nor for any epoch
+that completes between a host's link fall and the end of its drain.
+
+Ordering
+~~~~~~~~
+
+The engine keeps these rules, and each can be checked at the media pins:
+
+* a line of a context is sent (its first beat transferred) only after every
+  line of every earlier epoch of that context has been acknowledged;
+* every line that is accepted and not dropped is sent exactly once, unless a
+  core reset discards it;
+* lines to one address keep the order given under Where requests meet.
+
+Lines of different contexts, and lines of one epoch of one context, leave in
+any order.
+
+Dropped transfers
+~~~~~~~~~~~~~~~~~
+
+A dropped transfer is accepted (``host_ready`` is 1) and then discarded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - transfer
+     - count
+     - effect
+   * - line or barrier to a domain that is disabled in ``DOMAIN_EN_h``, or not
+       below D, as seen at its first beat
+     - ``DROP_COUNT_h`` + 1 per line or barrier
+     - none; a dropped barrier gets no completion
+   * - barrier while a first beat is held
+     - ``PROTO_ERR_COUNT`` + 1
+     - the half line is dropped and the barrier takes effect
+   * - first beat while a first beat is held (``host_last`` = 0 twice)
+     - ``PROTO_ERR_COUNT`` + 1
+     - the held half line is dropped and the new beat is held as a first beat
+   * - ``host_last`` = 1 with no first beat held
+     - ``PROTO_ERR_COUNT`` + 1
+     - the beat is dropped
+   * - any transfer at an edge that samples ``host_link_up[h]`` = 0
+     - none
+     - ignored, as if ``host_valid`` were 0
+
+Media port protocol
+-------------------
+
+Each line goes out as two beats, ``media_last`` = 0 then 1, with the same
+``media_addr`` and ``media_id`` on both. Lines are never interleaved, but
+``media_valid`` may be 0 for some cycles between the two beats of a line. Lines
+leave in the order in which the staging buffer accepted them from the banks.
+
+``media_id`` is ``{generation, slot}``. The slot (0 to 63) is the staging
+buffer slot that holds the line, and its generation bit toggles each time the
+slot is given a new line. After a core reset every slot is free with
+generation 0.
+
+The controller acknowledges each line once, with a one-cycle
+``media_ack_valid`` pulse and its ``media_ack_id``, at most one a cycle and in
+any order. An acknowledgement must be sampled at least one edge after the edge
+that transferred the line's second beat, and it states that the line is
+persistent. The engine frees the slot on acknowledgement.
+
+The controller must meet these rules, because the engine cannot check them:
+
+* writes to one line address are applied in the order in which they are
+  received;
+* a line whose second beat has not arrived when ``core_rst_n`` is asserted is
+  discarded, and the next first beat is the start of a new line;
+* before ``core_rst_n`` is released, every outstanding acknowledgement has been
+  given or cancelled, so no acknowledgement of a line sent before a core reset
+  arrives after it;
+* an acknowledgement is never repeated once its slot could have been given two
+  more lines, because the generation bit then matches again.
+
+Acknowledgements that the engine can see to be wrong are dropped and counted in
+``BAD_ACK_COUNT``: an id whose slot does not wait for an acknowledgement (free,
+or holding a line not yet fully sent), and an id whose generation differs from
+the slot's. A dropped acknowledgement changes no other state.
+
+Register port protocol
+----------------------
+
+The register port uses a four-phase handshake on ``reg_clk``:
+
+#. the requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
+   ``cfg_wdata`` stable;
+#. the engine raises ``cfg_ack`` with ``cfg_rdata`` and ``cfg_error`` valid;
+#. the requester lowers ``cfg_req``;
+#. the engine lowers ``cfg_ack``, and the next request may start.
+
+The registers live in the core domain, so each access crosses into it and back.
+An access takes effect at one core edge between the rise of ``cfg_req`` and the
+rise of ``cfg_ack``. An address that is not in the map below, including one
+that is not a multiple of four, gives ``cfg_error`` = 1 and ``cfg_rdata`` = 0,
+and a write to it is ignored. A write to a read-only register is ignored
+without an error. Bits that the map does not define read 0.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 12 14 44
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x47504631
+     - block identifier
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - 0x00010088
+     - [4:0] D, [9:5] E, [17:10] staging slots (64)
+   * - 0x010 + 4h
+     - ``DOMAIN_EN_h``
+     - RW
+     - 0x000000FF
+     - [D-1:0] domain enables of host h
+   * - 0x020
+     - ``HOST_STATUS``
+     - RO
+     - 0x00008888
+     - four bits per host h at [4h+3:4h]: link up, draining, barrier stall,
+       port idle
+   * - 0x024
+     - ``DRAIN_DONE``
+     - RW1C
+     - 0
+     - [3:0] bit h set when host h's loss drain completes
+   * - 0x030 + 4h
+     - ``DROP_COUNT_h``
+     - RO, write clears
+     - 0
+     - [15:0] dropped lines and barriers of host h, saturating
+   * - 0x040
+     - ``PROTO_ERR_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] dropped half lines and malformed transfers of all hosts,
+       saturating
+   * - 0x044
+     - ``BAD_ACK_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] dropped media acknowledgements, saturating
+   * - 0x050
+     - ``CTX_SELECT``
+     - RW
+     - 0
+     - [4:0] context for ``CTX_STATUS`` (host * D + domain)
+   * - 0x054
+     - ``CTX_STATUS``
+     - RO
+     - 0x00000010
+     - selected context: [1:0] open epoch, [3:2] oldest epoch, [6:4] live
+       epochs, [13:7] lines in the staging buffer, [14] oldest epoch closed,
+       [15] barrier stalled
+   * - 0x060
+     - ``LOG_INDEX``
+     - RW
+     - 0
+     - [7:0] barrier log word
+   * - 0x064
+     - ``LOG_DATA_LO``
+     - RO
+     - 0
+     - a read reads the log word at ``LOG_INDEX`` and returns its bits 31:0
+   * - 0x068
+     - ``LOG_DATA_HI``
+     - RO
+     - 0
+     - bits 63:32 of the word last read through ``LOG_DATA_LO``
+   * - 0x070
+     - ``STAGING_STATUS``
+     - RO
+     - 0
+     - [6:0] staging slots in use (0 to 64)
+   * - 0x074
+     - ``CYCLE_COUNT``
+     - RO
+     - 0
+     - core cycles since the end of the core reset, wraps at 2\ :sup:`32`
+
+The fields that follow D are ``CONFIG`` [4:0], the width of ``DOMAIN_EN_h``,
+``CTX_SELECT`` (CTX_W bits) and the epoch fields of ``CTX_STATUS`` (EPOCH_W
+bits). The layout above is the one at D = 8.
+
+``HOST_STATUS`` bits of host h, from bit 4h up, are:
+
+* link up, as the core samples ``host_link_up[h]`` (0 in the first cycle after
+  a core reset);
+* a loss drain runs;
+* a barrier waits for a live epoch;
+* port idle, with no half line, no transfer in the input register and no
+  pending close.
+
+``CTX_STATUS`` counts live epochs from the oldest incomplete one to the open one
+(1 to E). Its reset value shows one live epoch, the open epoch 0.
+
+A count cleared by a write in the same core cycle as an event ends at the number
+of events of that cycle, so no event is lost. A ``DRAIN_DONE`` bit set and
+cleared in the same cycle stays set.
+
+Barrier log
+-----------
+
+The barrier log holds two 64-bit records for every live epoch of every context,
+at word ``{ctx[4:0], epoch[1:0], kind}``. The barrier record (kind 0) is written
+when the close of the epoch is applied. The completion record (kind 1) is
+written when the epoch completes. Each is one whole-word write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - bits
+     - barrier record
+     - completion record
+   * - [63]
+     - valid, 1
+     - valid, 1
+   * - [62]
+     - kind, 0
+     - kind, 1
+   * - [61]
+     - cause of the close: 0 barrier, 1 link loss
+     - cause of the close
+   * - [60:56]
+     - context
+     - context
+   * - [55:54]
+     - epoch
+     - epoch
+   * - [53:48]
+     - 0
+     - 0
+   * - [47:40]
+     - 0
+     - lines of the epoch written to the media, saturating at 255
+   * - [39:32]
+     - 0
+     - of those, lines forced out early, saturating at 255
+   * - [31:0]
+     - ``CYCLE_COUNT`` when the close was applied
+     - ``CYCLE_COUNT`` when the epoch completed
+
+A word keeps its record until the next epoch with the same number closes or
+completes. The log is not cleared by a core reset, so words read after a reset
+can hold records from before it until they are written again. Memory BIST
+leaves every word 0, so after BIST every record reads as invalid.
+
+A testbench can check each record against its own scoreboard: the context,
+epoch, cause and line count exactly, the early count as at most the line count,
+and the cycle stamps as ordered (close before completion) and within the
+cycles between the barrier's acceptance and its completion pulse.
+
+Test access port
+----------------
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register.
+Capture-IR loads 0001. Test-Logic-Reset, by ``trst_n`` or by five cycles of
+``tap_tms`` = 1, selects IDCODE. ``tap_tdo`` changes on the falling edge of
+``tck`` and is 0 outside Shift-IR and Shift-DR. Data registers shift least
+significant bit first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 58
+
+   * - code
+     - instruction
+     - DR bits
+     - data register
+   * - 0001
+     - IDCODE
+     - 32
+     - 0x10475001: version 1, part 0x0475, manufacturer 0 (the chip's own code
+       is set at integration), bit 0 = 1
+   * - 1000
+     - MBIST_START
+     - 1
+     - the BIST start level, captured with its current value and loaded on
+       Update-DR
+   * - 1001
+     - MBIST_STATUS
+     - 64
+     - read only: [30:0] done per macro, [61:31] fail per macro, [62] running,
+       [63] the last start was refused
+   * - 1111
+     - BYPASS
+     - 1
+     - captures 0; every other code also selects BYPASS
+
+A BIST run starts when the start level rises. The core acts on the rising edge
+only, so a level that stays 1 starts one run, and a new run needs the level
+written to 0 and then 1. A start is accepted only while the engine is idle (no
+line buffered, staging buffer empty, host ports idle, no drain event pending).
+Otherwise it is refused: bit 63 is set, no memory is touched and traffic goes
+on. An accepted start clears bit 63 and every done and fail bit, and sets bit
+62. All 31 macros run March C- in parallel at speed, and the run must end within
+40,000 core cycles of the start. Done and fail bits stay until the next
+accepted start or a core reset.
+
+.. list-table:: Macro numbering in MBIST_STATUS
+   :header-rows: 1
+   :widths: 20 80
+
+   * - macro
+     - memory
+   * - 7b + 0
+     - bank b, data SRAM 0 (256x128, beat bits 127:0)
+   * - 7b + 1
+     - bank b, data SRAM 1 (256x128, beat bits 255:128)
+   * - 7b + 2 to 7b + 5
+     - bank b, tag SRAMs of ways 0 to 3 (32x46)
+   * - 7b + 6
+     - bank b, byte enable SRAM (128x64)
+   * - 28
+     - barrier log (256x64)
+   * - 29
+     - staging buffer, even slots (64x256)
+   * - 30
+     - staging buffer, odd slots (64x256)
+
+Bank partition ports
+--------------------
+
+Every ``gpf_bank`` port is on ``core_clk`` and on the partition's spine-facing
+edge. Every input is registered at the pin inside the partition, every output
+comes from a flop inside it, and the top drives every bank input from a flop.
+Widths are given for D = 8 (CONTEXTS = 32, CTX_W = 5, EPOCH_W = 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 6 66
+
+   * - port
+     - width
+     - dir
+     - meaning
+   * - ``core_clk``
+     - 1
+     - in
+     - core clock, ahead of the root clock gate
+   * - ``core_rst_n``
+     - 1
+     - in
+     - synchronous reset, active low, from a top flop
+   * - ``wake``
+     - 1
+     - in
+     - the top has a transfer, event or start for this bank next cycle
+   * - ``xbar_valid``
+     - 1
+     - in
+     - a line beat
+   * - ``xbar_beat``
+     - 1
+     - in
+     - 0 first beat, 1 second beat
+   * - ``xbar_data``
+     - 256
+     - in
+     - beat data
+   * - ``xbar_strb``
+     - 32
+     - in
+     - beat byte enables
+   * - ``xbar_addr``
+     - 46
+     - in
+     - line address, first beat
+   * - ``xbar_set``
+     - 5
+     - in
+     - set from the address hash, first beat
+   * - ``xbar_ctx``
+     - CTX_W
+     - in
+     - context, first beat
+   * - ``xbar_epoch``
+     - EPOCH_W
+     - in
+     - epoch, first beat
+   * - ``xbar_credit``
+     - 1
+     - out
+     - one-cycle pulse, a line has left the input buffer
+   * - ``drain_valid``
+     - 1
+     - in
+     - a drain event
+   * - ``drain_ctx``
+     - CTX_W
+     - in
+     - context of the event
+   * - ``drain_oldest``
+     - EPOCH_W
+     - in
+     - the context's oldest incomplete epoch after the event
+   * - ``drain_closed``
+     - 1
+     - in
+     - that epoch is closed
+   * - ``drain_seq``
+     - 1
+     - in
+     - the context's sequence bit after the event
+   * - ``drain_lost``
+     - 4
+     - in
+     - level per host, lines of these hosts are drained first
+   * - ``drain_flag``
+     - CONTEXTS
+     - out
+     - bit c: the bank holds a line of context c's oldest epoch
+   * - ``drain_flag_seq``
+     - CONTEXTS
+     - out
+     - bit c: sequence bit of the last event applied to context c
+   * - ``ret_req``
+     - 1
+     - out
+     - level, a picked line waits in the return buffer
+   * - ``ret_grant``
+     - 1
+     - in
+     - one-cycle pulse, the top takes the waiting line
+   * - ``ret_valid``
+     - 1
+     - out
+     - a returned beat
+   * - ``ret_beat``
+     - 1
+     - out
+     - 0 first beat, 1 second beat
+   * - ``ret_data``
+     - 256
+     - out
+     - beat data
+   * - ``ret_strb``
+     - 32
+     - out
+     - beat byte enables
+   * - ``ret_addr``
+     - 46
+     - out
+     - line address, both beats
+   * - ``ret_ctx``
+     - CTX_W
+     - out
+     - context, both beats
+   * - ``ret_evict``
+     - 1
+     - out
+     - the line was forced out early, both beats
+   * - ``bist_start``
+     - 1
+     - in
+     - one-cycle pulse, start March C- on the bank's seven macros
+   * - ``bist_done``
+     - 1
+     - out
+     - level, the seven macros are tested
+   * - ``bist_fail``
+     - 7
+     - out
+     - per macro (numbered 0 to 6 as in MBIST_STATUS), valid with
+       ``bist_done``
+   * - ``bist_idle``
+     - 1
+     - out
+     - the bank holds no line and has nothing in flight
+   * - ``scan_en``
+     - 1
+     - in
+     - scan shift enable, also the root gate's test enable
+   * - ``test_mode``
+     - 1
+     - in
+     - scan test
+   * - ``scan_in``
+     - 4
+     - in
+     - inputs of the partition's four chain segments
+   * - ``scan_out``
+     - 4
+     - out
+     - outputs of the four segments, 0 in RTL before stitching
+
+Wake and reset
+~~~~~~~~~~~~~~
+
+``wake`` is 1 in cycle t-1 for every cycle t in which the bank's input pins
+show ``xbar_valid``, ``drain_valid``, ``ret_grant`` or ``bist_start``, or a
+change of ``drain_lost``. The bank registers ``wake`` and ``core_rst_n`` ahead
+of its root clock gate. The gate is open while the registered wake, the bank's
+busy flag, the reset or a BIST run is 1, and ``scan_en`` opens it for test.
+During a bank reset every output is 0.
+
+Line input (``xbar_``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+A line is two beats on consecutive cycles, ``xbar_beat`` 0 then 1. The address,
+set, context and epoch are valid with beat 0. After a reset the top holds four
+line credits for each bank (BANK_CREDITS). It sends a line only while it holds
+a credit and spends one per line. The bank pulses ``xbar_credit`` once for every
+line that leaves its input buffer, and it must sustain one line every two
+cycles when no line stalls.
+
+Drain events and flags (``drain_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top sends at most one event a cycle, shared by the four banks. An event
+carries a context, its oldest incomplete epoch after the event, whether that
+epoch is closed, and the context's new sequence bit. Events are sent for two
+reasons only:
+
+* a completion, which advances the oldest epoch and carries the closed state of
+  the new oldest epoch;
+* a close of the oldest epoch, when the open epoch is the oldest.
+
+A close of a younger epoch sends no event. The sequence bit of a context toggles
+with every event, and the top sends an event for a context only when all four
+banks return the top's current bit for it in ``drain_flag_seq``.
+
+The bank applies an event to its context table and to its lines in the cycle
+after the event is registered at its pins. A line allocated in that cycle takes
+the new state. ``drain_flag[c]`` is 1 while the bank holds a line of context c
+whose epoch is c's oldest, counted from the cycle in which its input register
+accepts the line (stalled lines included) until the return of the line ends
+(below). It is registered together with ``drain_flag_seq[c]``, so a flag is
+always paired with the event that it reflects.
+
+``drain_lost`` names the hosts whose drain runs. The bank picks their flushable
+lines before any other.
+
+Line return (``ret_``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ret_req`` is 1 while a picked line waits in the bank's return buffer. The top
+grants it with a one-cycle ``ret_grant`` in cycle g, only when it has a staging
+slot and a staging write cycle for the line. The bank drives beat 0 in cycle
+g+2 and beat 1 in cycle g+3, with ``ret_addr``, ``ret_ctx`` and ``ret_evict`` on
+both.
+
+No line may be missing from both counts at once. The bank keeps the line in
+``drain_flag`` until the edge that ends cycle g+3, so its registered flag can
+fall at the end of cycle g+4 at the earliest. The top counts the line in its
+staging count of ``ret_ctx`` from the edge that ends cycle g+3 at the latest.
+
+Memory BIST (``bist_``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``bist_start`` is a one-cycle pulse that the top sends only while the bank's
+``bist_idle`` is 1. ``bist_done`` rises when the bank's seven macros have been
+tested and stays 1 until the next start or reset. ``bist_fail`` is valid while
+``bist_done`` is 1.
+
+Where requests meet
+-------------------
+
+The outcomes below hold at the pins. Where the order is free, a testbench must
+accept either order and check only what is stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - outcome
+   * - Two lines to one address from one host
+     - The media receives them in the order in which the host port accepted
+       them, whatever their domains and epochs. A later line of the same
+       context never replaces the earlier one in the bank, so both are
+       written to the media.
+   * - Two lines to one address from two hosts
+     - The media receives them in the order in which their bank accepted
+       them, which the crossbar decides, so the order is free at the pins.
+       Each line reaches the media exactly once, and the lines of each host
+       keep that host's order.
+   * - A line that meets a buffered line of another context at one address
+     - The new line waits in the bank until the old one has left for the
+       staging buffer, and the bank's input stalls meanwhile. The old line is
+       forced out early if its epoch is the oldest of its context, and
+       otherwise leaves when its epoch's turn comes.
+   * - A write and a barrier of one host, same domain
+     - A line whose second beat is accepted before the barrier belongs to the
+       closed epoch. A line whose first beat is held when the barrier arrives
+       is dropped (see Dropped transfers). A line accepted after the barrier
+       belongs to the new epoch and reaches the media only after every line
+       of the closed epoch has been acknowledged.
+   * - A write and a barrier of one host, different domains
+     - Independent contexts. The order between them at the media is free.
+   * - A barrier on an empty domain
+     - The epoch completes with no media traffic and the completion is given,
+       in barrier order after any earlier barrier of the context.
+   * - Back-to-back barriers of one context
+     - Each closes one epoch and completes in order. A barrier that would
+       make E + 1 live epochs is accepted and then holds the port not ready
+       until the oldest epoch completes.
+   * - Host loss before a first beat
+     - Nothing of the line is taken. Transfers are ignored from the first
+       edge that samples the link down until the port is ready again, and
+       ``host_ready`` is 0 within two cycles of that edge.
+   * - Host loss between the beats of a line
+     - The first beat is dropped and not counted.
+   * - Host loss after a line's second beat
+     - The line is kept and drained to the media with the host's other lines.
+   * - Host loss before, during and after a barrier
+     - A barrier accepted at an edge that samples the link up is applied. A
+       transfer at an edge that samples it down is ignored. After the fall
+       the port closes the open epoch of every domain of the host (cause 1 in
+       the log), after the host's accepted lines have reached their banks. No
+       completion is given for those closes, nor for an earlier barrier whose
+       epoch completes after the fall.
+   * - Host loss drain
+     - The lost host's lines drain epoch by epoch in each context, ahead of
+       other lines in each bank, while the other hosts keep writing. When the
+       drain is complete, ``DRAIN_DONE`` bit h is set.
+   * - Link up again during the drain
+     - The port stays not ready until the drain is complete. It then becomes
+       ready with the link up. Each context of the host then has one live,
+       open and empty epoch. A link that falls again during the drain changes
+       nothing.
+   * - Link down when the core reset ends
+     - No drain runs and ``DRAIN_DONE`` stays 0. The port becomes ready when
+       the link is first seen up.
+   * - Domain enables changed in traffic
+     - A line or barrier is judged by the enables when its first beat is
+       accepted. Lines already buffered, open epochs and pending completions
+       of a disabled domain are kept and behave as before. Its open epoch can
+       only be closed again after it is enabled, or by a link loss.
+   * - Duplicate media acknowledgement
+     - Dropped and counted, so the slot's new line (the generation has
+       toggled) is not freed.
+   * - Unknown or wrong-generation acknowledgement
+     - Dropped and counted, with no other effect.
+   * - Acknowledgement during a core reset
+     - Ignored and not counted.
+   * - Two completions in one cycle
+     - Completions of one context keep barrier order. Completions of
+       different contexts may come in any order, in the same cycle for
+       different hosts. Inside the engine the completion that follows a
+       media acknowledgement is released to the banks first.
+   * - BIST requested in traffic
+     - Refused (MBIST_STATUS bit 63), with no effect on traffic or memories.
+       A line or barrier accepted by a host port is never lost to a BIST run.
+   * - BIST start while BIST runs
+     - Refused. The run goes on.
+   * - Host and media ports during BIST
+     - ``host_ready`` and ``media_valid`` are 0. A link loss during BIST is
+       handled as usual, and the port becomes ready after the run.
+   * - Register access during BIST
+     - Answered as usual. A ``LOG_DATA_LO`` read returns an undefined value.
+   * - TAP reset during BIST
+     - The start level falls to 0, which starts nothing and stops nothing.
+       The run completes and its result can be read after the TAP reset.
+   * - Register write racing traffic
+     - A transfer accepted before ``cfg_req`` rises sees the old value, and
+       one accepted after ``cfg_ack`` rises sees the new one. In between the
+       outcome is free.
+   * - Barrier log read racing a record write
+     - The read returns either the old or the new record, whole.
+   * - Core, register or TAP reset in mid-traffic
+     - See Resets.
+
+Resets
+------
+
+Each reset acts on its own clock domain only. Resets are sampled at the rising
+edge of their own clock, and the cycle counts below start at the first edge
+that samples the new level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - in reset
+     - first cycles after
+   * - ``core_rst_n``
+     - From the second edge that samples it low, ``host_ready``,
+       ``host_cmp_valid`` and ``media_valid`` are 0. Every buffered line,
+       epoch, count, register and BIST result is lost, and lines or barriers
+       accepted before are discarded. A media line cut between its beats is
+       discarded by the controller. Acknowledgements are ignored. Register
+       requests wait, and the TAP works.
+     - No transfer is accepted at the first two edges that sample the reset
+       high. ``host_ready`` rises within 16 core cycles of the first for a
+       host whose link is up. A transfer offered in the first cycle after the reset is
+       taken when ready rises. Each context has epoch 0 open, generation bits
+       are 0, and registers hold their reset values. A register request made
+       during the reset is answered once after it. No BIST run starts
+       because of the reset, whatever the TAP's start level holds.
+   * - ``reg_rst_n``
+     - From the second ``reg_clk`` edge that samples it low, ``cfg_ack``,
+       ``cfg_rdata`` and ``cfg_error`` are 0 and no request is taken. A
+       request in flight is never acknowledged, and a write in flight may or
+       may not take effect. Traffic, registers and the TAP are unaffected.
+     - A request held or raised in the first ``reg_clk`` cycle after the
+       reset ends is answered correctly once, and never with the result of
+       an earlier request.
+   * - ``trst_n``
+     - The TAP is held in Test-Logic-Reset with IDCODE selected, ``tap_tdo``
+       = 0 and the start level 0. Traffic, registers and a BIST run are
+       unaffected.
+     - The TAP leaves Test-Logic-Reset at the first ``tck`` rising edge with
+       ``tap_tms`` = 0, and a DR scan then returns IDCODE. BIST status from
+       before the reset can be read.
