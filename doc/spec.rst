@@ -1,0 +1,714 @@
+Persistent flush engine specification
+=====================================
+
+The global persistent flush engine of the four-host CXL persistent-memory
+expander sits between the four CXL.mem host ports and the media controller.
+It takes posted 64-byte writes, buffers them in four bank partitions and writes
+them to the media in the order that each host's flush barriers ask for. When a
+host's link is lost, the engine drains only that host's lines, while the other
+hosts keep writing.
+
+The block is built in ASAP7 at 850 MHz (1.176 ns). It has two hardened levels:
+the top, ``gpf_top``, and the bank partition, ``gpf_bank``, which the top places
+four times as ``u_bank0`` to ``u_bank3``. The pins, registers and the outcome of
+every collision of requests are given in the engine interface note. This note
+gives the design behind them.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - host ports
+     - 4, 256-bit beats, two beats a line, a line every two cycles each
+   * - flush domains per host (D)
+     - 8, accepted range 4 to 16
+   * - contexts
+     - 4D = 32
+   * - live epochs per context (E)
+     - 4, the largest power of two with 8·D·E ≤ 256
+   * - bank partitions
+     - 4, each 32 sets of 4 ways (128 lines)
+   * - staging buffer
+     - 64 lines
+   * - media port
+     - one 256-bit port, a line every two cycles
+   * - SRAM macros
+     - 31 (seven in each bank, three at the top)
+   * - cells, estimated
+     - 24,000 per partition and 17,000 at the top, about 113,000 in all
+
+Ordering rules
+--------------
+
+A write is tagged by its host and by one of D flush domains. The pair is a
+context. Each context has exactly one open epoch at a time, and a barrier from
+the host closes it and opens the next. The engine keeps these rules:
+
+* A line of a context goes to the media only after every line of each earlier
+  epoch of that context has been acknowledged. Between contexts the order is
+  free.
+* A barrier completes, and its host is told, once its epoch and every earlier
+  epoch of the context have been acknowledged. A context's completions come in
+  barrier order.
+* Writes to one line address reach the media in the order in which the banks
+  accepted them, whatever their contexts. The media controller applies them in
+  that order.
+* Lines are never merged. The data SRAMs have no write mask, so a merge would be
+  a read, a modify and a write, and a bank could no longer take a line every two
+  cycles. A write that hits a buffered line of its own context takes a new way.
+  An age order among the four ways of each set makes the older copy leave first
+  inside one epoch, and the epoch order covers copies in different epochs.
+* A write that hits a buffered line of another context waits in the bank input
+  until that line has been accepted by the staging buffer. When the line's epoch
+  is the oldest incomplete one of its context, the bank forces it out at once.
+  Otherwise the bank waits, because every older epoch of that context is closed
+  with all its lines buffered, so it will drain.
+* A write that finds its set full waits in the same way, and the bank forces out
+  a way whose epoch is the oldest incomplete one of its context, oldest copy
+  first. Forcing out a line of an open epoch is safe, because no later epoch of
+  that context exists yet.
+* A context has at most E live epochs, counting the open one. A barrier that
+  would open one more holds its host's port until the oldest completes. Epoch
+  numbers are therefore unique modulo E among the live epochs of a context.
+* The close of a barrier goes to the banks only after every earlier write of
+  that host has been accepted into its bank's input register.
+* An epoch completes when it is closed, the staging buffer holds no
+  unacknowledged line of it, and none of the four banks reports a line of it.
+  A bank reports a line from the cycle in which its input register takes it,
+  stalled writes included. The top trusts a bank's report only when the report
+  carries the sequence bit of the last event sent for that context (see Drain
+  event bus). The check runs on every context whose reports are current, so an
+  epoch that is empty when it closes completes too.
+* A host presents its lines to the crossbar strictly in order. A line never
+  overtakes an earlier line of its own host, even when the two go to different
+  banks.
+
+The last rule keeps the stalls above free of deadlock. A stalled write waits
+for a line that arrived before it, and that line waits only for lines of older
+epochs of its own context, which arrived before it too. Every wait therefore
+points back in time, and no cycle of waits can form.
+
+Units and pipeline
+------------------
+
+Top
+~~~
+
+* Host ports (``gpf_host_port``, four). Input registers at the pins, the
+  assembly of two beats into a line, the epoch tag from the context's open
+  epoch, barriers, protocol faults and link loss.
+* Address hash (``gpf_addr_hash``). An XOR fold of the 46-bit line address into
+  two bank bits and five set bits. The function is part of the interface, so a
+  testbench can aim at a bank or a set.
+* Crossbar (``gpf_xbar``). A four-by-four switch at the centre of the spine with
+  a round-robin arbiter for each bank. A grant covers both beats of a line.
+  Outputs are registered next to the partitions. Inputs come from the host port
+  registers without a further rank where timing allows.
+* Epoch controller (``gpf_epoch_ctrl``). The open and oldest epoch of every
+  context in flops, the completion check and the drain event bus.
+* Barrier log (``gpf_barrier_log``, one 256x64 SRAM). A barrier record and a
+  completion record for each live epoch of each context, each written whole,
+  so that no record needs a read. The register port reads it, and the ordering
+  never waits for it.
+* Staging buffer (``gpf_staging``, two 64x256 SRAMs). Sixty-four line slots,
+  even slots in one SRAM and odd slots in the other, so that one line can be
+  written while another is read. Each slot's address, byte enables, context,
+  state (free, written, sent) and generation bit sit in flops. Lines leave in
+  the order in which they arrived. Acknowledgements free slots in any order,
+  and each context's count of unacknowledged lines has seven bits, because one
+  context can hold all 64 slots.
+* Media port (``gpf_media_port``). Output registers at the pins.
+* Register port (``gpf_reg_port``) on ``reg_clk`` with a request and
+  acknowledge crossing into the core domain, where the registers
+  (``gpf_regs``) live.
+* TAP (``gpf_tap``) on ``tck``, the top's BIST controller for its three macros
+  and the collection of all 31 results (``gpf_bist_top``).
+
+Bank partition
+~~~~~~~~~~~~~~
+
+* Input buffer of four lines (the top's credits) and the lookup stage. The four
+  tag SRAMs (32x46, one a way) hold each line's full address. The lookup reads
+  all four ways of the set and compares them with the line's address and the
+  line-state flops, then allocates a way or stalls.
+* Data store. Two 256x128 SRAMs. Bits 127:0 of each beat go to the first and
+  bits 255:128 to the second, at address ``{line, beat}``, so a line is written
+  in two cycles and read in two.
+* Byte enables. One 128x64 SRAM holds the 64 enables of each line, written once
+  at allocation and read at drain.
+* Line state in flops: valid, host, domain, epoch, oldest, flushable, picked,
+  and the age order of each set.
+* Context table: each context's oldest epoch and whether it is closed. A drain
+  event updates the table and the matching lines in one cycle, and a line
+  allocated in that cycle takes the new value.
+* Drain pick (below), and a return buffer for the picked line, registered at
+  the pins toward the staging buffer.
+* One flag per context, set while the bank holds a line of that context's
+  oldest epoch, with the sequence bit of the last event applied to the context.
+* A busy flag (a valid line, an event pending or a transfer in flight),
+  registered, which keeps the partition's root clock gate open.
+* The BIST controller of the seven macros.
+
+Bank SRAM schedule
+------------------
+
+A bank works in line slots of two cycles, called A and B. Each slot belongs to
+one owner: the input, which writes one allocated line, or the drain, which reads
+one picked line. The lookup of the next input line reads the tags in cycle A of
+every slot, whoever owns it.
+
+.. list-table:: Port use in one line slot
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - macro
+     - input, A
+     - input, B
+     - drain, A
+     - drain, B
+   * - data SRAM 0 (bits 127:0)
+     - write beat 0
+     - write beat 1
+     - read beat 0
+     - read beat 1
+   * - data SRAM 1 (bits 255:128)
+     - write beat 0
+     - write beat 1
+     - read beat 0
+     - read beat 1
+   * - tag SRAM of the owner's way
+     - lookup read
+     - write the line's address
+     - lookup read
+     - read the line's address
+   * - other three tag SRAMs
+     - lookup read
+     - free
+     - lookup read
+     - free
+   * - byte enable SRAM
+     - write 64 enables
+     - free
+     - read 64 enables
+     - free
+
+An input line moves through the bank as follows:
+
+#. Slot k, cycle A. The tags of all four ways of its set are read.
+#. Slot k, cycle B. The tag words are compared with the line's address, the
+   line-state flops are consulted, and a way is chosen or the line stalls. The
+   choice is registered at the end of the cycle, and the line-state flops of
+   the chosen way are set at the same edge.
+#. Slot k+1. The line's data, byte enables and tag are written as in the table.
+
+The line allocated in slot k+1 writes its tag in cycle B, after the next line's
+lookup has read the tags in cycle A. The compare therefore takes the address of
+the line in the allocation stage in place of the tag word of the way that this
+line was given. This is the only bypass of the lookup. A stalled line repeats
+its lookup in the next slot, and a slot with no allocated line can go to the
+drain.
+
+The slot arbiter serves the input first, with one exception. While a picked
+line waits for a data read, the drain takes the next slot if it has had none of
+the three slots before it. A waiting drain therefore gets at least one slot in
+four, and continuous writes into one bank cannot starve another context's
+drain. A slot taken by the drain is a bank conflict for the host that waits.
+
+Peak workload
+~~~~~~~~~~~~~
+
+At the peak, three hosts write at line rate while the fourth host's drain runs.
+Three hosts bring 1.5 lines a cycle, spread by the hash over four banks, so each
+bank takes 0.375 lines a cycle, which is three line slots in four. The media
+port takes one line every two cycles, which is 0.125 lines a cycle for each
+bank, or one slot in four. Together they fill every data SRAM cycle:
+
+.. list-table:: Four slots of one bank at the peak
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - slot
+     - data SRAMs
+     - tag SRAMs, A
+     - tag SRAMs, B
+     - byte enables, A
+   * - 0
+     - write line of host a
+     - lookup read
+     - write way of line a
+     - write
+   * - 1
+     - write line of host b
+     - lookup read
+     - write way of line b
+     - write
+   * - 2
+     - write line of host c
+     - lookup read
+     - write way of line c
+     - write
+   * - 3
+     - read drained line
+     - lookup read
+     - read way of the drained line
+     - read
+
+The data SRAMs are busy in all eight cycles, the tags in cycle A and on one way
+in cycle B, and the byte enables in every cycle A. No slot is idle, so a drain
+read that misses a slot it could have used lowers the media rate for good. The
+peak also lasts only a few hundred cycles, because the hosts bring three times
+what the media takes. With h lines of the lost host buffered, its drain takes
+2h cycles, and the other hosts fill the remaining space of 512 lines in about
+512 - h cycles, so both hold together for at most about 340 cycles (h = 171).
+The power run measures only inside that window.
+
+Drain pick
+----------
+
+Each bank picks one line a cycle at most, from registered masks, so the pick is
+a priority encoder over flops and nothing more:
+
+#. a line of a lost host (``drain_lost``) that is flushable, lowest index first;
+#. otherwise a line forced out by a stalled write (a hit of another context or
+   a full set);
+#. otherwise the lowest line in the batch mask.
+
+A line is flushable when it is valid, not yet picked, and its epoch is the
+oldest of its context and closed. The batch mask is a register. It is loaded
+from the flushable lines when it is empty, and each pick clears its bit. Lines
+that become flushable while a batch is being served wait for the next batch.
+A fixed priority alone could starve a line in a low position for good, when
+higher positions are refilled by other contexts faster than they drain. With
+the batch, a flushable line waits for at most one batch of 128 picks besides
+the lost host's lines and the forced lines that go first. The lost host's
+drain is finite, because the host writes nothing more, and each forced line
+unblocks one stalled write.
+
+Drain event bus
+---------------
+
+The epoch controller sends at most one event a cycle to all four banks. An event
+carries a context, its oldest incomplete epoch after the event, whether that
+epoch is closed, and the context's new sequence bit. Events are sent only for:
+
+* a completion, which advances the oldest epoch and carries the closed state of
+  the new oldest epoch;
+* the close of the oldest epoch, which happens when the open epoch is the
+  oldest.
+
+The close of a younger epoch sends no event and leaves the sequence bit alone.
+The banks learn of it when the completion before it arrives, because that event
+carries the closed state of the new oldest epoch. An event for a context that
+waited would otherwise delay the release of the epoch ahead of it by the
+round trip of the event.
+
+The sequence bit of a context toggles with each event. The top sends an event
+for a context only when all four banks return its current bit for that context.
+A single bit cannot tell two events apart, so without this rule a second event
+sent before the first has been echoed would let the banks' stale flags match the
+new bit.
+
+When several events are ready in one cycle, the order is:
+
+#. a completion that follows a media acknowledgement (at most one a cycle,
+   because there is at most one acknowledgement a cycle);
+#. other completions;
+#. closes.
+
+Epoch release
+-------------
+
+From the edge that samples the media's acknowledgement of an epoch's last line
+to the edge at which every bank holds the next epoch's drain event, six cycles
+at most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - cycle
+     - where
+     - work
+   * - 1
+     - east edge
+     - ``media_ack_valid`` and the id are registered at the pins
+   * - 2
+     - staging buffer
+     - slot to context look-up, the context's count is decremented
+   * - 3
+     - spine centre
+     - completion check: count zero, flags of four banks clear and current,
+       epoch closed
+   * - 4
+     - spine centre
+     - the next event is chosen and registered at the spine drivers
+   * - 5
+     - spine to partition
+     - the event is registered at the partition pins
+   * - 6
+     - bank
+     - the context table and the line flags are updated
+
+The completion check and the wire from the spine to a partition get one cycle
+each, with no spare. The bound holds when, at the edge that samples the last
+acknowledgement, the epoch is closed and the four banks' flags for its context
+are current. When the close of that same epoch was sent just before and has not
+been echoed yet, the completion waits for the echo. An assertion in the RTL
+holds the release to six cycles, including when other completions and closes
+are ready in the same cycle.
+
+Host loss
+---------
+
+When ``host_link_up`` falls, the host port drops a half line, waits until the
+host's accepted lines have reached their banks, and then closes the open epoch
+of each of the host's D contexts, one a cycle, with the cause link loss. A close
+of this kind takes the next epoch number like a barrier, so E still bounds the
+live epochs, and the port stays not ready, so the new epoch stays empty. The
+banks then serve the host's flushable lines before all others (``drain_lost``),
+epoch by epoch in each context, while the other hosts keep writing. No
+completion is reported to the lost host from the fall until its drain ends. The
+drain ends when every closed epoch of the host has completed. The port becomes
+ready again when the drain has ended and the link is up.
+
+Registers
+---------
+
+The register map, the barrier log's record formats and the TAP's registers are
+given in the engine interface note, with reset values and access.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - core_clk
+     - ``core_clk``
+     - 1.176 ns
+     - everything but the two below
+   * - reg_clk
+     - ``reg_clk``
+     - 10 ns
+     - register port pins and the request side of the crossing
+   * - tck
+     - ``tck``
+     - 40 ns
+     - TAP
+
+The three clocks are asynchronous to each other. Crossings use two-flop
+synchronizers behind a wrapper (``gpf_sync``): a request and acknowledge
+handshake for the register port, a level for the BIST start, and quasi-static
+results for the BIST status. Every crossing is bounded by a maximum delay in the
+constraints, with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - mode
+     - clocks
+     - held by case analysis
+   * - func
+     - core_clk 1.176 ns, reg_clk 10 ns, tck 40 ns
+     - ``scan_en`` 0, ``test_mode`` 0, wrapper BIST select 0
+   * - shift
+     - core_clk and reg_clk 10 ns, tck 40 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+   * - mbist
+     - core_clk 1.176 ns, reg_clk 10 ns, tck 40 ns
+     - ``scan_en`` 0, ``test_mode`` 0, wrapper BIST select 1
+
+Setup uncertainty is 35 ps and hold uncertainty 10 ps in every mode. Setup and
+hold are closed at SS (0.63 V, 100 C) with 5% OCV derates, early and late, and
+hold also at FF (0.77 V, 0 C). Power and IR drop are taken at TT (0.7 V, 25 C).
+The SRAMs have typical timing views only, so paths through them take a 10%
+derate, and every figure that rests on them is an estimate.
+
+Resets
+------
+
+Each domain has its own reset pin: ``core_rst_n``, ``reg_rst_n`` and
+``trst_n``. The core and register resets are synchronized on both edges by two
+plain flops (``gpf_reset_sync``), because an asynchronous assertion would reach
+thousands of synchronous reset and clock-gate enable pins at unrelated times.
+Every core and register flop has a synchronous reset, since ASAP7 has no scan
+flop with an asynchronous one, and every enable clock gate is open during reset
+so that the resets act. TAP flops take ``trst_n`` asynchronously and are not
+scanned.
+
+The cycle counts at the pins while in reset and after it are given under Resets
+in the engine interface note.
+
+Core reset
+~~~~~~~~~~
+
+A core reset clears every buffered line, the epoch state of every context, the
+staging slots and their generation bits, the counts, the registers, the cycle
+counter and the BIST results. The top passes it to each bank through a flop,
+and the bank registers it at its pin, ahead of its root clock gate, so the banks
+leave reset two cycles after the top. The host ports stay not ready until the
+banks are out of reset. The barrier log SRAM keeps its words.
+
+While the core is in reset, ``host_ready``, ``host_cmp_valid`` and
+``media_valid`` are 0, and media acknowledgements are ignored. The register
+domain keeps running and holds a request without an answer until the core is
+out of reset. The TAP keeps running, and a BIST status scan reads the cleared
+results. The BIST start edge detector is held so that the end of a core reset
+never starts a run, whatever the TAP's start level holds.
+
+Register port reset
+~~~~~~~~~~~~~~~~~~~
+
+A register port reset clears the ``reg_clk`` side of the register port only:
+``cfg_ack``, ``cfg_rdata`` and ``cfg_error`` are 0 and no request is taken. The
+registers are in the core domain and keep their values. A write that has
+already crossed may still take effect, but it is never acknowledged, and the
+first request after the reset is never answered with the result of an older
+one. Traffic and the TAP do not see the reset.
+
+TAP reset
+~~~~~~~~~
+
+A TAP reset puts the TAP in Test-Logic-Reset with IDCODE selected, drives
+``tap_tdo`` to 0 and clears the start level. The core acts only on a rising
+start level, so a falling level neither starts nor stops a run. A BIST run in
+progress completes, and its result can be read after the reset. Traffic and
+the register port do not see it.
+
+Floorplan
+---------
+
+The spine runs west to east through the middle of the die and follows the
+data: host ports and the hash at the west end, the crossbar and epoch
+controller at the centre, the barrier log, staging buffer and media port toward
+the east end. The register port, TAP and top BIST controller sit at the middle
+of the spine's south side, facing the channel to the south edge. The
+partitions form two rows, north and south of the spine::
+
+    +------------------+----+------------------+
+    |   u_bank0 (R0)   | ch |   u_bank1 (MY)   |
+    +------------------+----+------------------+
+    | host  hash    xbar  epoch  log  staging  | media
+    +------------------+----+------------------+
+    |   u_bank2 (MX)   | ch |   u_bank3 (R180) |
+    +------------------+----+------------------+
+
+Each partition has its pins at the end of its spine-facing edge nearest the die
+centre. With ``u_bank1`` mirrored and ``u_bank3`` rotated, the four pin bundles
+meet at the crossbar and epoch controller, which keeps the event wires and the
+crossbar outputs short. Host wires then run from the west edge to the centre,
+and return wires from the centre to the staging buffer. Inside a partition the
+two data SRAMs stand as columns near the middle, pins facing across a logic
+column that holds the line-state flops and the drain pick. The tag and byte
+enable SRAMs sit along the spine-facing edge, next to the lookup stage.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 14 26
+
+   * - item
+     - size (um)
+     - count
+     - area (um²)
+   * - data SRAM, 256x128
+     - 16.72 x 84.0
+     - 2
+     - 2,808.96
+   * - tag SRAM, 32x46
+     - 6.08 x 11.2
+     - 4
+     - 272.38
+   * - byte enable SRAM, 128x64
+     - 16.72 x 21.6
+     - 1
+     - 361.15
+   * - macros
+     -
+     -
+     - 3,442.50
+   * - cells, 24,000 at a mean of 0.133 um²
+     -
+     -
+     - 3,200
+   * - core at 52% utilization
+     -
+     -
+     - 12,774
+
+A 3:2 outline of 12,774 um² has a height of √(12,774 / 1.5) = 92.3 um and a
+width of 138.4 um. Tap cells add well under 1% and are counted in the
+utilization. The data SRAMs (84.0 um) leave 8.3 um of the height for their
+halos and the rows above and below them.
+
+Spine
+~~~~~
+
+The spine's height is set by its wires, not by its cells.
+
+* Pins. The 1,392 host pins (``host_data`` 1,024, ``host_strb`` 128,
+  ``host_addr`` 184, ``host_domain`` and ``host_cmp_domain`` 16 each, and six
+  one-bit signals per host) fit only on the spine's part of the west edge. On the
+  horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch), with one free track
+  between pins, there are 10.4 and 7.8 pin places per um, 18.2 in all, so the
+  pins need 1,392 / 18.2 = 76.4 um.
+* Wires. The worst west-to-east cut is just east of the centre. It carries the
+  four banks' return buses (4 x 344 = 1,376 wires) and about 150 wires between
+  the staging buffer, the log and the epoch controller, about 1,530 in all. The
+  cut west of the centre carries about 1,420 host wires. At 60% of the M4 and M6
+  tracks, 0.6 x (20.8 + 15.6) = 21.9 wires per um, the worst cut needs 70 um.
+* The macros block M1 to M4 where they stand, so the staging SRAMs (33.25 x
+  46.8 um each) and the barrier log (16.72 x 42.0 um) are kept out of the main
+  wire corridor.
+
+We plan 88 um, which is the pin need plus 12 um for the M6 power straps and the
+corners of the pin edge. The pins then fill 87% of their places.
+
+Channels and die
+~~~~~~~~~~~~~~~~
+
+The channel between the two partitions of a row is plain and 10 um wide,
+under the 12 um limit, with 2 um left for rounding the outlines to the row and
+track grid. No crossbar or return wire uses it. The south channel carries the
+123 south-edge signals (register port 80, TAP 3, scan 34, clocks and resets 6)
+on M5 and M7, which give about 220 places at 60% in 10 um. The top also routes
+over the partitions on M7.
+
+The die is then about (2 x 138.4 + 10) x (2 x 92.3 + 88) = 286.8 x 272.6 um,
+78,200 um². These figures are estimates until the first synthesis fixes the
+cell area. The outline joins the limits at RTL freeze.
+
+Partitions route on M1 to M6. The top routes signals up to M7, which passes over
+the partitions, and M8 and M9 carry power only.
+
+Power
+-----
+
+Bumps sit on a 50 um grid over the whole block, VDD and VSS in a checkerboard,
+about 6 x 5 = 30 bumps over the die estimated above. The top grid runs M9 and M8
+straps under the bumps and M7 straps down to the partitions' M6 power pins, with
+the M1 rails and M2, M5 and M6 straps in the spine. Each partition has its own
+grid up to M6.
+
+Static drop scales with current, so 3% at 1.25 times the workload's power is
+3 / 1.25 = 2.4% at the workload's power, which is where the IR figure is taken.
+The drops of the two levels add along the path from a bump to a partition
+cell, so we split it 1.6% to the top and 0.8% to the partition.
+
+The power workload is the testbench's peak run, three hosts writing at line
+rate while the fourth host's drain runs, measured inside the window given under
+Peak workload. SRAM power for IR is 3.0 mW per 256x128, 2.5 mW per 64x256,
+1.5 mW per 256x64, 1.2 mW per 128x64 and 0.5 mW per 32x46, which is 9.2 mW in
+each partition and 6.5 mW at the top, 43.3 mW in all. IR figures that use them
+are estimates.
+
+Clock gates sit at the root of each partition's tree and ahead of every
+register group with an enable, so that at least 92% of flops are gated. The
+root gate is open while ``wake``, the partition's busy flag, the core reset or a
+BIST run is active, and its test enable is ``scan_en``. The top raises ``wake``
+one cycle before any transfer or event into the partition. Idle standard-cell
+power (links up, buffers empty, no traffic) must stay within 15% of the peak
+workload's, and at most 25% of cells are SLVT.
+
+Test
+----
+
+Scan
+~~~~
+
+There are sixteen chains. Chain i is a top segment of about T/16 flops, a
+lockup latch (DLLx1) and one of the four segments of partition i / 4 (P/4
+flops), where T and P are the scanned flops of the top and of one partition.
+Top segments differ by one flop at most and so do partition segments, so the
+chains differ by two flops and the lockup latches, well within 3%. A lockup
+latch also stands wherever a top segment moves between the core_clk and reg_clk
+trees. TAP flops and synchronizer flops are not scanned. Flops are swapped for
+scan flops after the floorplan and the chains are stitched by placement after
+the first global placement. Shift runs at 100 MHz.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0) runs on
+all 31 macros: one engine per macro, the seven of each partition under its own
+controller and the top's three under the top controller, all at once on the
+core clock. A March C- pass is 10 operations per word, so the 256-word macros
+set the run at 10 x 256 = 2,560 cycles plus a few cycles of read pipeline and
+of start and result crossing, about 2,600 core cycles against the limit of
+40,000. The start is a level in a TAP data register, taken into the core domain
+through a synchronizer. The core acts on its rising edge only and only while the
+engine is idle. While BIST runs, the host ports are not ready and the media port
+is not valid. The last March element leaves every word 0, so the barrier log
+reads as invalid afterwards.
+
+TAP
+~~~
+
+An IEEE 1149.1 TAP controller gives BYPASS, IDCODE, the BIST start and the BIST
+status with done and fail for each of the 31 macros. The block has no pads, so
+boundary-scan instructions belong to the chip's own TAP.
+
+Sizing
+------
+
+``DOMAINS_PER_HOST`` (D, in ``gpf_pkg``, 4 to 16, planned 8) sets the contexts
+(4D), the domain field of each line, the banks' context tables, flags and
+counts, the top's state per context, and E. The barrier log needs two words for
+each live epoch of each context, 8·D·E words, which sets E as the largest power
+of two with 8·D·E ≤ 256: E = 8 at D = 4, 4 at D = 8 and 2 at D = 16.
+
+The first synthesis counts the cells of each level. D is then set to come
+nearest 113,000 placed cells in all, and the estimate of 24,000 per partition
+and 17,000 at the top is split again from the counts. The top holds about 7,500
+flops of staging metadata besides about 1,400 host input flops and the
+crossbar's output rank, so it is likely to come out above 17,000 cells, while D
+moves mostly the partitions' state.
+
+Protocol model
+--------------
+
+The ordering rules and the drain event bus are model-checked in Murphi before
+the RTL of the epoch controller and the bank line state is written. There are
+two models, at the smallest size at which requests collide:
+
+* a message model of the hosts, barriers, link loss, banks, staging buffer and
+  media acknowledgements in any order, in which a message that a state does not
+  expect is an error;
+* a cycle model of the bank pipeline and the drain event bus, with the context
+  table, line flags and sequence bits, and only the stalls and bypasses that
+  this note states.
+
+Both check ownership, data, order and deadlock. Their findings, the choices
+their writer had to make, and what each model leaves out are pending and will
+be entered here. Each counterexample becomes a testbench case.
+
+Risks
+-----
+
+* The drain pick and the per-context flags fan in from line-state flops spread
+  around the data SRAMs, under the SLVT cap. The flops are kept in one logic
+  column, and the pick works from registered masks.
+* The epoch release leaves no spare cycle. The event drivers sit at the spine
+  centre and each partition registers the event at its pins, so a late wire
+  from the spine to a partition has no stage to borrow.
+* About 2,800 crossbar and return wires run along the spine into the
+  partitions' spine-facing edges, and about 120 south-edge wires pass through
+  the south channel or over the partitions on M7.
+* Each partition's tree starts at a root clock gate, and the top's tree must
+  balance with the partitions' latency for the lockup latches and for hold. The
+  top's tree allows for the latency that the partition views give, and flat
+  timing checks it.
+* At the peak every data SRAM cycle of a bank is used, so drain reads must never
+  lose a slot they could have used.
+* The top is likely to exceed its 17,000-cell estimate, which the first
+  synthesis settles.
