@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, from the requirements
+and the plan alone. The first review gave ten findings (R1 to R10) and the
+second six cases (S1 to S6). Each was worked through the plan again, every one
+held, and none was found wrong. The fixes are part of the specification.
+
+Bench runs are named by their plusarg. The two Murphi models are the message
+model and the cycle model of the specification's Protocol model section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A context's epoch 3 completes, but a bank learns that epoch 4 is now
+       the oldest only three cycles later. Meanwhile its clear flags, which
+       still describe epoch 3, complete epoch 4 with a line still buffered.
+       A barrier that follows a write stalled at lookup opens the same window
+       for any length of time.
+     - high
+     - Banks count a line from their input register, stalled writes
+       included. Each flag carries the sequence bit of the last event
+       applied, and the top uses it only on a match. A close waits for the
+       host's earlier writes to reach their input registers. The check runs
+       on every context with current flags.
+     - cycle model; ``+test=barriers`` (barrier right after a write to a
+       stalled bank, back-to-back barriers); ``+test=random``
+   * - R2
+     - With ``wake`` 0 after power-up the partitions' root gates stay closed,
+       so no synchronous reset acts and ``host_cmp_valid`` is unknown. In
+       mbist mode nothing wakes a partition, so 28 macros are never tested.
+     - high
+     - The root gate is open while ``wake``, busy, the reset or a BIST run
+       is active, with ``scan_en`` as test enable. Every enable gate is open
+       during reset.
+     - four-state simulation after reset; ``+test=mbist``;
+       ``+test=resets``
+   * - R3
+     - After one BIST run the start toggle is 1. A core reset clears the
+       core's copy, and two cycles after the reset BIST starts and overwrites
+       live lines. A TAP reset does the same.
+     - high
+     - The start is a level acted on at its rising edge only, the reference
+       never sees a reset as an edge, a start is accepted only while the
+       engine is idle, and during BIST the host ports are not ready and the
+       media port is not valid.
+     - ``+test=mbist`` (start in traffic, TAP reset during BIST);
+       ``+test=resets`` (core reset after BIST)
+   * - R4
+     - With E counting closed epochs only, a context with eight closed epochs
+       opens epoch 8, equal to the oldest modulo 8, and its lines drain ahead
+       of epochs 1 to 7.
+     - high
+     - E counts live epochs with the open one, and a barrier that would
+       exceed it stalls the host.
+     - ``+test=barriers`` (a context held at E live epochs with slow
+       acknowledgements); message model at E = 2
+   * - R5
+     - A repeated acknowledgement frees a reused slot and completes its
+       epoch before the line is persistent. One for a free slot drives a
+       count below zero, and a six-bit count reads 0 with 64 lines out.
+     - medium
+     - Slot state and a generation bit in ``media_id``. Wrong
+       acknowledgements are dropped and counted. Counts have seven bits.
+     - ``+test=media_errors``
+   * - R6
+     - A 60 um spine gives about 1,090 pin places for 1,392 host pins, and
+       a cut west of the crossbar carries more wires than the usable M4 and
+       M6 tracks. Global routing overflows.
+     - high
+     - Spine height from the pins (76 um) and the worst cut at 60% of the
+       tracks (70 um), planned 88 um. Crossbar and epoch controller at the
+       centre, partition pins at the centre end, u_bank1 MY and u_bank3
+       R180, macros out of the wire corridor.
+     - global route of the top with zero overflow; pin-side check of the
+       floorplan in CI
+   * - R7
+     - An acknowledgement completes one context's epoch in the same cycle in
+       which a close completes an empty epoch of another. With no order
+       between them, the first event can reach the banks in cycle 7.
+     - high
+     - A completion that follows an acknowledgement has strict priority on
+       the event bus.
+     - release assertion in the RTL; ``+test=barriers`` (flush of empty
+       domains during acknowledgements); ``+test=random``
+   * - R8
+     - Without a write mask a merge needs two reads and two writes, so a host
+       rewriting its own line gets a line every four cycles. Continuous
+       writes into one bank leave no slot for another context's drain, and
+       its barrier never completes.
+     - high
+     - No merges: a hit in the same context takes a new way and the older
+       copy leaves first. A waiting drain gets at least one slot in four.
+     - ``+test=burst`` (``host_line_cycles`` at most 2.0);
+       ``+test=same_address`` (a host rewriting one line while another
+       context flushes in the bank); ``+test=workload``
+   * - R9
+     - A completion record that keeps the barrier's arrival cycle needs a
+       read and a write of the single-port log. A flush of 32 empty domains
+       needs 96 accesses in 64 event cycles, and the log falls behind.
+     - medium
+     - Two records per live epoch, each one whole-word write. E is the
+       largest power of two with 8·D·E ≤ 256.
+     - ``+test=registers`` (repeated flushes of all domains with log reads)
+   * - R10
+     - Staging metadata, host input flops and the crossbar's output rank pass
+       19,000 top cells before any control logic, and D cannot pull it back.
+     - medium
+     - No second rank at the crossbar input where timing allows. The first
+       synthesis splits the estimate again and D is set from the total.
+       Nothing is cut or padded.
+     - cell counts of the first synthesis in the run table
+   * - S1
+     - A completion event (bit 1) and a close of the next epoch (bit 0) of
+       one context go out in consecutive cycles. The banks still return bit
+       0 with the old epoch's clear flags, which match, so the next epoch
+       completes with a line still in a bank.
+     - high
+     - An event for a context is sent only when all four banks return the
+       top's current bit for it.
+     - cycle model (back-to-back events of one context); ``+test=barriers``
+       (close right after a completion of the same context)
+   * - S2
+     - A line is sent from slot 5, generation 0, and a core reset clears the
+       slots. The slot is reused with generation 0, and the old
+       acknowledgement frees the new line. A reset between two media beats
+       can join two lines.
+     - high
+     - Before ``core_rst_n`` is released the media controller drops a half
+       line and returns or cancels every outstanding acknowledgement. The
+       engine ignores acknowledgements during reset.
+     - ``+test=resets`` (reset between media beats, late acknowledgements
+       before release); ``+test=media_errors``
+   * - S3
+     - ``core_rst_n`` falls just before a clock edge. The reset reaches
+       thousands of synchronous reset and gate enable pins at different
+       times, so outputs can go metastable or pulse with their fields
+       already reset.
+     - high
+     - Both edges of each reset pass through two plain flops. All core resets
+       and gate enables come from that output and are timed as core paths.
+     - reset synchronizer in the RTL; setup and hold of the reset paths at
+       sign-off; ``+test=resets`` (core reset in mid-traffic)
+   * - S4
+     - A fixed-priority pick can serve other contexts' closed epochs forever
+       when they refill higher positions faster than the release, so a
+       closed epoch in a low position never drains. The slot in four does
+       not help, because it goes to another line.
+     - high
+     - The pick works from a registered batch mask that reloads only when
+       empty. The lost host's lines keep their priority.
+     - ``+test=barriers`` (one line at the lowest position while two
+       contexts keep flushing); ``+test=random``
+   * - S5
+     - A barrier closes a younger epoch just before the oldest epoch's last
+       acknowledgement. Its event changes the sequence bit, and the
+       completion check must wait for the echo, so the release takes eight
+       cycles instead of six.
+     - medium
+     - A close of a younger epoch sends no event and keeps the bit. The
+       completion event carries the next epoch's closed state.
+     - release assertion in the RTL; ``+test=barriers`` (barrier on a
+       younger epoch during a release)
+   * - S6
+     - Three hosts write 1.5 lines a cycle and the media takes 0.5, so the
+       peak lasts about 340 cycles. Activity from a long run describes the
+       stalled state that follows and understates the IR drop.
+     - medium
+     - The peak run preloads the lost host's lines and measures only while
+       three hosts accept at line rate and the drain runs. It prints the
+       window and both rates.
+     - ``+test=workload`` (``power_start_ns``, ``power_end_ns`` and the
+       rates in the window)
