@@ -352,14 +352,14 @@ leave in the order in which the staging buffer accepted them from the banks.
 
 ``media_id`` is ``{generation, slot}``. The slot (0 to 63) is the staging
 buffer slot that holds the line, and its generation bit toggles each time the
-slot is given a new line. After a core reset every slot is free with
-generation 0.
+slot is given a new line. A core reset leaves every slot free with generation
+0, so the first line of a slot goes out with generation 1.
 
 The controller acknowledges each line once, with a one-cycle
 ``media_ack_valid`` pulse and its ``media_ack_id``, at most one a cycle and in
-any order. An acknowledgement must be sampled at least one edge after the edge
-that transferred the line's second beat, and it states that the line is
-persistent. The engine frees the slot on acknowledgement.
+any order. The acknowledgement states that the line is persistent, and it must
+be sampled at least one edge after the edge that transferred the line's second
+beat. The engine frees the slot on acknowledgement.
 
 The controller must meet these rules, because the engine cannot check them:
 
@@ -374,9 +374,13 @@ The controller must meet these rules, because the engine cannot check them:
   more lines, because the generation bit then matches again.
 
 Acknowledgements that the engine can see to be wrong are dropped and counted in
-``BAD_ACK_COUNT``: an id whose slot does not wait for an acknowledgement (free,
-or holding a line not yet fully sent), and an id whose generation differs from
-the slot's. A dropped acknowledgement changes no other state.
+``BAD_ACK_COUNT``:
+
+* an id whose slot does not wait for an acknowledgement, because it is free or
+  its line's second beat was transferred at the same edge or later;
+* an id whose generation differs from the slot's.
+
+A dropped acknowledgement changes no other state.
 
 Register port protocol
 ----------------------
@@ -603,8 +607,11 @@ only, so a level that stays 1 starts one run, and a new run needs the level
 written to 0 and then 1. A start is accepted only while the engine is idle (no
 line buffered, staging buffer empty, host ports idle, no drain event pending).
 Otherwise it is refused: bit 63 is set, no memory is touched and traffic goes
-on. An accepted start clears bit 63 and every done and fail bit, and sets bit
-62. All 31 macros run March C- in parallel at speed, and the run must end within
+on. An accepted start clears bit 63, sets bit 62 and holds the host ports not
+ready for 16 core cycles before the March engines start. If a transfer taken at
+the start edge makes the engine busy within those cycles, the start is withdrawn
+and reported as refused, with no memory touched. The done and fail bits clear
+when the engines start. All 31 macros run March C- in parallel at speed, and the run must end within
 40,000 core cycles of the start. Done and fail bits stay until the next
 accepted start or a core reset.
 
@@ -987,8 +994,9 @@ that samples the new level.
      - in reset
      - first cycles after
    * - ``core_rst_n``
-     - From the second edge that samples it low, ``host_ready``,
-       ``host_cmp_valid`` and ``media_valid`` are 0. Every buffered line,
+     - From the third edge that samples it low, ``host_ready``,
+       ``host_cmp_valid`` and ``media_valid`` are 0, and no transfer is
+       accepted at a later edge of the reset. Every buffered line,
        epoch, count, register and BIST result is lost, and lines or barriers
        accepted before are discarded. A media line cut between its beats is
        discarded by the controller. Acknowledgements are ignored. Register
@@ -1001,7 +1009,7 @@ that samples the new level.
        during the reset is answered once after it. No BIST run starts
        because of the reset, whatever the TAP's start level holds.
    * - ``reg_rst_n``
-     - From the second ``reg_clk`` edge that samples it low, ``cfg_ack``,
+     - From the third ``reg_clk`` edge that samples it low, ``cfg_ack``,
        ``cfg_rdata`` and ``cfg_error`` are 0 and no request is taken. A
        request in flight is never acknowledged, and a write in flight may or
        may not take effect. Traffic, registers and the TAP are unaffected.

@@ -352,7 +352,9 @@ at most:
      - the context table and the line flags are updated
 
 The completion check and the wire from the spine to a partition get one cycle
-each, with no spare. The bound holds when, at the edge that samples the last
+each, with no spare. Every partition port is registered on both sides, and of
+each 1,176 ps cycle the top gets 700 ps from its flop to the partition pin and
+the partition the remaining 476 ps from the pin to its flop. The bound holds when, at the edge that samples the last
 acknowledgement, the epoch is closed and the four banks' flags for its context
 are current. When the close of that same epoch was sent just before and has not
 been echoed yet, the completion waits for the echo. An assertion in the RTL
@@ -418,13 +420,17 @@ constraints, with its reason.
      - held by case analysis
    * - func
      - core_clk 1.176 ns, reg_clk 10 ns, tck 40 ns
-     - ``scan_en`` 0, ``test_mode`` 0, wrapper BIST select 0
+     - ``scan_en`` 0, ``test_mode`` 0
    * - shift
      - core_clk and reg_clk 10 ns, tck 40 ns
      - ``scan_en`` 1, ``test_mode`` 1
    * - mbist
      - core_clk 1.176 ns, reg_clk 10 ns, tck 40 ns
-     - ``scan_en`` 0, ``test_mode`` 0, wrapper BIST select 1
+     - ``scan_en`` 0, ``test_mode`` 0
+
+The SRAM wrappers' BIST select comes from flops, not from a pin, so both of its
+paths are timed in func and mbist alike. The two modes differ in the activity
+that the power runs give them.
 
 Setup uncertainty is 35 ps and hold uncertainty 10 ps in every mode. Setup and
 hold are closed at SS (0.63 V, 100 C) with 5% OCV derates, early and late, and
@@ -643,9 +649,9 @@ March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0) runs on
 all 31 macros: one engine per macro, the seven of each partition under its own
 controller and the top's three under the top controller, all at once on the
 core clock. A March C- pass is 10 operations per word, so the 256-word macros
-set the run at 10 x 256 = 2,560 cycles plus a few cycles of read pipeline and
-of start and result crossing, about 2,600 core cycles against the limit of
-40,000. The start is a level in a TAP data register, taken into the core domain
+set the run at 10 x 256 = 2,560 cycles. With 16 cycles that hold the host
+ports before the engines start and a few cycles of read pipeline and result
+collection, a run takes about 2,600 core cycles against the limit of 40,000. The start is a level in a TAP data register, taken into the core domain
 through a synchronizer. The core acts on its rising edge only and only while the
 engine is idle. While BIST runs, the host ports are not ready and the media port
 is not valid. The last March element leaves every word 0, so the barrier log
