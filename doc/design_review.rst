@@ -30,8 +30,10 @@ model and the cycle model of the specification's Protocol model section.
        applied, and the top uses it only on a match. A close waits for the
        host's earlier writes to reach their input registers. The check runs
        on every context with current flags.
-     - cycle model; ``+test=barriers`` (barrier right after a write to a
-       stalled bank, back-to-back barriers); ``+test=random``
+     - * cycle model
+       * ``+test=barriers`` (barrier right after a write to a stalled bank,
+         back-to-back barriers)
+       * ``+test=random``
    * - R2
      - With ``wake`` 0 after power-up the partitions' root gates stay closed,
        so no synchronous reset acts and ``host_cmp_valid`` is unknown. In
@@ -40,8 +42,9 @@ model and the cycle model of the specification's Protocol model section.
      - The root gate is open while ``wake``, busy, the reset or a BIST run
        is active, with ``scan_en`` as test enable. Every enable gate is open
        during reset.
-     - four-state simulation after reset; ``+test=mbist``;
-       ``+test=resets``
+     - * four-state simulation after reset
+       * ``+test=mbist``
+       * ``+test=resets``
    * - R3
      - After one BIST run the start toggle is 1. A core reset clears the
        core's copy, and two cycles after the reset BIST starts and overwrites
@@ -51,8 +54,8 @@ model and the cycle model of the specification's Protocol model section.
        never sees a reset as an edge, a start is accepted only while the
        engine is idle, and during BIST the host ports are not ready and the
        media port is not valid.
-     - ``+test=mbist`` (start in traffic, TAP reset during BIST);
-       ``+test=resets`` (core reset after BIST)
+     - * ``+test=mbist`` (start in traffic, TAP reset during BIST)
+       * ``+test=resets`` (core reset after BIST)
    * - R4
      - With E counting closed epochs only, a context with eight closed epochs
        opens epoch 8, equal to the oldest modulo 8, and its lines drain ahead
@@ -60,8 +63,9 @@ model and the cycle model of the specification's Protocol model section.
      - high
      - E counts live epochs with the open one, and a barrier that would
        exceed it stalls the host.
-     - ``+test=barriers`` (a context held at E live epochs with slow
-       acknowledgements); message model at E = 2
+     - * ``+test=barriers`` (a context held at E live epochs with slow
+         acknowledgements)
+       * message model at E = 2
    * - R5
      - A repeated acknowledgement frees a reused slot and completes its
        epoch before the line is persistent. One for a free slot drives a
@@ -79,8 +83,8 @@ model and the cycle model of the specification's Protocol model section.
        tracks (70 um), planned 88 um. Crossbar and epoch controller at the
        centre, partition pins at the centre end, u_bank1 MY and u_bank3
        R180, macros out of the wire corridor.
-     - global route of the top with zero overflow; pin-side check of the
-       floorplan in CI
+     - * global route of the top with zero overflow
+       * pin-side check of the floorplan in CI
    * - R7
      - An acknowledgement completes one context's epoch in the same cycle in
        which a close completes an empty epoch of another. With no order
@@ -88,8 +92,10 @@ model and the cycle model of the specification's Protocol model section.
      - high
      - A completion that follows an acknowledgement has strict priority on
        the event bus.
-     - release assertion in the RTL; ``+test=barriers`` (flush of empty
-       domains during acknowledgements); ``+test=random``
+     - * release assertion in the RTL
+       * ``+test=barriers`` (flush of empty domains during
+         acknowledgements)
+       * ``+test=random``
    * - R8
      - Without a write mask a merge needs two reads and two writes, so a host
        rewriting its own line gets a line every four cycles. Continuous
@@ -98,9 +104,10 @@ model and the cycle model of the specification's Protocol model section.
      - high
      - No merges: a hit in the same context takes a new way and the older
        copy leaves first. A waiting drain gets at least one slot in four.
-     - ``+test=burst`` (``host_line_cycles`` at most 2.0);
-       ``+test=same_address`` (a host rewriting one line while another
-       context flushes in the bank); ``+test=workload``
+     - * ``+test=burst`` (``host_line_cycles`` at most 2.0)
+       * ``+test=same_address`` (a host rewriting one line while another
+         context flushes in the bank)
+       * ``+test=workload``
    * - R9
      - A completion record that keeps the barrier's arrival cycle needs a
        read and a write of the single-port log. A flush of 32 empty domains
@@ -125,8 +132,9 @@ model and the cycle model of the specification's Protocol model section.
      - high
      - An event for a context is sent only when all four banks return the
        top's current bit for it.
-     - cycle model (back-to-back events of one context); ``+test=barriers``
-       (close right after a completion of the same context)
+     - * cycle model (back-to-back events of one context)
+       * ``+test=barriers`` (close right after a completion of the same
+         context)
    * - S2
      - A line is sent from slot 5, generation 0, and a core reset clears the
        slots. The slot is reused with generation 0, and the old
@@ -136,8 +144,9 @@ model and the cycle model of the specification's Protocol model section.
      - Before ``core_rst_n`` is released the media controller drops a half
        line and returns or cancels every outstanding acknowledgement. The
        engine ignores acknowledgements during reset.
-     - ``+test=resets`` (reset between media beats, late acknowledgements
-       before release); ``+test=media_errors``
+     - * ``+test=resets`` (reset between media beats, late acknowledgements
+         before release)
+       * ``+test=media_errors``
    * - S3
      - ``core_rst_n`` falls just before a clock edge. The reset reaches
        thousands of synchronous reset and gate enable pins at different
@@ -146,8 +155,9 @@ model and the cycle model of the specification's Protocol model section.
      - high
      - Both edges of each reset pass through two plain flops. All core resets
        and gate enables come from that output and are timed as core paths.
-     - reset synchronizer in the RTL; setup and hold of the reset paths at
-       sign-off; ``+test=resets`` (core reset in mid-traffic)
+     - * reset synchronizer in the RTL
+       * setup and hold of the reset paths at sign-off
+       * ``+test=resets`` (core reset in mid-traffic)
    * - S4
      - A fixed-priority pick can serve other contexts' closed epochs forever
        when they refill higher positions faster than the release, so a
@@ -156,8 +166,9 @@ model and the cycle model of the specification's Protocol model section.
      - high
      - The pick works from a registered batch mask that reloads only when
        empty. The lost host's lines keep their priority.
-     - ``+test=barriers`` (one line at the lowest position while two
-       contexts keep flushing); ``+test=random``
+     - * ``+test=barriers`` (one line at the lowest position while two
+         contexts keep flushing)
+       * ``+test=random``
    * - S5
      - A barrier closes a younger epoch just before the oldest epoch's last
        acknowledgement. Its event changes the sequence bit, and the
@@ -166,8 +177,8 @@ model and the cycle model of the specification's Protocol model section.
      - medium
      - A close of a younger epoch sends no event and keeps the bit. The
        completion event carries the next epoch's closed state.
-     - release assertion in the RTL; ``+test=barriers`` (barrier on a
-       younger epoch during a release)
+     - * release assertion in the RTL
+       * ``+test=barriers`` (barrier on a younger epoch during a release)
    * - S6
      - Three hosts write 1.5 lines a cycle and the media takes 0.5, so the
        peak lasts about 340 cycles. Activity from a long run describes the

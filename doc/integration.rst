@@ -115,15 +115,15 @@ Media controller
 
 The media controller must:
 
-* apply writes to one line address in the order in which it receives them;
+* apply writes to one line address in the order in which it receives them
 * acknowledge each line exactly once, after the edge that transferred its
-  second beat, with at most one acknowledgement a cycle and in any order;
+  second beat, with at most one acknowledgement a cycle and in any order
 * acknowledge only when the line is persistent, because the engine reports the
-  barrier complete on it;
+  barrier complete on it
 * before ``core_rst_n`` is released, discard a line of which only the first
   beat arrived, and give or cancel every outstanding acknowledgement, so that
-  none of a line sent before the reset arrives after it;
-* treat the first beat after a core reset as the start of a new line.
+  none of a line sent before the reset arrives after it
+* treat the first beat after a core reset as the start of a new line
 
 The engine drops and counts an acknowledgement for a slot that does not wait
 for one, or of the wrong generation. It cannot see a repeat that arrives after
@@ -149,11 +149,11 @@ manufacturer field 0. The chip TAP keeps its own IDCODE and boundary-scan
 register, and the block's TAP is reached as a second TAP on the chain:
 
 * ``tck`` and ``tap_tms`` come from the chip TAP pins, or from its TAP
-  selection logic where the chip switches between TAPs;
+  selection logic where the chip switches between TAPs
 * ``tap_tdi`` comes from the chip TAP's TDO path or directly from TDI, and
   ``tap_tdo`` goes back into the chip's TDO multiplexer, sampled on the rising
-  edge of ``tck``;
-* ``trst_n`` as given under Resets.
+  edge of ``tck``
+* ``trst_n`` as given under Resets
 
 ``tap_tdo`` is 0 outside Shift-IR and Shift-DR. Changing the block's IDCODE
 means hardening the top again with a new value.

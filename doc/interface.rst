@@ -274,13 +274,13 @@ Ready
 
 ``host_ready[h]`` is 0 in each of these cases, and 1 otherwise:
 
-* the core is in reset, or in the cycles after it that are given under Resets;
-* memory BIST is running;
+* the core is in reset, or in the cycles after it that are given under Resets
+* memory BIST is running
 * host ``h`` is lost (its link fell) and its drain has not completed, or its
-  link is down;
-* a barrier of host ``h`` waits because its context already has E live epochs;
+  link is down
+* a barrier of host ``h`` waits because its context already has E live epochs
 * the line's bank has no room or the crossbar serves another host (a bank
-  conflict).
+  conflict)
 
 With no bank conflict a port accepts a line every two cycles.
 
@@ -305,10 +305,10 @@ Ordering
 The engine keeps these rules, and each can be checked at the media pins:
 
 * a line of a context is sent (its first beat transferred) only after every
-  line of every earlier epoch of that context has been acknowledged;
+  line of every earlier epoch of that context has been acknowledged
 * every line that is accepted and not dropped is sent exactly once, unless a
-  core reset discards it;
-* lines to one address keep the order given under Where requests meet.
+  core reset discards it
+* lines to one address keep the order given under Where requests meet
 
 Lines of different contexts, and lines of one epoch of one context, leave in
 any order.
@@ -364,21 +364,21 @@ beat. The engine frees the slot on acknowledgement.
 The controller must meet these rules, because the engine cannot check them:
 
 * writes to one line address are applied in the order in which they are
-  received;
+  received
 * a line whose second beat has not arrived when ``core_rst_n`` is asserted is
-  discarded, and the next first beat is the start of a new line;
+  discarded, and the next first beat is the start of a new line
 * before ``core_rst_n`` is released, every outstanding acknowledgement has been
   given or cancelled, so no acknowledgement of a line sent before a core reset
-  arrives after it;
+  arrives after it
 * an acknowledgement is never repeated once its slot could have been given two
-  more lines, because the generation bit then matches again.
+  more lines, because the generation bit then matches again
 
 Acknowledgements that the engine can see to be wrong are dropped and counted in
 ``BAD_ACK_COUNT``:
 
 * an id whose slot does not wait for an acknowledgement, because it is free or
-  its line's second beat was transferred at the same edge or later;
-* an id whose generation differs from the slot's.
+  its line's second beat was transferred at the same edge or later
+* an id whose generation differs from the slot's
 
 A dropped acknowledgement changes no other state.
 
@@ -388,10 +388,10 @@ Register port protocol
 The register port uses a four-phase handshake on ``reg_clk``:
 
 #. the requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
-   ``cfg_wdata`` stable;
-#. the engine raises ``cfg_ack`` with ``cfg_rdata`` and ``cfg_error`` valid;
-#. the requester lowers ``cfg_req``;
-#. the engine lowers ``cfg_ack``, and the next request may start.
+   ``cfg_wdata`` stable
+#. the engine raises ``cfg_ack`` with ``cfg_rdata`` and ``cfg_error`` valid
+#. the requester lowers ``cfg_req``
+#. the engine lowers ``cfg_ack``, and the next request may start
 
 The registers live in the core domain, so each access crosses into it and back.
 An access takes effect at one core edge between the rise of ``cfg_req`` and the
@@ -499,11 +499,11 @@ bits). The layout above is the one at D = 8.
 ``HOST_STATUS`` bits of host h, from bit 4h up, are:
 
 * link up, as the core samples ``host_link_up[h]`` (0 in the first cycle after
-  a core reset);
-* a loss drain runs;
-* a barrier waits for a live epoch;
+  a core reset)
+* a loss drain runs
+* a barrier waits for a live epoch
 * port idle, with no half line, no transfer in the input register and no
-  pending close.
+  pending close
 
 ``CTX_STATUS`` counts live epochs from the oldest incomplete one to the open one
 (1 to E). Its reset value shows one live epoch, the open epoch 0.
@@ -831,8 +831,8 @@ epoch is closed, and the context's new sequence bit. Events are sent for two
 reasons only:
 
 * a completion, which advances the oldest epoch and carries the closed state of
-  the new oldest epoch;
-* a close of the oldest epoch, when the open epoch is the oldest.
+  the new oldest epoch
+* a close of the oldest epoch, when the open epoch is the oldest
 
 A close of a younger epoch sends no event. The sequence bit of a context toggles
 with every event, and the top sends an event for a context only when all four

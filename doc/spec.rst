@@ -270,10 +270,10 @@ Drain pick
 Each bank picks one line a cycle at most, from registered masks, so the pick is
 a priority encoder over flops and nothing more:
 
-#. a line of a lost host (``drain_lost``) that is flushable, lowest index first;
+#. a line of a lost host (``drain_lost``) that is flushable, lowest index first
 #. otherwise a line forced out by a stalled write (a hit of another context or
-   a full set);
-#. otherwise the lowest line in the batch mask.
+   a full set)
+#. otherwise the lowest line in the batch mask
 
 A line is flushable when it is valid, not yet picked, and its epoch is the
 oldest of its context and closed. The batch mask is a register. It is loaded
@@ -294,9 +294,9 @@ carries a context, its oldest incomplete epoch after the event, whether that
 epoch is closed, and the context's new sequence bit. Events are sent only for:
 
 * a completion, which advances the oldest epoch and carries the closed state of
-  the new oldest epoch;
+  the new oldest epoch
 * the close of the oldest epoch, which happens when the open epoch is the
-  oldest.
+  oldest
 
 The close of a younger epoch sends no event and leaves the sequence bit alone.
 The banks learn of it when the completion before it arrives, because that event
@@ -313,9 +313,9 @@ new bit.
 When several events are ready in one cycle, the order is:
 
 #. a completion that follows a media acknowledgement (at most one a cycle,
-   because there is at most one acknowledgement a cycle);
-#. other completions;
-#. closes.
+   because there is at most one acknowledgement a cycle)
+#. other completions
+#. closes
 
 Epoch release
 -------------
@@ -689,10 +689,10 @@ two models, at the smallest size at which requests collide:
 
 * a message model of the hosts, barriers, link loss, banks, staging buffer and
   media acknowledgements in any order, in which a message that a state does not
-  expect is an error;
+  expect is an error
 * a cycle model of the bank pipeline and the drain event bus, with the context
   table, line flags and sequence bits, and only the stalls and bypasses that
-  this note states.
+  this note states
 
 Both check ownership, data, order and deadlock. Their findings, the choices
 their writer had to make, and what each model leaves out are pending and will
