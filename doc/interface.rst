@@ -310,8 +310,8 @@ The engine keeps these rules, and each can be checked at the media pins:
   core reset discards it
 * lines to one address keep the order given under Where requests meet
 
-Lines of different contexts, and lines of one epoch of one context, leave in
-any order.
+Apart from these rules, lines of different contexts, and lines of one epoch of
+one context, leave in any order.
 
 Dropped transfers
 ~~~~~~~~~~~~~~~~~
@@ -892,7 +892,8 @@ accept either order and check only what is stated.
      - The media receives them in the order in which their bank accepted
        them, which the crossbar decides, so the order is free at the pins.
        Each line reaches the media exactly once, and the lines of each host
-       keep that host's order.
+       keep that host's order. A line whose first beat is accepted after
+       another line to that address has been sent always comes after it.
    * - A line that meets a buffered line of another context at one address
      - The new line waits in the bank until the old one has left for the
        staging buffer, and the bank's input stalls meanwhile. The old line is

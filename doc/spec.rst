@@ -267,24 +267,27 @@ The power run measures only inside that window.
 Drain pick
 ----------
 
-Each bank picks one line a cycle at most, from registered masks, so the pick is
-a priority encoder over flops and nothing more:
+A line can leave a bank when it is valid, not yet picked, no older copy of its
+address waits in its set, and either its epoch is the oldest of its context and
+closed, or a stalled write has forced it out. Each bank picks such a line from
+registered masks, so the pick is a priority encoder over flops and nothing
+more:
 
-#. a line of a lost host (``drain_lost``) that is flushable, lowest index first
-#. otherwise a line forced out by a stalled write (a hit of another context or
-   a full set)
+#. the lowest line that belongs to a lost host (``drain_lost``) or was forced
+   out by a stalled write (a hit of another context or a full set)
 #. otherwise the lowest line in the batch mask
 
-A line is flushable when it is valid, not yet picked, and its epoch is the
-oldest of its context and closed. The batch mask is a register. It is loaded
-from the flushable lines when it is empty, and each pick clears its bit. Lines
-that become flushable while a batch is being served wait for the next batch.
-A fixed priority alone could starve a line in a low position for good, when
-higher positions are refilled by other contexts faster than they drain. With
-the batch, a flushable line waits for at most one batch of 128 picks besides
-the lost host's lines and the forced lines that go first. The lost host's
-drain is finite, because the host writes nothing more, and each forced line
-unblocks one stalled write.
+The batch mask is a register. It is loaded with every line that can leave when
+none of the current batch is left, and a line drops out of it when it is
+picked. Lines that become ready while a batch is being served wait for the next
+batch. A fixed priority alone could starve a line in a low position for good,
+when other contexts refill higher positions faster than they drain. With the
+batch, a ready line waits for at most one batch of 128 lines besides the lines
+that go first. The lost host's drain is finite, because the host writes nothing
+more, and each forced line unblocks one stalled write.
+
+A picked line waits for a read slot, and the next pick follows in the cycle
+after that slot is granted, so picks are at least two cycles apart.
 
 Drain event bus
 ---------------
