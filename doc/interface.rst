@@ -278,7 +278,9 @@ Ready
 * memory BIST is running
 * host ``h`` is lost (its link fell) and its drain has not completed, or its
   link is down
-* a barrier of host ``h`` waits because its context already has E live epochs
+* a barrier of host ``h`` has been accepted and its close has not been applied
+  yet, because the host's earlier lines have not all reached their banks or
+  its context already has E live epochs
 * the line's bank has no room or the crossbar serves another host (a bank
   conflict)
 
@@ -911,9 +913,10 @@ accept either order and check only what is stated.
      - The epoch completes with no media traffic and the completion is given,
        in barrier order after any earlier barrier of the context.
    * - Back-to-back barriers of one context
-     - Each closes one epoch and completes in order. A barrier that would
-       make E + 1 live epochs is accepted and then holds the port not ready
-       until the oldest epoch completes.
+     - Each closes one epoch and completes in order. The port takes nothing
+       after a barrier until its close is applied. A barrier that would make
+       E + 1 live epochs is accepted and then holds the port not ready until
+       the oldest epoch completes.
    * - Host loss before a first beat
      - Nothing of the line is taken. Transfers are ignored from the first
        edge that samples the link down until the port is ready again, and
