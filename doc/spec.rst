@@ -110,12 +110,12 @@ Top
   context in flops, the completion check and the drain event bus.
 * Barrier log (``gpf_barrier_log``, one 256x64 SRAM). A barrier record and a
   completion record for each live epoch of each context, each written whole,
-  so that no record needs a read. The register port reads it, and the ordering
-  never waits for it.
+  so that no record needs a read. The register port reads it. A completion
+  never waits for it, and a close waits only behind a completion record.
 * Staging buffer (``gpf_staging``, two 64x256 SRAMs). Sixty-four line slots,
   even slots in one SRAM and odd slots in the other, so that one line can be
   written while another is read. Each slot's address, byte enables, context,
-  state (free, written, sent) and generation bit sit in flops. Lines leave in
+  state (free, reserved, written, sent) and generation bit sit in flops. Lines leave in
   the order in which they arrived. Acknowledgements free slots in any order,
   and each context's count of unacknowledged lines has seven bits, because one
   context can hold all 64 slots.
