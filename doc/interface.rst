@@ -460,14 +460,14 @@ Register map
      - ``CTX_SELECT``
      - RW
      - 0
-     - [4:0] context for ``CTX_STATUS`` (host * D + domain)
+     - [CTX_W-1:0] context for ``CTX_STATUS`` (host * D + domain)
    * - 0x054
      - ``CTX_STATUS``
      - RO
-     - 0x00000010
-     - selected context: [1:0] open epoch, [3:2] oldest epoch, [6:4] live
-       epochs, [13:7] lines in the staging buffer, [14] oldest epoch closed,
-       [15] barrier stalled
+     - 0x00000040
+     - selected context: [2:0] open epoch, [5:3] oldest epoch, [9:6] live
+       epochs, [16:10] lines in the staging buffer, [17] oldest epoch closed,
+       [18] barrier stalled
    * - 0x060
      - ``LOG_INDEX``
      - RW
@@ -494,9 +494,9 @@ Register map
      - 0
      - core cycles since the end of the core reset, wraps at 2\ :sup:`32`
 
-The fields that follow D are ``CONFIG`` [4:0], the width of ``DOMAIN_EN_h``,
-``CTX_SELECT`` (CTX_W bits) and the epoch fields of ``CTX_STATUS`` (EPOCH_W
-bits). The layout above is the one at D = 8.
+Only the widths of ``DOMAIN_EN_h`` (D bits) and ``CTX_SELECT`` (CTX_W bits, 5
+at D = 8) follow D. Every other field keeps its place for D from 4 to 16, and
+epoch numbers narrower than their field are padded with zeros.
 
 ``HOST_STATUS`` bits of host h, from bit 4h up, are:
 
@@ -518,7 +518,7 @@ Barrier log
 -----------
 
 The barrier log holds two 64-bit records for every live epoch of every context,
-at word ``{ctx[4:0], epoch[1:0], kind}``. The barrier record (kind 0) is written
+at word ``{ctx, epoch, kind}``, which is 8 bits for D = 4, 8 and 16. The barrier record (kind 0) is written
 when the close of the epoch is applied. The completion record (kind 1) is
 written when the epoch completes. Each is one whole-word write.
 
@@ -538,12 +538,9 @@ written when the epoch completes. Each is one whole-word write.
    * - [61]
      - cause of the close: 0 barrier, 1 link loss
      - cause of the close
-   * - [60:56]
-     - context
-     - context
-   * - [55:54]
-     - epoch
-     - epoch
+   * - [60:54]
+     - ``{ctx, epoch}``, at D = 8 context [60:56] and epoch [55:54]
+     - ``{ctx, epoch}``
    * - [53:48]
      - 0
      - 0

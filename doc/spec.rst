@@ -298,14 +298,22 @@ epoch is closed, and the context's new sequence bit. Events are sent only for:
 
 * a completion, which advances the oldest epoch and carries the closed state of
   the new oldest epoch
-* the close of the oldest epoch, which happens when the open epoch is the
-  oldest
+* the close of the oldest epoch (the open epoch is the oldest) while some bank
+  flags a line of it
 
 The close of a younger epoch sends no event and leaves the sequence bit alone.
 The banks learn of it when the completion before it arrives, because that event
 carries the closed state of the new oldest epoch. An event for a context that
 waited would otherwise delay the release of the epoch ahead of it by the
 round trip of the event.
+
+A close of the oldest epoch whose flags are current and all clear sends no
+event either. No line of the epoch can reach a bank after its close, so the
+banks never need to know that it closed, and the epoch completes as soon as the
+staging buffer holds no line of it. An event there would hold the completion
+for the event's round trip, which could come just before the last
+acknowledgement and break the release bound below. Leaving it out also halves
+the events of a flush of empty domains.
 
 The sequence bit of a context toggles with each event. The top sends an event
 for a context only when all four banks return its current bit for that context.
@@ -357,12 +365,15 @@ at most:
 The completion check and the wire from the spine to a partition get one cycle
 each, with no spare. Every partition port is registered on both sides, and of
 each 1,176 ps cycle the top gets 700 ps from its flop to the partition pin and
-the partition the remaining 476 ps from the pin to its flop. The bound holds when, at the edge that samples the last
-acknowledgement, the epoch is closed and the four banks' flags for its context
-are current. When the close of that same epoch was sent just before and has not
-been echoed yet, the completion waits for the echo. An assertion in the RTL
-holds the release to six cycles, including when other completions and closes
-are ready in the same cycle.
+the partition the remaining 476 ps from the pin to its flop.
+
+The bound needs the epoch closed and the four banks' flags for its context
+current at the edge that samples the last acknowledgement. A close sends an
+event only while a bank still holds a line of the epoch, and that line takes
+longer to pass the staging buffer and the media and come back acknowledged than
+the event takes to be echoed, so the flags are current by then. An assertion in
+the RTL holds the release to six cycles, including when other completions and
+closes are ready in the same cycle.
 
 Host loss
 ---------
