@@ -831,9 +831,11 @@ reasons only:
 
 * a completion, which advances the oldest epoch and carries the closed state of
   the new oldest epoch
-* a close of the oldest epoch, when the open epoch is the oldest
+* a close of the oldest epoch (the open epoch is the oldest) while some bank
+  flags a line of it
 
-A close of a younger epoch sends no event. The sequence bit of a context toggles
+A close of a younger epoch, or of an oldest epoch that no bank flags, sends no
+event. The sequence bit of a context toggles
 with every event, and the top sends an event for a context only when all four
 banks return the top's current bit for it in ``drain_flag_seq``.
 
