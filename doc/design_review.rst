@@ -176,7 +176,8 @@ model and the cycle model of the specification's Protocol model section.
        cycles instead of six.
      - medium
      - A close of a younger epoch sends no event and keeps the bit. The
-       completion event carries the next epoch's closed state.
+       completion event carries the next epoch's closed state. A close of
+       the oldest epoch that no bank flags sends no event either.
      - * release assertion in the RTL
        * ``+test=barriers`` (barrier on a younger epoch during a release)
    * - S6

@@ -503,7 +503,8 @@ epoch numbers narrower than their field are padded with zeros.
 * link up, as the core samples ``host_link_up[h]`` (0 in the first cycle after
   a core reset)
 * a loss drain runs
-* a barrier waits for a live epoch
+* a barrier's close is offered and not yet taken, mostly because its context
+  has E live epochs
 * port idle, with no half line, no transfer in the input register and no
   pending close
 
