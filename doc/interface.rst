@@ -948,7 +948,8 @@ accept either order and check only what is stated.
      - A line or barrier is judged by the enables when its first beat is
        accepted. Lines already buffered, open epochs and pending completions
        of a disabled domain are kept and behave as before. Its open epoch can
-       only be closed again after it is enabled, or by a link loss.
+       then be closed only by a barrier after the domain is enabled again, or
+       by a link loss.
    * - Duplicate media acknowledgement
      - Dropped and counted, so the slot's new line (the generation has
        toggled) is not freed.
@@ -1007,11 +1008,13 @@ that samples the new level.
        requests wait, and the TAP works.
      - No transfer is accepted at the first two edges that sample the reset
        high. ``host_ready`` rises within 16 core cycles of the first for a
-       host whose link is up. A transfer offered in the first cycle after the reset is
-       taken when ready rises. Each context has epoch 0 open, generation bits
-       are 0, and registers hold their reset values. A register request made
-       during the reset is answered once after it. No BIST run starts
-       because of the reset, whatever the TAP's start level holds.
+       host whose link is up. A transfer offered in the first cycle after
+       the reset is taken when ready rises. Each context has epoch 0 open,
+       generation bits are 0, and registers hold their reset values. A
+       register request in flight or made during the reset is answered once,
+       after the reset, and a write answered then takes effect after the
+       reset. No BIST run starts because of the reset, whatever the TAP's
+       start level holds.
    * - ``reg_rst_n``
      - From the third ``reg_clk`` edge that samples it low, ``cfg_ack``,
        ``cfg_rdata`` and ``cfg_error`` are 0 and no request is taken. A
