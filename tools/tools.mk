@@ -1,0 +1,78 @@
+# SYNTHESIS, PLACE AND ROUTE, EQUIVALENCE AND SIMULATION TOOLS
+
+SYNTH_EXE   ?= gatesyn
+PNR_EXE     ?= /usr/local/bin/laypnr
+EQUIV_EXE   ?= eqcheck
+SIM_EXE     ?= poppy
+PICTURE_EXE ?= openroad
+
+SYNTH_THREADS ?= 4
+FLOW_THREADS  ?= 4
+ASAP7_DIR     ?= $(FLOW_HOME)/platforms/asap7
+
+# Files of a level's design description, as a list of words.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# SYNTHESIS
+# $(call synthesize,TOP,FILES,SDC,OUT,VT,MACROS,BLACKBOXES)
+define synthesize
+	mkdir -p $(4)
+	$(SYNTH_EXE) tools/synth.tcl top $(1) files '$(2)' sdc $(3) out $(4) \
+	  libdir $(ASAP7_DIR)/lib/NLDM lefdir $(ASAP7_DIR)/lef vt '$(5)' macros '$(6)' \
+	  blackbox '$(7)' threads $(SYNTH_THREADS) > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(4)/synth.log
+endef
+
+# PLACE AND ROUTE
+# The stock flow of the kit runs with the router as its engine. The netlist and SDC go in as
+# the flow's synthesis results, and -o keeps the flow from making them again.
+# $(call run_flow,LEVEL,CONFIG,NETLIST,SDC,WORK,TARGETS)
+flow_results = $(abspath $(2))/results/asap7/$(1)/base
+define run_flow
+	mkdir -p $(call flow_results,$(1),$(5))
+	cp -p $(3) $(call flow_results,$(1),$(5))/1_2_yosys.v
+	cp -p $(4) $(call flow_results,$(1),$(5))/1_2_yosys.sdc
+	$(MAKE) --no-print-directory -C $(5) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(2)) \
+	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+	  -o $(call flow_results,$(1),$(5))/1_2_yosys.v -o $(call flow_results,$(1),$(5))/1_2_yosys.sdc $(6)
+endef
+
+# PICTURES
+# The router draws no picture, so the placed DEF goes through OpenROAD's viewer.
+# $(call draw,SCRIPT,DEF,PNG,LEFS)
+define draw
+	QT_QPA_PLATFORM=offscreen DEF=$(2) PNG=$(3) LEFS='$(4)' $(PICTURE_EXE) -exit -no_init $(1) > $(3).log 2>&1
+endef
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the
+# real folder with its inputs one below. Scan is held off, and the scan outputs, which the
+# RTL ties low, come off both designs.
+# $(call prove,TOP,FILES,NETLIST,STAGES,OUT,VT,MACROS,CLOCKS)
+equiv_libs = $(foreach vt,$(2),$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(foreach macro,$(1),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+define prove
+	rm -rf $(5) && mkdir -p $(5)/in
+	$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(call equiv_libs,$(7),$(6)),--lib $(lib)) --remove-port scan_out \
+	  --findings $(5)/in/$(1)_ref.found -o $(5)/in/$(1)_ref.v $(2) > $(5)/ref.log 2>&1
+	python3 tools/remove_ports.py $(3) $(5)/in/$(1).v scan_out
+	cp -r $(4) $(5)/in/stages
+	sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(FLOW_THREADS)|' \
+	  -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(call equiv_libs,$(7),$(6)),'$(lib)'))|" \
+	  -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(8),'$(clock)'))|" tools/eqcheck.yaml > $(5)/job.yaml
+	cd $$(realpath $(5)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' equiv.log; exit $$status
+endef
+comma := ,
+space := $(subst ,, )
+
+# CI CHECKS OF A PLACED LEVEL
+# The router's run record fails on an unclocked register, an unconstrained endpoint, a
+# broken supply or an illegal macro, and --no-guess stops at a constraint that matches nothing.
+# $(call check_placed,DB,SDC,VT,MACROS,RECORD)
+define check_placed
+	LIBS='$(call equiv_libs,$(4),$(3))' DB=$(1) SDC=$(2) \
+	  $(PNR_EXE) -exit --run-record $(5) --no-guess tools/ci_check.tcl > $(5:.json=.log) 2>&1 \
+	  || { grep -E 'ERROR|fail' $(5:.json=.log); exit 1; }
+	grep 'The run ends' $(5:.json=.log)
+endef
