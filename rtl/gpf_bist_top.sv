@@ -52,7 +52,7 @@ module gpf_bist_top
     start_reference <= start_sync;
   end
 
-  assign start_rise = start_sync && !start_reference && !core_rst;
+  assign start_rise = start_sync && !start_reference;
 
   // RUN CONTROL
   // An accepted start first holds bist_running high for SETTLE_CYCLES, which stops the
