@@ -31,9 +31,9 @@ module gpf_bist_top
   localparam int LOG_MACRO = BANKS * BANK_MACROS;
 
   // START EDGE
-  // The synchronizer and the reference have no reset of their own. The reference
-  // follows the synchronized level during core_rst, so a reset alone never looks
-  // like a rising edge, whatever the TAP holds.
+  // The synchronizer and the reference flop have no reset, and the reference always
+  // follows the synchronized level. A core reset alone therefore never makes an edge,
+  // whatever level the TAP holds.
   logic start_sync;
   logic start_reference;
   logic start_rise;
