@@ -136,8 +136,9 @@ The register requester uses the four-phase handshake on ``reg_clk``: raise
 ``cfg_req`` with the fields stable, wait for ``cfg_ack``, lower ``cfg_req``,
 and wait for ``cfg_ack`` to fall before the next request. Read data and the
 error bit are valid while ``cfg_ack`` is 1. Each access crosses into the core
-domain and back through two-flop synchronizers, so it takes a few ``reg_clk``
-cycles. A request made while the core is in reset is answered after the reset
+domain and back through two-flop synchronizers. Counted from the RTL, an
+access takes about five ``reg_clk`` cycles and three core cycles, plus the time
+the core takes to answer, which is longest for a barrier log read. A request made while the core is in reset is answered after the reset
 ends.
 
 Chip TAP

@@ -767,7 +767,7 @@ Widths are given for D = 8 (CONTEXTS = 32, CTX_W = 5, EPOCH_W = 2).
    * - ``ret_evict``
      - 1
      - out
-     - the line was forced out early, both beats
+     - the line was forced out before its epoch closed, both beats
    * - ``bist_start``
      - 1
      - in
@@ -819,8 +819,9 @@ A line is two beats on consecutive cycles, ``xbar_beat`` 0 then 1. The address,
 set, context and epoch are valid with beat 0. After a reset the top holds four
 line credits for each bank (BANK_CREDITS). It sends a line only while it holds
 a credit and spends one per line. The bank pulses ``xbar_credit`` once for every
-line that leaves its input buffer, and it must sustain one line every two
-cycles when no line stalls.
+line that leaves its input buffer, in the first cycle of the line's write slot,
+and a credit can be used again from the next cycle. The bank sustains one line
+every two cycles when no line stalls.
 
 Drain events and flags (``drain_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -858,7 +859,9 @@ Line return (``ret_``)
 grants it with a one-cycle ``ret_grant`` in cycle g, only when it has a staging
 slot and a staging write cycle for the line. The bank drives beat 0 in cycle
 g+2 and beat 1 in cycle g+3, with ``ret_addr``, ``ret_ctx`` and ``ret_evict`` on
-both.
+both. ``ret_req`` still reads 1 in cycle g+1, so the top must not grant the same
+bank again in g+1. The bank can read its next line into the return buffer from
+g+2, so one bank returns at most one line every six cycles.
 
 No line may be missing from both counts at once. The bank keeps the line in
 ``drain_flag`` until the edge that ends cycle g+3, so its registered flag can
