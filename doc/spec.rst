@@ -668,7 +668,7 @@ ports before the engines start and a few cycles of read pipeline and result
 collection, a run takes about 2,600 core cycles against the limit of 40,000.
 The unit testbench of the BIST controller, with a model of the banks, gives
 2,564 cycles for one 256-word engine and 2,591 core cycles for a whole run. The
-figure of the engine itself comes from the top-level testbench. The start is a level in a TAP data register, taken into the core domain
+top-level testbench measures the run on the whole engine. The start is a level in a TAP data register, taken into the core domain
 through a synchronizer. The core acts on its rising edge only and only while the
 engine is idle. While BIST runs, the host ports are not ready and the media port
 is not valid. The last March element leaves every word 0, so the barrier log
