@@ -7,15 +7,17 @@ export TMPDIR ?= /tmp
 BUILD := build
 
 -include tools/tools.mk
+-include tools/poppy_bench.mk
 -include tb/bench.mk
 -include flow/gpf_bank/bank.mk
 -include flow/gpf_top/top.mk
 
-.PHONY: help model lint ci signoff clean
+.PHONY: help model lint unit ci signoff clean
 
 help:
 	@echo "make lint       Verilator lint of the RTL"
 	@echo "make bench      every testbench run of design.json in Verilator"
+	@echo "make unit       the unit testbenches of tb/unit"
 	@echo "make model      Murphi models of the ordering protocol (outside CI)"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    every level from RTL to GDS, then the sign-off command and the project's own checks"
@@ -24,6 +26,19 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module gpf_top $(RTL_FILES) sim/*.v
+
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+UNIT_THREADS ?= 2
+
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+unit-%:
+	mkdir -p $(BUILD)/unit/$*
+	verilator --binary --timing --assert -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir $(CURDIR)/$(BUILD)/unit/$* --top-module $* $(RTL_FILES) sim/*.v tb/unit/$*.sv >$(BUILD)/unit/$*/build.log 2>&1 \
+	  || { tail -20 $(BUILD)/unit/$*/build.log; exit 1; }
+	$(BUILD)/unit/$*/V$* >$(BUILD)/unit/$*/run.log 2>&1; status=$$?; tail -3 $(BUILD)/unit/$*/run.log; \
+	  test $$status -eq 0 && test "$$(tail -1 $(BUILD)/unit/$*/run.log)" = "BENCH PASS"
 
 model:
 	$(MAKE) -C model
