@@ -460,10 +460,10 @@ module gpf_bank
 
   // BUSY FLAG
   // Raised one cycle after wake, so that the clock keeps running in the cycle after a
-  // transfer lands in the pin registers.
+  // transfer lands in the pin registers. It leaves reset set for the same reason.
   always_ff @(posedge bank_clk) begin
     if (rst) begin
-      busy <= 1'b0;
+      busy <= 1'b1;
     end else begin
       busy <= wake_q || input_busy || lookup_busy || slots_busy || pick_busy || any_valid || lines_busy || return_busy || flags_busy || bist_start_q || bist_running || status_busy;
     end

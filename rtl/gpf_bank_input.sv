@@ -59,14 +59,11 @@ module gpf_bank_input
   logic [EPOCH_W-1:0]   in_epoch;
   logic                 in_clk;
 
+  // The valid register takes no reset, so that a beat that the top drives in the bank's
+  // last reset cycle is kept. The bank leaves reset a cycle after the top's own logic.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      in_valid <= 1'b0;
-      in_beat <= 1'b0;
-    end else begin
-      in_valid <= xbar_valid;
-      in_beat <= xbar_beat;
-    end
+    in_valid <= xbar_valid;
+    in_beat <= xbar_beat;
   end
 
   gpf_clock_gate u_in_gate (
