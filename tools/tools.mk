@@ -25,7 +25,8 @@ endef
 
 # PLACE AND ROUTE
 # The stock flow of the kit runs with the router as its engine. The netlist and SDC go in as
-# the flow's synthesis results, and -o keeps the flow from making them again.
+# the flow's synthesis results, and -o, with the paths as the flow names them, keeps the flow
+# from making them again.
 # $(call run_flow,LEVEL,CONFIG,NETLIST,SDC,WORK,TARGETS)
 flow_results = $(abspath $(2))/results/asap7/$(1)/base
 define run_flow
@@ -33,8 +34,8 @@ define run_flow
 	cp -p $(3) $(call flow_results,$(1),$(5))/1_2_yosys.v
 	cp -p $(4) $(call flow_results,$(1),$(5))/1_2_yosys.sdc
 	$(MAKE) --no-print-directory -C $(5) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(2)) \
-	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
-	  -o $(call flow_results,$(1),$(5))/1_2_yosys.v -o $(call flow_results,$(1),$(5))/1_2_yosys.sdc $(6)
+	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(abspath $(3)) \
+	  -o results/asap7/$(1)/base/1_2_yosys.v -o results/asap7/$(1)/base/1_2_yosys.sdc $(6)
 endef
 
 # PICTURES
