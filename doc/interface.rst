@@ -272,7 +272,7 @@ a fifth line in one set waits for a way.
 Ready
 ~~~~~
 
-``host_ready[h]`` is 0 in each of these cases, and 1 otherwise:
+``host_ready[h]`` is 0 while any of these holds, and 1 otherwise:
 
 * the core is in reset, or in the cycles after it that are given under Resets
 * memory BIST is running
@@ -284,7 +284,9 @@ Ready
 * the line's bank has no room or the crossbar serves another host (a bank
   conflict)
 
-With no bank conflict a port accepts a line every two cycles.
+``host_ready`` comes from a flop, so it can fall one cycle after a case begins.
+The port then holds the one transfer that it took in that cycle, and no
+transfer is lost. With no bank conflict a port accepts a line every two cycles.
 
 Completions
 ~~~~~~~~~~~
@@ -333,7 +335,8 @@ A dropped transfer is accepted (``host_ready`` is 1) and then discarded.
      - none; a dropped barrier gets no completion
    * - barrier while a first beat is held
      - ``PROTO_ERR_COUNT`` + 1
-     - the half line is dropped and the barrier takes effect
+     - the half line is dropped and the barrier takes effect, or is dropped
+       and counted in ``DROP_COUNT_h`` too if its domain is disabled
    * - first beat while a first beat is held (``host_last`` = 0 twice)
      - ``PROTO_ERR_COUNT`` + 1
      - the held half line is dropped and the new beat is held as a first beat
@@ -916,10 +919,10 @@ accept either order and check only what is stated.
      - The epoch completes with no media traffic and the completion is given,
        in barrier order after any earlier barrier of the context.
    * - Back-to-back barriers of one context
-     - Each closes one epoch and completes in order. The port takes nothing
-       after a barrier until its close is applied. A barrier that would make
-       E + 1 live epochs is accepted and then holds the port not ready until
-       the oldest epoch completes.
+     - Each closes one epoch and completes in order. After a barrier the port
+       accepts at most one more transfer until the barrier's close is
+       applied. A barrier that would make E + 1 live epochs is accepted and
+       then holds the port not ready until the oldest epoch completes.
    * - Host loss before a first beat
      - Nothing of the line is taken. Transfers are ignored from the first
        edge that samples the link down until the port is ready again, and
