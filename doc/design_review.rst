@@ -6,7 +6,8 @@ and the plan alone. The first review gave ten findings (R1 to R10) and the
 second six cases (S1 to S6). Each was worked through the plan again, every one
 held, and none was found wrong. The fixes are part of the specification.
 
-Bench runs are named by their plusarg. The two Murphi models are the message
+Bench runs are named by their plusarg, and a directed case that the testbench
+does not hold yet is marked as to be added. The two Murphi models are the message
 model and the cycle model of the specification's Protocol model section.
 
 .. list-table::
@@ -115,7 +116,8 @@ model and the cycle model of the specification's Protocol model section.
      - medium
      - Two records per live epoch, each one whole-word write. E is the
        largest power of two with 8·D·E ≤ 256.
-     - ``+test=registers`` (repeated flushes of all domains with log reads)
+     - ``+test=barriers`` (repeated flushes of empty domains, with the log
+       records read back)
    * - R10
      - Staging metadata, host input flops and the crossbar's output rank pass
        19,000 top cells before any control logic, and D cannot pull it back.
@@ -134,7 +136,7 @@ model and the cycle model of the specification's Protocol model section.
        top's current bit for it.
      - * cycle model (back-to-back events of one context)
        * ``+test=barriers`` (close right after a completion of the same
-         context)
+         context, to be added)
    * - S2
      - A line is sent from slot 5, generation 0, and a core reset clears the
        slots. The slot is reused with generation 0, and the old
@@ -167,7 +169,7 @@ model and the cycle model of the specification's Protocol model section.
      - The pick works from a registered batch mask that reloads only when
        empty. The lost host's lines keep their priority.
      - * ``+test=barriers`` (one line at the lowest position while two
-         contexts keep flushing)
+         contexts keep flushing, to be added)
        * ``+test=random``
    * - S5
      - A barrier closes a younger epoch just before the oldest epoch's last
@@ -179,7 +181,8 @@ model and the cycle model of the specification's Protocol model section.
        completion event carries the next epoch's closed state. A close of
        the oldest epoch that no bank flags sends no event either.
      - * release assertion in the RTL
-       * ``+test=barriers`` (barrier on a younger epoch during a release)
+       * ``+test=barriers`` (barrier on a younger epoch during a release, to
+         be added)
    * - S6
      - Three hosts write 1.5 lines a cycle and the media takes 0.5, so the
        peak lasts about 340 cycles. Activity from a long run describes the
