@@ -26,13 +26,18 @@ endef
 # PLACE AND ROUTE
 # The stock flow of the kit runs with the router as its engine. The netlist and SDC go in as
 # the flow's synthesis results, and -o, with the paths as the flow names them, keeps the flow
-# from making them again.
+# from making them again. Since -o also hides their changes from later stages, a new netlist
+# or SDC removes the first database, and the flow starts again from there.
 # $(call run_flow,LEVEL,CONFIG,NETLIST,SDC,WORK,TARGETS)
 flow_results = $(abspath $(2))/results/asap7/$(1)/base
 define run_flow
 	mkdir -p $(call flow_results,$(1),$(5))
-	cp -p $(3) $(call flow_results,$(1),$(5))/1_2_yosys.v
-	cp -p $(4) $(call flow_results,$(1),$(5))/1_2_yosys.sdc
+	for pair in $(3):1_2_yosys.v $(4):1_2_yosys.sdc; do \
+	  if ! cmp -s $${pair%%:*} $(call flow_results,$(1),$(5))/$${pair##*:}; then \
+	    cp $${pair%%:*} $(call flow_results,$(1),$(5))/$${pair##*:}; \
+	    rm -f $(call flow_results,$(1),$(5))/1_synth.odb; \
+	  fi; \
+	done
 	$(MAKE) --no-print-directory -C $(5) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(2)) \
 	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(abspath $(3)) \
 	  -o results/asap7/$(1)/base/1_2_yosys.v -o results/asap7/$(1)/base/1_2_yosys.sdc $(6)
@@ -42,7 +47,8 @@ endef
 # The router draws no picture, so the placed DEF goes through OpenROAD's viewer.
 # $(call draw,SCRIPT,DEF,PNG,LEFS)
 define draw
-	QT_QPA_PLATFORM=offscreen DEF=$(2) PNG=$(3) LEFS='$(4)' $(PICTURE_EXE) -exit -no_init $(1) > $(3).log 2>&1
+	mkdir -p $(dir $(3))
+	QT_QPA_PLATFORM=offscreen DEF=$(2) PNG=$(3) LEFS='$(4)' $(PICTURE_EXE) -exit -no_init $(1) > $(BUILD)/$(notdir $(3)).log 2>&1
 endef
 
 # EQUIVALENCE
