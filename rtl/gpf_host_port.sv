@@ -135,6 +135,7 @@ module gpf_host_port
   logic                       hold1_free_next;
   logic                       kept_leaves;
   logic                       any_leaves;
+  logic                       barrier_taken;
   logic                       ready_next;
 
   // PIN REGISTERS
@@ -380,7 +381,7 @@ module gpf_host_port
   // READY
 
   // Ready is a flop, so it is set one cycle ahead. It is 1 only if whatever the input
-  // register holds in the next cycle can leave it at the end of that cycle; the input
+  // register holds in the next cycle can leave it at the end of that cycle, and the input
   // register is then the skid entry for a transfer that ready could not stop.
   assign hold1_free_next = ~hold1_busy_next | send0;
   assign any_leaves = ~line_wait_next & (~half_next | hold1_free_next);
@@ -394,7 +395,10 @@ module gpf_host_port
     end
   end
 
-  assign ready_next = ~rst_early & ~bist_block & link_q & (state_next == PORT_RUN) & ~pend_next
+  // A barrier at the pins lowers ready at once, so that nothing is taken behind it
+  // while its context may already hold E live epochs.
+  assign barrier_taken = host_valid & host_ready & host_barrier;
+  assign ready_next = ~rst_early & ~bist_block & link_q & (state_next == PORT_RUN) & ~pend_next & ~barrier_taken
                     & (in_keep ? kept_leaves : (~host_ready | any_leaves));
 
   always_ff @(posedge clk) begin
