@@ -39,6 +39,12 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
+if {$mode eq "flow"} {
+  # Scan enable changes only between shift cycles at 100 MHz, so its tree gets eight core
+  # periods (9.4 ns) for setup, and hold stays on the launching edge.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
+}
 
 # PORT LOADS AND DRIVERS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
