@@ -1,0 +1,46 @@
+# BANK PARTITION: SYNTHESIS, PLACEMENT AND CI
+
+BANK_DESIGN  := designs/gpf_bank.json
+BANK_FILES    = $(call design_files,$(BANK_DESIGN))
+BANK_SDC     := constraints/gpf_bank.sdc
+BANK_CONFIG  := flow/gpf_bank/config.mk
+BANK_BUILD   := $(BUILD)/gpf_bank
+BANK_SYNTH   := $(BANK_BUILD)/synth
+BANK_NETLIST := $(BANK_SYNTH)/gpf_bank.v
+BANK_MACROS  := fakeram_256x128 fakeram_32x46 fakeram7_128x64
+BANK_VT      := $(shell sed -n 's/^export ASAP7_USE_VT *?= *//p' $(BANK_CONFIG))
+BANK_FLOW    := $(BANK_BUILD)/flow
+BANK_RESULTS  = $(call flow_results,gpf_bank,$(BANK_FLOW))
+ASAP7_LEFS    = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(BANK_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(foreach macro,$(BANK_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
+
+.PHONY: bank-synth bank-place bank-global bank-check bank-equiv bank-early bank-ci bank-picture
+
+# SYNTHESIS
+bank-synth: $(BANK_NETLIST)
+
+$(BANK_NETLIST): $(BANK_FILES) $(BANK_SDC) tools/synth.tcl
+	$(call synthesize,gpf_bank,$(BANK_FILES),$(BANK_SDC),$(BANK_SYNTH),$(BANK_VT),$(BANK_MACROS))
+
+# PLACEMENT
+bank-global: $(BANK_NETLIST)
+	$(call run_flow,gpf_bank,$(BANK_CONFIG),$(BANK_NETLIST),$(BANK_SDC),$(BANK_FLOW),3_3_place_gp)
+
+bank-place: $(BANK_NETLIST)
+	$(call run_flow,gpf_bank,$(BANK_CONFIG),$(BANK_NETLIST),$(BANK_SDC),$(BANK_FLOW),place)
+
+bank-picture:
+	$(call draw,flow/common/picture.tcl,$(BANK_RESULTS)/3_place.def,runs/gpf_bank/placed.png,$(ASAP7_LEFS))
+
+# CI: CHECKS, EQUIVALENCE AND EARLY SIGN-OFF AFTER GLOBAL PLACEMENT
+bank-check: bank-global
+	$(call check_placed,$(BANK_RESULTS)/3_3_place_gp.odb,$(BANK_SDC),$(BANK_VT),$(BANK_MACROS),$(BANK_BUILD)/ci_check.json)
+
+bank-equiv: bank-global
+	$(call prove,gpf_bank,$(BANK_FILES),$(BANK_RESULTS)/3_3_place_gp.v,$(BANK_SYNTH)/stages,$(BANK_BUILD)/equiv,$(BANK_VT),$(BANK_MACROS),core_clk)
+
+bank-early: bank-global
+	signoff run -j $(FLOW_THREADS) signoff/gpf_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff_early/gpf_bank
+
+bank-ci: bank-check bank-equiv bank-early
