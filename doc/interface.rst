@@ -284,9 +284,11 @@ Ready
 * the line's bank has no room or the crossbar serves another host (a bank
   conflict)
 
-``host_ready`` comes from a flop, so it can fall one cycle after a case begins.
-The port then holds the one transfer that it took in that cycle, and no
-transfer is lost. With no bank conflict a port accepts a line every two cycles.
+``host_ready`` comes from a flop. A transfer that the port takes as one of
+these cases begins is held until it can go on, so no accepted transfer is lost,
+and from the edge that takes a barrier nothing more is taken until the
+barrier's close is applied. With no bank conflict a port accepts a line every
+two cycles.
 
 Completions
 ~~~~~~~~~~~
@@ -920,8 +922,7 @@ accept either order and check only what is stated.
        in barrier order after any earlier barrier of the context.
    * - Back-to-back barriers of one context
      - Each closes one epoch and completes in order. After a barrier the port
-       accepts at most one more transfer until the barrier's close is
-       applied. A barrier that would make E + 1 live epochs is accepted and
+       takes nothing until the barrier's close is applied. A barrier that would make E + 1 live epochs is accepted and
        then holds the port not ready until the oldest epoch completes.
    * - Host loss before a first beat
      - Nothing of the line is taken. Transfers are ignored from the first
