@@ -533,43 +533,58 @@ enable SRAMs sit along the spine-facing edge, next to the lookup stage.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
+The plan's estimate gave the outline before any RTL existed. The first
+synthesis of the bank (31,314 cells, 7,367 of them flops) replaced its cell
+area, and the outline now follows from it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 14 26
+   :widths: 40 20 10 15 15
 
    * - item
      - size (um)
      - count
-     - area (um²)
+     - estimate (um²)
+     - synthesis (um²)
    * - data SRAM, 256x128
      - 16.72 x 84.0
      - 2
+     - 2,808.96
      - 2,808.96
    * - tag SRAM, 32x46
      - 6.08 x 11.2
      - 4
      - 272.38
+     - 272.38
    * - byte enable SRAM, 128x64
      - 16.72 x 21.6
      - 1
      - 361.15
-   * - macros
-     -
-     -
-     - 3,442.50
-   * - cells, 24,000 at a mean of 0.133 um²
+     - 361.15
+   * - standard cells
      -
      -
      - 3,200
+     - 4,317
+   * - tap cells
+     -
+     -
+     -
+     - 76
    * - core at 52% utilization
      -
      -
      - 12,774
+     - 15,068
 
-A 3:2 outline of 12,774 um² has a height of √(12,774 / 1.5) = 92.3 um and a
-width of 138.4 um. Tap cells add well under 1% and are counted in the
-utilization. The data SRAMs (84.0 um) leave 8.3 um of the height for their
-halos and the rows above and below them.
+The estimate took 24,000 cells at a mean of 0.133 um². A 3:2 core of A um² is
+√(A / 1.5) high and 1.5 times that wide, so the estimate gave 138.4 x 92.3 um
+and the synthesis gives 150.3 x 100.2 um. On the row and site grid the core is
+150.12 x 100.44 um (15,078 um²), inside a partition of 152.28 x 101.52 um that
+leaves 1.08 um at the sides and 0.54 um at the top and bottom. The data SRAMs
+(84.0 um) leave 16.4 um of the core height for their halos and the rows above
+and below them. Scan flops add about 540 um² of cells after the swap, which
+raises the utilization to about 55.5%.
 
 Spine
 ~~~~~
@@ -604,9 +619,11 @@ track grid. No crossbar or return wire uses it. The south channel carries the
 on M5 and M7, which give about 220 places at 60% in 10 um. The top also routes
 over the partitions on M7.
 
-The die is then about (2 x 138.4 + 10) x (2 x 92.3 + 88) = 286.8 x 272.6 um,
-78,200 um². These figures are estimates until the first synthesis fixes the
-cell area. The outline joins the limits at RTL freeze.
+The die is then (2 x 152.28 + 10) x (2 x 101.52 + 88) = 314.6 x 291.0 um,
+91,550 um², where the plan's estimate gave 286.8 x 272.6 um. The spine's 88 um
+is not changed by the synthesis, and the top's cells and three SRAMs are
+expected to use under half of the spine's 27,700 um². The figures hold until the top's own
+synthesis is recorded, and the outline joins the limits at RTL freeze.
 
 Partitions route on M1 to M6. The top routes signals up to M7, which passes over
 the partitions, and M8 and M9 carry power only.
@@ -615,7 +632,7 @@ Power
 -----
 
 Bumps sit on a 50 um grid over the whole block, VDD and VSS in a checkerboard,
-about 6 x 5 = 30 bumps over the die estimated above. The top grid runs M9 and M8
+about 6 x 6 = 36 bumps over the die given above. The top grid runs M9 and M8
 straps under the bumps and M7 straps down to the partitions' M6 power pins, with
 the M1 rails and M2, M5 and M6 straps in the spine. Each partition has its own
 grid up to M6.
@@ -692,7 +709,11 @@ of two with 8·D·E ≤ 256: E = 8 at D = 4, 4 at D = 8 and 2 at D = 16.
 
 The first synthesis counts the cells of each level. D is then set to come
 nearest 113,000 placed cells in all, and the estimate of 24,000 per partition
-and 17,000 at the top is split again from the counts. The top holds about 7,500
+and 17,000 at the top is split again from the counts. At D = 8 the bank came
+out at 31,314 cells, 30% over its share, with most of its flops in the input
+slots (2,892), the line state (2,062) and the per-context flags (1,104). Four
+such partitions already hold 125,000 cells, so the choice of D and the new
+split wait for the top's count in the run table. The top holds about 7,500
 flops of staging metadata besides about 1,400 host input flops and the
 crossbar's output rank, so it is likely to come out above 17,000 cells, while D
 moves mostly the partitions' state.
