@@ -722,8 +722,8 @@ Protocol model
 --------------
 
 The ordering rules and the drain event bus are model-checked in Murphi before
-the RTL of the epoch controller and the bank line state is written. There are
-two models, at the smallest size at which requests collide:
+the RTL of the epoch controller and the bank line state is settled. There are
+two models, each at the smallest size at which requests collide:
 
 * a message model of the hosts, barriers, link loss, banks, staging buffer and
   media acknowledgements in any order, in which a message that a state does not
@@ -732,9 +732,16 @@ two models, at the smallest size at which requests collide:
   table, line flags and sequence bits, and only the stalls and bypasses that
   this note states
 
-Both check ownership, data, order and deadlock. Their findings, the choices
-their writer had to make, and what each model leaves out are pending and will
-be entered here. Each counterexample becomes a testbench case.
+Both check ownership (each line is in exactly one place), data (the line that
+reaches the media is the one written), order (the epoch rule and the
+same-address rule) and deadlock (every barrier completes). The cycle model
+also holds the epoch release to six cycles. Each fix of the design review can
+be turned off in the models, which must then show the failure that the fix
+prevents.
+
+The findings of the models, every choice their writer had to make, and what
+each model leaves out are pending. They will be entered here when the models
+run, and each counterexample becomes a testbench case.
 
 Risks
 -----
