@@ -22,7 +22,7 @@ Clocks
    * - ``core_clk``
      - 850 MHz (1.176 ns)
      - 100 MHz
-     - also runs BIST at 850 MHz; must run during and after a core reset
+     - also clocks BIST at 850 MHz, and must run during a core reset
    * - ``reg_clk``
      - 100 MHz (10 ns)
      - 100 MHz
@@ -61,8 +61,8 @@ Resets
        in Test-Logic-Reset.
 
 The three resets are independent and can be applied in any order. A reset of
-one domain leaves the others working. The host ports become ready within 16 core
-cycles of the core reset's release for every host whose link is up.
+one domain leaves the others working, and the engine interface note gives what
+each port does during and after each reset.
 
 Port timing budgets
 -------------------
@@ -99,12 +99,13 @@ driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
      - 20 ns
      - 20 ns
      - south
-   * - ``scan_*``, ``test_mode``
-     - shift mode, 10 ns
-     - from the shift constraints
-     - from the shift constraints
+   * - ``scan_in``, ``scan_out``
+     - core_clk at 10 ns in shift
+     - 5 ns
+     - 5 ns
      - south
 
+``scan_en`` and ``test_mode`` are held static in each mode and have no budget.
 ``tap_tdo`` is launched on the falling edge of ``tck``, so the chip samples it
 on the next rising edge. Every host, media and register port input is taken
 into a flop at the pin, and every output comes from one, so no path runs
