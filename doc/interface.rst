@@ -1035,5 +1035,6 @@ that samples the new level.
        = 0 and the start level 0. Traffic, registers and a BIST run are
        unaffected.
      - The TAP leaves Test-Logic-Reset at the first ``tck`` rising edge with
-       ``tap_tms`` = 0, and a DR scan then returns IDCODE. BIST status from
-       before the reset can be read.
+       ``tap_tms`` = 0, and a DR scan then returns IDCODE. The BIST status
+       reads 0 for two ``tck`` edges after the reset and then shows the core's
+       results again.

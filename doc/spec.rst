@@ -378,9 +378,10 @@ closes are ready in the same cycle.
 Host loss
 ---------
 
-When ``host_link_up`` falls, the host port drops a half line, waits until the
-host's accepted lines have reached their banks, and then closes the open epoch
-of each of the host's D contexts, one a cycle, with the cause link loss. A close
+When ``host_link_up`` falls, the host port drops a half line, sends on the
+whole lines it holds, applies a barrier it has already taken, and then closes
+the open epoch of each of the host's D contexts, one at a time, with the cause
+link loss. A close
 of this kind takes the next epoch number like a barrier, so E still bounds the
 live epochs, and the port stays not ready, so the new epoch stays empty. The
 banks then serve the host's flushable lines before all others (``drain_lost``),
@@ -474,7 +475,7 @@ A core reset clears every buffered line, the epoch state of every context, the
 staging slots and their generation bits, the counts, the registers, the cycle
 counter and the BIST results. The top passes it to each bank through a flop,
 and the bank registers it at its pin, ahead of its root clock gate, so the banks
-leave reset two cycles after the top. The host ports stay not ready until the
+leave reset after the top. The host ports stay not ready until the
 banks are out of reset. The barrier log SRAM keeps its words.
 
 While the core is in reset, ``host_ready``, ``host_cmp_valid`` and
