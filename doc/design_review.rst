@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, from the requirements
-and the plan alone. The first review gave ten findings (R1 to R10) and the
-second six cases (S1 to S6). Each was worked through the plan again, every one
-held, and none was found wrong. The fixes are part of the specification.
+The architecture was reviewed twice before the RTL was written, from the
+requirements and the architecture alone. The first review gave ten findings
+(R1 to R10) and the second six cases (S1 to S6). Each was worked through the
+architecture again, every one held, and none was found wrong. The fixes are
+part of the specification.
 
 Bench runs are named by their plusarg, and a directed case that the testbench
 does not hold yet is marked as to be added. The two Murphi models are the message

@@ -534,7 +534,7 @@ enable SRAMs sit along the spine-facing edge, next to the lookup stage.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The plan's estimate gave the outline before any RTL existed. The first
+The first estimate gave the outline before any RTL existed. The first
 synthesis of the bank (31,314 cells, 7,367 of them flops) replaced its cell
 area, and the outline now follows from it.
 
@@ -607,7 +607,7 @@ The spine's height is set by its wires, not by its cells.
   46.8 um each) and the barrier log (16.72 x 42.0 um) are kept out of the main
   wire corridor.
 
-We plan 88 um, which is the pin need plus 12 um for the M6 power straps and the
+We take 88 um, which is the pin need plus 12 um for the M6 power straps and the
 corners of the pin edge. The pins then fill 87% of their places.
 
 Channels and die
@@ -621,7 +621,7 @@ on M5 and M7, which give about 220 places at 60% in 10 um. The top also routes
 over the partitions on M7.
 
 The die is then (2 x 152.28 + 10) x (2 x 101.52 + 88) = 314.6 x 291.0 um,
-91,550 um², where the plan's estimate gave 286.8 x 272.6 um. The spine's 88 um
+91,550 um², where the first estimate gave 286.8 x 272.6 um. The spine's 88 um
 is not changed by the synthesis, and the top's cells and three SRAMs are
 expected to use under half of the spine's 27,700 um². The figures hold until the top's own
 synthesis is recorded, and the outline joins the limits at RTL freeze.
