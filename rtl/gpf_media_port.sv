@@ -4,6 +4,7 @@ module gpf_media_port
 (
   input  logic                       core_clk,
   input  logic                       core_rst,
+  input  logic                       core_rst_early,    // synchronizer output, one edge ahead of core_rst
   input  logic                       scan_en,
   input  logic                       bist_running,
 
@@ -89,16 +90,17 @@ module gpf_media_port
     end
   end
 
+  // media_valid is reset from the synchronizer output, one edge ahead of the logic, so it is
+  // already 0 in every cycle in which the logic behind it is in reset.
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst_early || core_rst) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= out_load || !out_free;
     end
   end
 
-  // The synchronized reset clears out_valid one edge late, so the pin is also masked with it.
-  assign media_valid = out_valid && !core_rst;
+  assign media_valid = out_valid;
   assign media_data = out_data;
   assign media_strb = out_strb;
   assign media_addr = out_addr;
@@ -175,7 +177,10 @@ module gpf_media_port
   no_send_in_bist: assert property (@(posedge core_clk) disable iff (core_rst)
     bist_running |-> !media_valid);
 
-  beat_held_until_ready: assert property (@(posedge core_clk) disable iff (core_rst)
+  beat_held_until_ready: assert property (@(posedge core_clk) disable iff (core_rst || core_rst_early)
     $past(media_valid && !media_ready) && !$past(core_rst) |-> media_valid && $stable(media_id) && $stable(media_last) && $stable(media_data));
+
+  no_send_in_reset: assert property (@(posedge core_clk)
+    core_rst |-> !media_valid);
 
 endmodule
