@@ -43,6 +43,8 @@ module gpf_xbar
   logic [BANKS-1:0][HOSTS-1:0]   grant;
   logic [BANKS-1:0][HOSTS-1:0]   grant_first;    // first beat crosses this cycle
   logic [BANKS-1:0][HOSTS-1:0]   grant_second;   // second beat crosses this cycle
+  logic [BANKS-1:0][HOSTS-1:0]   beat_select;    // either beat crosses this cycle
+  logic [BANKS-1:0]              bank_busy;      // granted in the last cycle
   logic [BANKS-1:0][HOST_W-1:0]  priority_host;
   logic [BANKS-1:0][CREDIT_W-1:0] credits;
   logic [BANKS-1:0]              bank_open;
@@ -61,7 +63,7 @@ module gpf_xbar
   // A bank takes a new line every second cycle, and only with a credit left.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_open[b] = ~(|grant_first[b]) & (credits[b] != '0);
+      bank_open[b] = ~bank_busy[b] & (credits[b] != '0);
     end
   end
 
@@ -94,17 +96,24 @@ module gpf_xbar
   end
 
   // GRANT STAGE, CREDITS AND WAKE
+
+  // The beat select and the busy flag are kept apart from grant_first, so that the wide
+  // output multiplexer does not load the arbitration path.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (rst) begin
         grant_first[b] <= '0;
         grant_second[b] <= '0;
+        beat_select[b] <= '0;
+        bank_busy[b] <= 1'b0;
         priority_host[b] <= '0;
         credits[b] <= CREDIT_W'(BANK_CREDITS);
         wake[b] <= 1'b0;
       end else begin
         grant_first[b] <= grant[b];
         grant_second[b] <= grant_first[b];
+        beat_select[b] <= grant[b] | grant_first[b];
+        bank_busy[b] <= bank_granted[b];
         for (int h = 0; h < HOSTS; h++) begin
           if (grant[b][h]) begin
             priority_host[b] <= HOST_W'(h + 1);
@@ -120,7 +129,6 @@ module gpf_xbar
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic                 beat_clk;
     logic                 head_clk;
-    logic [HOSTS-1:0]     beat_select;
     logic [BEAT_W-1:0]    data_mux;
     logic [STRB_W-1:0]    strb_mux;
     logic [ADDR_W-1:0]    addr_mux;
@@ -134,8 +142,6 @@ module gpf_xbar
     logic [CTX_W-1:0]     ctx_q;
     logic [EPOCH_W-1:0]   epoch_q;
 
-    assign beat_select = grant_first[b] | grant_second[b];
-
     always_comb begin
       data_mux = '0;
       strb_mux = '0;
@@ -144,8 +150,8 @@ module gpf_xbar
       ctx_mux = '0;
       epoch_mux = '0;
       for (int h = 0; h < HOSTS; h++) begin
-        data_mux = data_mux | ({BEAT_W{beat_select[h]}} & beat_data[h]);
-        strb_mux = strb_mux | ({STRB_W{beat_select[h]}} & beat_strb[h]);
+        data_mux = data_mux | ({BEAT_W{beat_select[b][h]}} & beat_data[h]);
+        strb_mux = strb_mux | ({STRB_W{beat_select[b][h]}} & beat_strb[h]);
         addr_mux = addr_mux | ({ADDR_W{grant_first[b][h]}} & line_addr[h]);
         set_mux = set_mux | ({SET_W{grant_first[b][h]}} & line_set[h]);
         ctx_mux = ctx_mux | ({CTX_W{grant_first[b][h]}} & line_ctx[h]);
@@ -158,14 +164,14 @@ module gpf_xbar
         xbar_valid[b] <= 1'b0;
         xbar_beat[b] <= 1'b0;
       end else begin
-        xbar_valid[b] <= |beat_select;
+        xbar_valid[b] <= |beat_select[b];
         xbar_beat[b] <= |grant_second[b];
       end
     end
 
     gpf_clock_gate u_beat_gate (
       .clk         (clk),
-      .enable      ((|beat_select) | rst),
+      .enable      ((|beat_select[b]) | rst),
       .test_enable (scan_en),
       .gated_clk   (beat_clk)
     );
@@ -201,6 +207,7 @@ module gpf_xbar
     // ASSERTIONS
     a_credit_spent_only_when_held: assert property (@(posedge clk) disable iff (rst) bank_granted[b] |-> (credits[b] != '0));
     a_credit_bounded: assert property (@(posedge clk) disable iff (rst) credits[b] <= CREDIT_W'(BANK_CREDITS));
+    a_select_matches: assert property (@(posedge clk) disable iff (rst) beat_select[b] == (grant_first[b] | grant_second[b]));
     a_one_grant: assert property (@(posedge clk) disable iff (rst) $onehot0(grant[b]));
     a_second_follows_first: assert property (@(posedge clk) disable iff (rst)
       (xbar_valid[b] && !xbar_beat[b]) |=> (xbar_valid[b] && xbar_beat[b] && $stable(xbar_ctx[b])));
