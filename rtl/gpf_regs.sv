@@ -60,6 +60,11 @@ module gpf_regs
   logic                    write;
   logic                    read_log;
   logic                    log_wait;
+  logic                    access_q;
+  logic                    access_clk;
+  logic [9:0]              word_q;
+  logic                    read_q;
+  logic                    aligned_q;
   logic                    mapped;
   logic [31:0]             read_word;
   logic                    respond;
@@ -69,6 +74,9 @@ module gpf_regs
   logic [HOSTS-1:0]        drain_done;
   logic [HOSTS-1:0][15:0]  drop_count;
   logic                    unused_write_bits;     // no register is wider than eight bits
+  logic [HOSTS-1:0]        drop_event;
+  logic [HOSTS-1:0]        proto_event;
+  logic [HOSTS-1:0]        drain_event;
   logic [15:0]             proto_count;
   logic [7:0]              log_index;
   logic [31:0]             log_high;
@@ -86,10 +94,31 @@ module gpf_regs
   assign write = core_req & core_write & aligned;
   assign read_log = core_req & ~core_write & aligned & (word == ADDR_LOG_LO);
 
+  // The read side works from the registered address, so a read is answered two edges
+  // after the request and the wide read multiplexer has a cycle of its own.
+  gpf_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (core_req | rst),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (rst) begin
+      word_q <= '0;
+      read_q <= 1'b0;
+      aligned_q <= 1'b0;
+    end else begin
+      word_q <= word;
+      read_q <= ~core_write;
+      aligned_q <= aligned;
+    end
+  end
+
   always_comb begin
     mapped = 1'b1;
     read_word = '0;
-    case (word)
+    case (word_q)
       ADDR_ID: begin
         read_word = BLOCK_ID;
       end
@@ -97,7 +126,7 @@ module gpf_regs
         read_word = CONFIG;
       end
       ADDR_DOMAIN_EN, ADDR_DOMAIN_EN + 10'd1, ADDR_DOMAIN_EN + 10'd2, ADDR_DOMAIN_EN + 10'd3: begin
-        read_word = 32'(domain_en[word[1:0]]);
+        read_word = 32'(domain_en[word_q[1:0]]);
       end
       ADDR_HOST_STATUS: begin
         read_word = 32'(host_status);
@@ -106,7 +135,7 @@ module gpf_regs
         read_word = 32'(drain_done);
       end
       ADDR_DROP_COUNT, ADDR_DROP_COUNT + 10'd1, ADDR_DROP_COUNT + 10'd2, ADDR_DROP_COUNT + 10'd3: begin
-        read_word = 32'(drop_count[word[1:0]]);
+        read_word = 32'(drop_count[word_q[1:0]]);
       end
       ADDR_PROTO_ERR: begin
         read_word = 32'(proto_count);
@@ -133,27 +162,29 @@ module gpf_regs
         read_word = cycle_count;
       end
       default: begin
-        mapped = (word == ADDR_LOG_LO);
+        mapped = (word_q == ADDR_LOG_LO);
       end
     endcase
   end
 
   // RESPONSE
 
-  // A LOG_DATA_LO read waits for the barrier log, every other access is answered at the next edge.
-  assign respond = (core_req & ~read_log) | (log_wait & log_rd_valid);
-  assign response_word = log_wait ? log_rd_data[31:0] : ((core_write | ~mapped | ~aligned) ? 32'd0 : read_word);
+  // A LOG_DATA_LO read waits for the barrier log.
+  assign respond = access_q | (log_wait & log_rd_valid);
+  assign response_word = log_wait ? log_rd_data[31:0] : ((read_q & mapped & aligned_q) ? read_word : 32'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      access_q <= 1'b0;
       core_rsp <= 1'b0;
       core_error <= 1'b0;
       log_wait <= 1'b0;
       log_rd_req <= 1'b0;
     end else begin
+      access_q <= core_req & ~read_log;
       core_rsp <= respond;
       if (respond) begin
-        core_error <= ~log_wait & ~(mapped & aligned);
+        core_error <= ~log_wait & ~(mapped & aligned_q);
       end
       log_wait <= read_log | (log_wait & ~log_rd_valid);
       log_rd_req <= read_log;
@@ -233,11 +264,25 @@ module gpf_regs
 
   // COUNTS
 
-  // A clear in the same cycle as an event leaves the count at that cycle's events.
+  // Events are registered before they are counted, to keep the host port decode and the
+  // count adders in separate cycles. A clear in the same cycle as a registered event
+  // leaves the count at that cycle's events.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_event <= '0;
+      proto_event <= '0;
+      drain_event <= '0;
+    end else begin
+      drop_event <= drop_pulse;
+      proto_event <= proto_pulse;
+      drain_event <= drain_done_pulse;
+    end
+  end
+
   always_comb begin
     proto_events = '0;
     for (int h = 0; h < HOSTS; h++) begin
-      proto_events = proto_events + 3'(proto_pulse[h]);
+      proto_events = proto_events + 3'(proto_event[h]);
     end
   end
 
@@ -250,7 +295,7 @@ module gpf_regs
 
     gpf_clock_gate u_drop_gate (
       .clk         (clk),
-      .enable      (drop_pulse[h] | drop_clear | rst),
+      .enable      (drop_event[h] | drop_clear | rst),
       .test_enable (scan_en),
       .gated_clk   (drop_clk)
     );
@@ -259,7 +304,7 @@ module gpf_regs
       if (rst) begin
         count <= '0;
       end else if (drop_clear) begin
-        count <= 16'(drop_pulse[h]);
+        count <= 16'(drop_event[h]);
       end else if (count != 16'hFFFF) begin
         count <= count + 16'd1;
       end
@@ -301,14 +346,14 @@ module gpf_regs
     if (rst) begin
       drain_done <= '0;
     end else if (write && word == ADDR_DRAIN_DONE) begin
-      drain_done <= (drain_done & ~core_wdata[HOSTS-1:0]) | drain_done_pulse;
+      drain_done <= (drain_done & ~core_wdata[HOSTS-1:0]) | drain_event;
     end else begin
-      drain_done <= drain_done | drain_done_pulse;
+      drain_done <= drain_done | drain_event;
     end
   end
 
   // ASSERTIONS
-  a_one_access_at_a_time: assert property (@(posedge clk) disable iff (rst) core_req |-> !log_wait);
+  a_one_access_at_a_time: assert property (@(posedge clk) disable iff (rst) core_req |-> !(log_wait || access_q));
   a_log_answer_expected: assert property (@(posedge clk) disable iff (rst) log_rd_valid |-> log_wait);
 
 endmodule
