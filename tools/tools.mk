@@ -44,11 +44,14 @@ define run_flow
 endef
 
 # PICTURES
-# The router draws no picture, so the placed DEF goes through OpenROAD's viewer.
+# The router draws no picture, so the placed DEF goes through OpenROAD's viewer, and the
+# image is cut to 16 colours to stay small in the repository.
 # $(call draw,SCRIPT,DEF,PNG,LEFS)
 define draw
 	mkdir -p $(dir $(3))
-	QT_QPA_PLATFORM=offscreen DEF=$(2) PNG=$(3) LEFS='$(4)' $(PICTURE_EXE) -exit -no_init $(1) > $(BUILD)/$(notdir $(3)).log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(2) PNG=$(BUILD)/$(notdir $(3)) LEFS='$(4)' \
+	  $(PICTURE_EXE) -exit -no_init $(1) > $(BUILD)/$(notdir $(3)).log 2>&1
+	convert $(BUILD)/$(notdir $(3)) -colors 16 $(3)
 endef
 
 # EQUIVALENCE
