@@ -5,7 +5,7 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -width 640 \
+save_image -width 600 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/names false} \
