@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Its record in the level's folder gives
+the report lines, the cause and the fix. Slack is setup at SS with 5% derates and 35 ps of
+uncertainty, under ideal clocks until the tree is built. Overflow comes from a trial global
+route on the placed database where routing was not run. Area is that of cells and macros,
+with the utilization of the core.
+
+======================================== ========== ========= ======== ====== ========= ===== ===================
+Run                                      Stage      WNS (ps)  TNS (ps) Hold   Overflow  DRC   Area (um2)
+======================================== ========== ========= ======== ====== ========= ===== ===================
+gpf_bank/01_first_synthesis              synthesis  -9 (est.) 0        n/a    n/a       n/a   7,759 (52.0%)
+gpf_bank/02_scan_enable, before          placement  -15.6     -536.9   n/a    n/a       n/a   8,734 (58%)
+gpf_bank/02_scan_enable, after           placement  +122.1    0        n/a    n/a       n/a   8,690 (58%)
+gpf_bank/03_congestion, centred          placement  +79.9     0        n/a    790       n/a   8,690 (58%)
+gpf_bank/03_congestion, pair west        placement  +93.4     0        n/a    250       n/a   8,711 (58%)
+gpf_bank/03_congestion, pins 0.08        placement  +100.1    0        n/a    127       n/a   8,703 (58%)
+======================================== ========== ========= ======== ====== ========= ===== ===================
