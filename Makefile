@@ -12,7 +12,7 @@ BUILD := build
 -include flow/gpf_bank/bank.mk
 -include flow/gpf_top/top.mk
 
-.PHONY: help model lint unit ci signoff clean
+.PHONY: help model lint unit ci signoff clean floorplan-check-bank
 
 help:
 	@echo "make lint       Verilator lint of the RTL"
@@ -39,6 +39,11 @@ unit-%:
 	  || { tail -20 $(BUILD)/unit/$*/build.log; exit 1; }
 	$(BUILD)/unit/$*/V$* >$(BUILD)/unit/$*/run.log 2>&1; status=$$?; tail -3 $(BUILD)/unit/$*/run.log; \
 	  test $$status -eq 0 && test "$$(tail -1 $(BUILD)/unit/$*/run.log)" = "BENCH PASS"
+
+# FLOORPLAN AND SCAN TARGETS
+floorplan-check-bank: bank-global
+	python3 checks/floorplan_check.py --level gpf_bank --def $(BANK_RESULTS)/3_3_place_gp.def --config $(BANK_CONFIG)
+	checks/floorplan_faults.sh gpf_bank $(BANK_RESULTS)/3_3_place_gp.def $(BANK_CONFIG) $(BUILD)/floorplan_faults/gpf_bank
 
 model:
 	$(MAKE) -C model
