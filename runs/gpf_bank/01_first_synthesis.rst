@@ -5,11 +5,10 @@ The bank RTL was synthesized at full size for the first time, at SS with RVT and
 registers kept by name and polarity, and the partition's constraints (1.176 ns, 5% derates,
 700 ps port budgets on the top's side).
 
-.. code-block:: text
-
-   Note: [FLOW-040] 31314 cells, 7367 of them registers, area 7759.4; the clock of 1176 ps is
-   missed by 9 ps, by an estimate of the layout (wires, clock tree, buffers at the ports)
-   Note: [FLOW-046] the latest path runs from u_return.ret_beat$_SDFFE_PP0P_/QN to ret_beat
+Synthesis gave 31,314 cells, 7,367 of them flops, and 7,759.4 um2 with the macros. Its own
+estimate of the layout missed the clock by 9 ps, on the path from the register
+u_return.ret_beat to its output port, and its timing under ideal clocks met with 7.8 ps to
+spare. The lines of the log are kept among the tool log excerpts (``tools/``).
 
 The count is 30% above the planned 24,000 cells. The flops explain most of it:
 
