@@ -4,7 +4,7 @@ package gpf_pkg;
   // HOSTS, BANKS AND CONTEXTS
   localparam int HOSTS = 4;
   localparam int BANKS = 4;
-  localparam int DOMAINS_PER_HOST = 8;
+  localparam int DOMAINS_PER_HOST = 4;
   localparam int CONTEXTS = HOSTS * DOMAINS_PER_HOST;
   localparam int HOST_W = 2;
   localparam int DOMAIN_W = $clog2(DOMAINS_PER_HOST);
