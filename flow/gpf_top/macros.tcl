@@ -1,0 +1,96 @@
+# MACROS BY MASTER
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_west [ord::dbu_to_microns [$core xMin]]
+set core_east [ord::dbu_to_microns [$core xMax]]
+set core_south [ord::dbu_to_microns [$core yMin]]
+set core_north [ord::dbu_to_microns [$core yMax]]
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  if {![llength $found]} {
+    error "macros.tcl: no instance of $master"
+  }
+  return [lsort $found]
+}
+
+proc size_of {master} {
+  set found [[ord::get_db] findMaster $master]
+  list [ord::dbu_to_microns [$found getWidth]] [ord::dbu_to_microns [$found getHeight]]
+}
+
+proc macro_named {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "macros.tcl: no instance $name"
+  }
+  return $inst
+}
+
+# BANK PARTITIONS
+# u_bank0 north-west as drawn, u_bank1 mirrored to the north-east, u_bank2 flipped to the
+# south-west and u_bank3 turned to the south-east. Every partition then has its pins on its
+# spine-facing edge, bunched at the end nearest the die centre.
+lassign [size_of gpf_bank] bank_width bank_height
+if {[llength [macros_of gpf_bank]] != 4} {
+  error "macros.tcl: the top holds [llength [macros_of gpf_bank]] partitions, not 4"
+}
+set east_column [expr {$core_east - $bank_width}]
+set north_row [expr {$core_north - $bank_height}]
+foreach {name orientation x y} [list \
+  u_bank0 R0 $core_west $north_row \
+  u_bank1 MY $east_column $north_row \
+  u_bank2 MX $core_west $core_south \
+  u_bank3 R180 $east_column $core_south] {
+  macro_named $name
+  place_macro -macro_name $name -orientation $orientation -location [list $x $y]
+}
+set spine_south [expr {$core_south + $bank_height}]
+set spine_north $north_row
+
+# The pins' west end in the partition's own frame gives the east end of the bunch of
+# u_bank1 and u_bank3.
+set pins_west $bank_width
+foreach mterm [[[ord::get_db] findMaster gpf_bank] getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  set pins_west [expr {min($pins_west, [ord::dbu_to_microns [[$mterm getBBox] xMin]])}]
+}
+set bunch_east [expr {$core_east - $pins_west}]
+
+# SPINE SRAMS
+# The three SRAMs stand east of the partitions' pins, clear of the crossbar and the
+# host wires. The barrier log sits on the south edge of the spine under the even staging
+# SRAM, with both pin edges facing west across a gap, and the odd staging SRAM follows
+# to the east on the north edge, so M4 runs free along the south half to the media pins.
+# M4 tracks run every 0.048 um, and the kit's pins sit on them only from a multiple of that.
+set track 0.048
+set pin_gap 5.0
+set staging_gap 14.0
+lassign [size_of fakeram_256x64] log_width log_height
+lassign [size_of fakeram7_64x256] staging_width staging_height
+lassign [macros_of fakeram7_64x256] staging_even staging_odd
+set log [lindex [macros_of fakeram_256x64] 0]
+set column [expr {ceil(($bunch_east + $pin_gap) / $track) * $track}]
+set staging_south [expr {floor(($spine_north - $staging_height) / $track) * $track}]
+if {$spine_south + $log_height > $staging_south} {
+  error "macros.tcl: the spine is too low to stack the barrier log under a staging SRAM"
+}
+place_macro -macro_name $log -orientation R0 \
+  -location [list $column [expr {ceil($spine_south / $track) * $track}]]
+place_macro -macro_name $staging_even -orientation R0 -location [list $column $staging_south]
+set odd_column [expr {ceil(($column + $staging_width + $staging_gap) / $track) * $track}]
+if {$odd_column + $staging_width > $core_east} {
+  error "macros.tcl: the odd staging SRAM does not fit east of the partitions' pins"
+}
+place_macro -macro_name $staging_odd -orientation R0 -location [list $odd_column $staging_south]
+
+foreach name [concat [macros_of gpf_bank] [macros_of fakeram_256x64] [macros_of fakeram7_64x256]] {
+  set inst [macro_named $name]
+  lassign [$inst getLocation] x y
+  puts [format "%-40s %-5s %9.3f %9.3f" $name [$inst getOrient] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
