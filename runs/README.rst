@@ -16,4 +16,6 @@ gpf_bank/02_scan_enable, after           placement  +122.1    0        n/a    n/
 gpf_bank/03_congestion, centred          placement  +79.9     0        n/a    790       n/a   8,690 (58%)
 gpf_bank/03_congestion, pair west        placement  +93.4     0        n/a    250       n/a   8,711 (58%)
 gpf_bank/03_congestion, pins 0.08        placement  +100.1    0        n/a    127       n/a   8,703 (58%)
+gpf_bank/05_logic_column, D 4, col 36    placement  +147.2    0        n/a    13        n/a   8,630 (57%)
+gpf_bank/05_logic_column, D 4, col 44    placement  +161.4    0        n/a    11        n/a   8,611 (57%)
 ======================================== ========== ========= ======== ====== ========= ===== ===================
