@@ -179,8 +179,7 @@ Power and bumps
 
 Bumps are on a 50 um pitch over the whole block, VDD and VSS in a checkerboard,
 and land on the block's M9 straps. M8 and M9 carry power only. At the outline
-of 314.6 x 291.0 um that the bank's first synthesis gives, this is about 36
-bumps. The bump coordinates will be
+of 316.7 x 294.5 um that the first synthesis gives, this is about 36 bumps. The bump coordinates will be
 given with the top's floorplan.
 
 The static IR drop of the block is held within 3% of the supply at 1.25 times

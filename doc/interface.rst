@@ -6,9 +6,9 @@ from four host ports, holds the lines in four bank partitions (``gpf_bank``,
 instances ``u_bank0`` to ``u_bank3``) and writes them to one media port in the
 order that the barriers demand. This note gives what is seen at the pins and
 registers of both levels, and the outcome wherever two requests meet on one
-address or resource. It is written for D = 8 flush domains per host, so there
-are 32 contexts and E = 4 live epochs per context. D is set after the first
-synthesis, and the widths that follow D are marked.
+address or resource. It is written for D = 4 flush domains per host, the value
+that the first synthesis chose, so there are 16 contexts and E = 8 live epochs
+per context. The widths that follow D are marked.
 
 Every ``core_clk`` port is sampled at, or driven from a flop clocked by, the
 rising edge of ``core_clk``. A valid/ready transfer happens at a rising edge
@@ -427,12 +427,12 @@ Register map
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x00010088
+     - 0x00010104
      - [4:0] D, [9:5] E, [17:10] staging slots (64)
    * - 0x010 + 4h
      - ``DOMAIN_EN_h``
      - RW
-     - 0x000000FF
+     - 0x0000000F
      - [D-1:0] domain enables of host h
    * - 0x020
      - ``HOST_STATUS``
@@ -499,8 +499,8 @@ Register map
      - 0
      - core cycles since the end of the core reset, wraps at 2\ :sup:`32`
 
-Only the widths of ``DOMAIN_EN_h`` (D bits) and ``CTX_SELECT`` (CTX_W bits, 5
-at D = 8) follow D. Every other field keeps its place for D from 4 to 16, and
+Only the widths of ``DOMAIN_EN_h`` (D bits) and ``CTX_SELECT`` (CTX_W bits, 4
+at D = 4) follow D. Every other field keeps its place for D from 4 to 16, and
 epoch numbers narrower than their field are padded with zeros.
 
 ``HOST_STATUS`` bits of host h, from bit 4h up, are:
@@ -545,7 +545,7 @@ written when the epoch completes. Each is one whole-word write.
      - cause of the close: 0 barrier, 1 link loss
      - cause of the close
    * - [60:54]
-     - ``{ctx, epoch}``, at D = 8 context [60:56] and epoch [55:54]
+     - ``{ctx, epoch}``, at D = 4 context [60:57] and epoch [56:54]
      - ``{ctx, epoch}``
    * - [53:48]
      - 0
@@ -647,7 +647,7 @@ Bank partition ports
 Every ``gpf_bank`` port is on ``core_clk`` and on the partition's spine-facing
 edge. Every input is registered at the pin inside the partition, every output
 comes from a flop inside it, and the top drives every bank input from a flop.
-Widths are given for D = 8 (CONTEXTS = 32, CTX_W = 5, EPOCH_W = 2).
+Widths are given for D = 4 (CONTEXTS = 16, CTX_W = 4, EPOCH_W = 3).
 
 .. list-table::
    :header-rows: 1

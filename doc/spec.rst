@@ -23,11 +23,11 @@ gives the design behind them.
    * - host ports
      - 4, 256-bit beats, two beats a line, a line every two cycles each
    * - flush domains per host (D)
-     - 8, accepted range 4 to 16
+     - 4, set by the first synthesis (accepted range 4 to 16)
    * - contexts
-     - 4D = 32
+     - 4D = 16
    * - live epochs per context (E)
-     - 4, the largest power of two with 8·D·E ≤ 256
+     - 8, the largest power of two with 8·D·E ≤ 256
    * - bank partitions
      - 4, each 32 sets of 4 ways (128 lines)
    * - staging buffer
@@ -535,8 +535,8 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The first estimate gave the outline before any RTL existed. The first
-synthesis of the bank (31,314 cells, 7,367 of them flops) replaced its cell
-area, and the outline now follows from it.
+synthesis of the bank at D = 8 (31,314 cells, 7,367 of them flops) replaced its
+cell area, and the outline now follows from it.
 
 .. list-table::
    :header-rows: 1
@@ -584,8 +584,8 @@ and the synthesis gives 150.3 x 100.2 um. On the row and site grid the core is
 150.12 x 100.44 um (15,078 um²), inside a partition of 152.28 x 101.52 um that
 leaves 1.08 um at the sides and 0.54 um at the top and bottom. The data SRAMs
 (84.0 um) leave 16.4 um of the core height for their halos and the rows above
-and below them. Scan flops add about 540 um² of cells after the swap, which
-raises the utilization to about 55.5%.
+and below them. At D = 4 the cells take 4,256 um², which is 51.6% in the same
+outline. Scan flops add about 540 um² of cells after the swap.
 
 Spine
 ~~~~~
@@ -608,7 +608,12 @@ The spine's height is set by its wires, not by its cells.
   wire corridor.
 
 We take 88 um, which is the pin need plus 12 um for the M6 power straps and the
-corners of the pin edge. The pins then fill 87% of their places.
+corners of the pin edge, unless the macros need more. At the east end the
+barrier log (42.0 um) stands under the even staging SRAM (46.8 um), because
+there is no room to set all three side by side east of the partitions' pin
+bundles, and with two cell rows that stack needs 89.34 um. The spine is
+therefore 89.34 um, rounded to the row grid, and the pins fill 85% of their
+places.
 
 Channels and die
 ~~~~~~~~~~~~~~~~
@@ -620,10 +625,11 @@ track grid. No crossbar or return wire uses it. The south channel carries the
 on M5 and M7, which give about 220 places at 60% in 10 um. The top also routes
 over the partitions on M7.
 
-The die is then (2 x 152.28 + 10) x (2 x 101.52 + 88) = 314.6 x 291.0 um,
-91,550 um², where the first estimate gave 286.8 x 272.6 um. The spine's 88 um
-is not changed by the synthesis, and the top's cells and three SRAMs are
-expected to use under half of the spine's 27,700 um². The figures hold until the top's own
+With a margin of 1.08 um all round, the die is then
+(2 x 152.28 + 10 + 2.16) x (2 x 101.52 + 89.34 + 2.16) = 316.7 x 294.5 um,
+93,290 um², where the first estimate gave 286.8 x 272.6 um. The top's cells
+and three SRAMs (11,541 um² at the first synthesis) take 41% of the spine's
+28,300 um². The figures hold until the top's own
 synthesis is recorded, and the outline joins the limits at RTL freeze.
 
 Partitions route on M1 to M6. The top routes signals up to M7, which passes over
@@ -702,22 +708,44 @@ boundary-scan instructions belong to the chip's own TAP.
 Sizing
 ------
 
-``DOMAINS_PER_HOST`` (D, in ``gpf_pkg``, 4 to 16, planned 8) sets the contexts
+``DOMAINS_PER_HOST`` (D, in ``gpf_pkg``, 4 to 16, now 4) sets the contexts
 (4D), the domain field of each line, the banks' context tables, flags and
 counts, the top's state per context, and E. The barrier log needs two words for
 each live epoch of each context, 8·D·E words, which sets E as the largest power
 of two with 8·D·E ≤ 256: E = 8 at D = 4, 4 at D = 8 and 2 at D = 16.
 
-The first synthesis counts the cells of each level. D is then set to come
-nearest 113,000 placed cells in all, and the estimate of 24,000 per partition
-and 17,000 at the top is split again from the counts. At D = 8 the bank came
-out at 31,314 cells, 30% over its share, with most of its flops in the input
-slots (2,892), the line state (2,062) and the per-context flags (1,104). Four
-such partitions already hold 125,000 cells, so the choice of D and the new
-split wait for the top's count in the run table. The top holds about 7,500
-flops of staging metadata besides about 1,400 host input flops and the
-crossbar's output rank, so it is likely to come out above 17,000 cells, while D
-moves mostly the partitions' state.
+D was planned at 8 and set after the first synthesis to come nearest 113,000
+cells in all (24,000 per partition and 17,000 at the top).
+
+.. list-table:: First synthesis
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - level
+     - D
+     - cells
+     - registers
+   * - ``gpf_bank``
+     - 8
+     - 31,314
+     - 7,367
+   * - ``gpf_bank``
+     - 4
+     - 30,941
+     - 7,286
+   * - ``gpf_top``
+     - 8
+     - 44,597
+     - 17,125
+
+The engine comes to about 170,000 cells at D = 8, and D moves little of it,
+because E doubles when D halves and the flag counters per context and epoch
+keep their size. We set D = 4, the smallest accepted value, which comes
+nearest the planned total. The top exceeds its share mostly through the
+staging metadata (9,318 registers) and the inverter that each kept register
+brings, and each bank through its four input line slots (2,892 registers), the
+line state (2,062) and the flag counters (1,104). No function was cut to reach
+a size.
 
 Protocol model
 --------------
