@@ -82,7 +82,8 @@ model and the cycle model of the specification's Protocol model section.
        M6 tracks. Global routing overflows.
      - high
      - Spine height from the pins (76 um) and the worst cut at 60% of the
-       tracks (70 um), planned 88 um. Crossbar and epoch controller at the
+       tracks (70 um), taken as 88 um and raised to 89.34 um where the
+       barrier log stands under a staging SRAM. Crossbar and epoch controller at the
        centre, partition pins at the centre end, u_bank1 MY and u_bank3
        R180, macros out of the wire corridor.
      - * global route of the top with zero overflow
@@ -124,8 +125,8 @@ model and the cycle model of the specification's Protocol model section.
        19,000 top cells before any control logic, and D cannot pull it back.
      - medium
      - No second rank at the crossbar input where timing allows. The first
-       synthesis splits the estimate again and D is set from the total.
-       Nothing is cut or padded.
+       synthesis gave 44,597 top cells and 30,941 per bank at D = 4, and D
+       was set to 4, nearest the planned total. Nothing is cut or padded.
      - cell counts of the first synthesis in the run table
    * - S1
      - A completion event (bit 1) and a close of the next epoch (bit 0) of

@@ -790,5 +790,7 @@ Risks
   timing checks it.
 * At the peak every data SRAM cycle of a bank is used, so drain reads must never
   lose a slot they could have used.
-* The top is likely to exceed its 17,000-cell estimate, which the first
-  synthesis settles.
+* The top came out at 44,597 cells at its first synthesis, 2.6 times its
+  share, against a sign-off ceiling of 1.5 times the 34,000 cells set for it
+  (51,000). Buffers, hold repair and the scan swap still have to fit in the
+  remaining 6,400.
