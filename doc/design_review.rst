@@ -125,8 +125,8 @@ model and the cycle model of the specification's Protocol model section.
        19,000 top cells before any control logic, and D cannot pull it back.
      - medium
      - No second rank at the crossbar input where timing allows. The first
-       synthesis gave 44,597 top cells and 30,941 per bank at D = 4, and D
-       was set to 4, nearest the planned total. Nothing is cut or padded.
+       synthesis gave 44,597 top cells at D = 8 and 30,941 per bank at
+       D = 4, and D was set to 4, nearest the planned total. Nothing is cut or padded.
      - cell counts of the first synthesis in the run table
    * - S1
      - A completion event (bit 1) and a close of the next epoch (bit 0) of
