@@ -43,7 +43,7 @@ export MAX_ROUTING_LAYER     = M6
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL          = $(BANK_FLOW_DIR)/pins.tcl
 export IO_PLACER_H                   = M4
-export IO_PLACER_V                   = M3 M5
+export IO_PLACER_V                   = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1

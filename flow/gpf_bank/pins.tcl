@@ -19,9 +19,11 @@ set beats_in [port_names xbar_* $control]
 set beats_out [port_names ret_* $control]
 
 # PIN REGIONS
-# M3 and M5 each take a pin every second track, 24 pins a micron between them. The regions
-# give each pin 0.08 um, which leaves room to sort them and spreads the wires that leave them.
-set pitch 0.08
+# All pins are on M5 only. Mirrored copies of the bank must land on the top's track grid, and
+# pins on two layers with different pitches can't both do so. Pins keep one free track
+# between them (0.096 um), and the regions give each pin 0.1 um, so the 762 pins take the
+# eastern 76 um of the edge.
+set pitch 0.1
 set corner_gap 2.0
 set die [[ord::get_db_block] getDieArea]
 set east [expr {[ord::dbu_to_microns [$die xMax]] - $corner_gap}]
