@@ -21,7 +21,7 @@ set beats_out [port_names ret_* $control]
 # PIN REGIONS
 # All pins are on M5 only. Mirrored copies of the bank must land on the top's track grid, and
 # pins on two layers with different pitches can't both do so. Pins keep one free track
-# between them (0.096 um), and the regions give each pin 0.1 um, so the 762 pins take the
+# between them (0.096 um), and the regions give each pin 0.1 um, so the 761 pins take the
 # eastern 76 um of the edge.
 set pitch 0.1
 set corner_gap 2.0
