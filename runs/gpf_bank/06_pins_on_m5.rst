@@ -5,7 +5,7 @@ The top places the bank four times, two of them mirrored (u_bank1 MY, u_bank3 R1
 the bank's pins on both M3 (tracks every 0.036 um from 0.009) and M5 (every 0.048 um from
 0.012), no position of a mirrored copy puts both layers on the top's tracks, and the top's
 macro placement refused the mirrored banks. We moved every signal pin to M5. A pin keeps one
-free track beside it, so the regions now give each pin 0.1 um and the 762 pins take the
+free track beside it, so the regions now give each pin 0.1 um and the 761 pins take the
 eastern 76 um of the south edge (x 74.2 to 150.3 um). With the die 152.28 um wide, a mirrored
 copy lands on the M5 grid wherever its origin is a multiple of 0.048 um.
 
