@@ -1,6 +1,5 @@
-# Checks of a placed level for CI, run by laypnr with --run-record and --no-guess, so that a
-# constraint that matches nothing stops the run. Environment: LIBS, DB, SDC.
-
+# DESIGN AND CONSTRAINTS
+# Under --no-guess a constraint that matches nothing stops the run here.
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }

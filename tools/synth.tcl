@@ -1,7 +1,7 @@
-# Synthesis of one level with gatesyn.
-# Words: top, files, sdc, out, libdir, lefdir, vt, macros, threads, and optionally blackbox and include.
-
-array set option {blackbox {} include {} threads 1}
+# WORDS
+# extra_libs are read after the macros (a partition's view), allow takes cells off the list
+# of barred cells.
+array set option {blackbox {} include {} extra_libs {} allow {} threads 1}
 array set option $argv
 foreach key {top files sdc out libdir lefdir vt macros} {
   if {![info exists option($key)]} { error "synth.tcl: no value for $key" }
@@ -21,9 +21,15 @@ foreach vt $option(vt) {
 foreach macro $option(macros) {
   read_liberty $option(libdir)/$macro.lib
 }
+foreach lib $option(extra_libs) {
+  read_liberty $lib
+}
 
 # DFFHQx4 has no scan twin, and the flow swaps every DFFHQN for SDFH after the floorplan.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+if {[llength $option(allow)]} {
+  unset_dont_use $option(allow)
+}
 
 read_lef $option(lefdir)/asap7_tech_1x_201209.lef
 foreach vt $option(vt) {
