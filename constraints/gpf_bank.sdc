@@ -47,7 +47,11 @@ if {$mode eq "flow"} {
 }
 
 # PORT LOADS AND DRIVERS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The partition's timing views are written without drivers, because a view would count the
+# clock port's driver into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
