@@ -15,7 +15,7 @@ ASAP7_LEFS    = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(BANK_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(BANK_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
 
-.PHONY: bank-synth bank-place bank-global bank-check bank-equiv bank-early bank-ci bank-picture
+.PHONY: bank-synth bank-place bank-global bank-check bank-equiv bank-early bank-ci bank-picture bank-views
 
 # SYNTHESIS
 bank-synth: $(BANK_NETLIST)
@@ -32,6 +32,13 @@ bank-place: $(BANK_NETLIST)
 
 bank-picture:
 	$(call draw,flow/common/picture.tcl,$(BANK_RESULTS)/3_place.def,runs/gpf_bank/placed.png,$(ASAP7_LEFS))
+
+# VIEWS FOR THE TOP
+# Abstract LEF and Liberty at SS, TT and FF from the latest database, which is the placed one
+# until the bank is routed.
+BANK_VIEW_DB ?= $(BANK_RESULTS)/3_place.odb
+bank-views:
+	$(call write_views,flow/gpf_bank/views.tcl,$(BANK_VIEW_DB),$(BANK_SDC),$(BANK_VT),$(BANK_MACROS),$(BANK_BUILD)/views)
 
 # CI: CHECKS, EQUIVALENCE AND EARLY SIGN-OFF AFTER GLOBAL PLACEMENT
 bank-check: bank-global
