@@ -77,8 +77,9 @@ module gpf_bank_slots
   assign first_cycle = ~second_cycle;
 
   // SLOT CHOICE
-  // Made in the second cycle of each slot for the next one. A waiting picked line gets
-  // at least one slot in four against a stream of writes.
+  // Made in the second cycle of each slot for the next one. Write slots are counted from
+  // the last read slot while a picked line waits, also while the return buffer is still
+  // busy, so that the drain gets one slot in four against a stream of writes.
   logic       pending;
   logic       fresh;
   logic       write_want;
@@ -107,7 +108,7 @@ module gpf_bank_slots
       slot_read <= choose_read;
       if (choose_read) begin
         streak <= '0;
-      end else if (choose_write && read_want && !owed) begin
+      end else if (choose_write && pick_valid && !owed) begin
         streak <= streak + 2'd1;
       end
     end
