@@ -19,4 +19,5 @@ gpf_bank/03_congestion, pins 0.08        placement  +100.1    0        n/a    12
 gpf_bank/05_logic_column, D 4, col 36    placement  +147.2    0        n/a    13        n/a   8,630 (57%)
 gpf_bank/05_logic_column, D 4, col 44    placement  +161.4    0        n/a    11        n/a   8,611 (57%)
 gpf_bank/06_pins_on_m5                   placement  +107.0    0        n/a    17        n/a   8,613 (57%)
+gpf_bank/06_pins_on_m5, east half        placement  +61.7     0        n/a    2         n/a   8,615 (57%)
 ======================================== ========== ========= ======== ====== ========= ===== ===================

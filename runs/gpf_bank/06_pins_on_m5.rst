@@ -21,3 +21,10 @@ WNS on global route wires       +101.4 ps    +74.1 ps
 The longer pin row costs the paths from the pins about 50 ps of the placement's margin, and
 the worst ends are now in the slot control (u_slots.streak, u_lookup.force_line). The margin
 left is 9% of the period. The DEF has 761 signal pins on M5 and the supply pins on M6.
+
+The pin row then reached 2 um past the middle of the edge, which the floorplan check of the
+pin span (the east half) refused. With 0.098 um a pin and 1 um kept clear at the corner the
+row runs from x 76.7 to 151.3 um and the check passes. The same netlist then placed with
++61.7 ps of setup slack (worst end u_slots.alloc_entry), 2 tracks of overflow and +40.3 ps on
+global route wires. So a 2 um shift of the pin regions moved the placement's slack by 45 ps,
+which we take as the spread of this placement rather than as an effect of the pins.
