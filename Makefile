@@ -25,7 +25,7 @@ help:
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module gpf_top $(RTL_FILES) sim/*.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module gpf_top sim/lint.vlt $(RTL_FILES) sim/*.v
 
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
 UNIT_THREADS ?= 2
@@ -44,6 +44,17 @@ unit-%:
 floorplan-check-bank: bank-global
 	python3 checks/floorplan_check.py --level gpf_bank --def $(BANK_RESULTS)/3_3_place_gp.def --config $(BANK_CONFIG)
 	checks/floorplan_faults.sh gpf_bank $(BANK_RESULTS)/3_3_place_gp.def $(BANK_CONFIG) $(BUILD)/floorplan_faults/gpf_bank
+
+# CI
+# The sign-off command judges the design description and the testbench of each level, the
+# bank goes through global placement with its checks, equivalence and early sign-off, and the
+# top's constraints are held to the limits on its synthesized netlist.
+SIGNOFF_CI := $(BUILD)/signoff_ci
+
+signoff-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_CI)/$*
+
+ci: lint unit signoff-function-gpf_top signoff-function-gpf_bank bank-ci floorplan-check-bank top-early-synth
 
 model:
 	$(MAKE) -C model
