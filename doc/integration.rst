@@ -201,10 +201,12 @@ Hand-off views
      - planned
    * - LEF
      - top and partition abstracts
-     - planned
+     - partition: preliminary, from its placed database (``make bank-views``);
+       top: planned
    * - Liberty
      - top and partition, SS, FF and TT
-     - planned
+     - partition: preliminary, with an ideal clock and parasitics estimated
+       from placement; top: planned
    * - netlist
      - top and partition, with scan stitched
      - planned
@@ -222,4 +224,5 @@ Hand-off views
      - planned
 
 The Makefile will build each view from a clean checkout. Until the block is
-signed off, every view is preliminary.
+signed off, every view is preliminary, and the partition's views are rebuilt
+once it has a clock tree and routing.
