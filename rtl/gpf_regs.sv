@@ -313,12 +313,14 @@ module gpf_regs
     assign drop_count[h] = count;
   end
 
-  logic proto_clear;
-  logic proto_clk;
-  logic [16:0] proto_sum;
+  logic        proto_clear;
+  logic        proto_clk;
+  logic        proto_overflow;
 
+  // At most four events come in a cycle, so the count can only pass 0xFFFF from 0xFFFC
+  // up. The overflow is found from the two low bits, off the adder's carry chain.
   assign proto_clear = write & (word == ADDR_PROTO_ERR);
-  assign proto_sum = 17'(proto_count) + 17'(proto_events);
+  assign proto_overflow = (&proto_count[15:2]) & ((3'(proto_count[1:0]) + proto_events) > 3'd3);
 
   gpf_clock_gate u_proto_gate (
     .clk         (clk),
@@ -332,10 +334,10 @@ module gpf_regs
       proto_count <= '0;
     end else if (proto_clear) begin
       proto_count <= 16'(proto_events);
-    end else if (proto_sum[16]) begin
+    end else if (proto_overflow) begin
       proto_count <= 16'hFFFF;
     end else begin
-      proto_count <= proto_sum[15:0];
+      proto_count <= proto_count + 16'(proto_events);
     end
   end
 
