@@ -23,3 +23,6 @@ another and unfixed, a flop's VDD pin taken off its net, a constraint on a port 
 not exist, the output delays left out, and one AND gate of the netlist turned into an OR
 gate. The outputs are kept among the tool log excerpts. A broken grid (a strap cut off) was
 not tried.
+
+A second run from a clean build folder, at four flush domains with the 44 um column and the
+pins on M5, took 5 min 52 s, and every step passed.
