@@ -143,7 +143,7 @@ module gpf_bank
   logic                     issue;
   logic [SET_W-1:0]         issue_set;
   logic [WAYS*ADDR_W-1:0]   tag_rdata;
-  logic [SET_W-1:0]         view_set;
+  logic [SETS-1:0]          view_set_onehot;
   logic [WAYS-1:0]          view_valid;
   logic [WAYS*CTX_W-1:0]    view_ctx;
   logic [WAYS-1:0]          view_oldest;
@@ -178,7 +178,7 @@ module gpf_bank
     .issue         (issue),
     .issue_set     (issue_set),
     .tag_rdata     (tag_rdata),
-    .view_set      (view_set),
+    .view_set_onehot (view_set_onehot),
     .view_valid    (view_valid),
     .view_ctx      (view_ctx),
     .view_oldest   (view_oldest),
@@ -311,7 +311,7 @@ module gpf_bank
     .free_line      (depart_line),
     .free_set_onehot (depart_set_onehot),
     .free_way_onehot (depart_way_onehot),
-    .view_set       (view_set),
+    .view_set_onehot (view_set_onehot),
     .view_valid     (view_valid),
     .view_ctx       (view_ctx),
     .view_oldest    (view_oldest),

@@ -35,7 +35,7 @@ module gpf_bank_lines
   input  logic [WAYS-1:0]               free_way_onehot,
 
   // SET VIEW FOR THE LOOKUP
-  input  logic [SET_W-1:0]              view_set,
+  input  logic [SETS-1:0]               view_set_onehot,
   output logic [WAYS-1:0]               view_valid,
   output logic [WAYS*CTX_W-1:0]         view_ctx,
   output logic [WAYS-1:0]               view_oldest,
@@ -257,16 +257,24 @@ module gpf_bank_lines
   end
 
   // SET VIEW
+  // An AND-OR over the sets with a one-hot select, so that no select bit fans out to
+  // all 128 lines.
   always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      view_valid[way] = line_valid[{view_set, WAY_W'(way)}];
-      view_ctx[way*CTX_W +: CTX_W] = line_ctx[{view_set, WAY_W'(way)}];
-      view_oldest[way] = line_oldest[{view_set, WAY_W'(way)}];
-      view_leaving[way] = line_ready[{view_set, WAY_W'(way)}] | line_forced[{view_set, WAY_W'(way)}] | line_picked[{view_set, WAY_W'(way)}];
+    view_valid = '0;
+    view_ctx = '0;
+    view_oldest = '0;
+    view_leaving = '0;
+    view_order = '0;
+    for (int set = 0; set < SETS; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        view_valid[way] = view_valid[way] | (view_set_onehot[set] & line_valid[set*WAYS+way]);
+        view_ctx[way*CTX_W +: CTX_W] = view_ctx[way*CTX_W +: CTX_W] | ({CTX_W{view_set_onehot[set]}} & line_ctx[set*WAYS+way]);
+        view_oldest[way] = view_oldest[way] | (view_set_onehot[set] & line_oldest[set*WAYS+way]);
+        view_leaving[way] = view_leaving[way] | (view_set_onehot[set] & (line_ready[set*WAYS+way] | line_forced[set*WAYS+way] | line_picked[set*WAYS+way]));
+      end
+      view_order = view_order | ({PAIRS{view_set_onehot[set]}} & set_order[set]);
     end
   end
-
-  assign view_order = set_order[view_set];
 
   // LINE VIEW
   assign read_ctx = line_ctx[read_line];

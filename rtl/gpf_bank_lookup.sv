@@ -29,7 +29,7 @@ module gpf_bank_lookup
   input  logic [WAYS*ADDR_W-1:0]  tag_rdata,
 
   // SET VIEW
-  output logic [SET_W-1:0]        view_set,
+  output logic [SETS-1:0]         view_set_onehot,
   input  logic [WAYS-1:0]         view_valid,
   input  logic [WAYS*CTX_W-1:0]   view_ctx,
   input  logic [WAYS-1:0]         view_oldest,
@@ -65,6 +65,7 @@ module gpf_bank_lookup
   logic [ENTRY_W-1:0]   lookup_entry;
   logic [ADDR_W-1:0]    lookup_addr;
   logic [SET_W-1:0]     lookup_set;
+  logic [SETS-1:0]      lookup_set_onehot;
   logic [CTX_W-1:0]     lookup_ctx;
 
   always_ff @(posedge clk) begin
@@ -81,6 +82,9 @@ module gpf_bank_lookup
       lookup_addr <= look_addr;
       lookup_set <= look_set;
       lookup_ctx <= look_ctx;
+      for (int set = 0; set < SETS; set++) begin
+        lookup_set_onehot[set] <= (look_set == SET_W'(set));
+      end
     end
   end
 
@@ -93,7 +97,7 @@ module gpf_bank_lookup
   logic [WAYS-1:0]   others;
   logic [WAYS-1:0]   free;
 
-  assign view_set = lookup_set;
+  assign view_set_onehot = lookup_set_onehot;
   assign bypass_equal = (alloc_addr == lookup_addr);
 
   always_comb begin
