@@ -102,7 +102,8 @@
     "fakeram_32x46",
     "fakeram7_128x64",
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "gpf_bank"
   ],
   "platform": "asap7",
   "flow": {
