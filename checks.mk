@@ -1,0 +1,59 @@
+# NETLISTS AND REPORTS
+# The placed netlists of the CI flow, unless others are named on the command line, such as
+# BANK_CHECK_NETLIST=.../6_final.v. The simulations are in tools/checks.mk.
+CHECKS_WORK        ?= $(BUILD)/checks
+BANK_CHECK_RESULTS := $(BUILD)/gpf_bank/flow/results/asap7/gpf_bank/base
+TOP_CHECK_RESULTS  := $(BUILD)/gpf_top/flow/results/asap7/gpf_top/base
+BANK_CHECK_NETLIST ?= $(BANK_CHECK_RESULTS)/3_3_place_gp.v
+TOP_CHECK_NETLIST  ?= $(TOP_CHECK_RESULTS)/3_3_place_gp.v
+BANK_CHECK_LEF     ?= $(BUILD)/gpf_bank/views/gpf_bank.lef
+SIGNOFF_REPORTS    ?= $(BUILD)/signoff
+
+.PHONY: checks-static check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-ir check-faults-static
+
+checks-static: check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-ir
+
+# $(call check_run,COMMAND,LOG,VERDICT_OPTIONS)
+define check_run
+	mkdir -p $(dir $(2))
+	$(1) > $(2) 2>&1; echo "exit $$?" >> $(2)
+	python3 checks/verdict.py $(2) $(3)
+endef
+
+# SLVT SHARE
+check-slvt-bank: $(BANK_CHECK_NETLIST)
+	$(call check_run,python3 checks/slvt_share.py $(BANK_CHECK_NETLIST),$(CHECKS_WORK)/slvt/gpf_bank.log)
+
+check-slvt-top: $(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST) $(BANK_CHECK_LEF)
+	$(call check_run,python3 checks/slvt_share.py $(TOP_CHECK_NETLIST) --block gpf_bank=$(BANK_CHECK_NETLIST) \
+	  --lef $(BANK_CHECK_LEF),$(CHECKS_WORK)/slvt/gpf_top.log)
+
+# FLOPS BEHIND CLOCK GATES
+check-gating-bank: $(BANK_CHECK_NETLIST)
+	$(call check_run,python3 checks/clock_gating.py $(BANK_CHECK_NETLIST),$(CHECKS_WORK)/gating/gpf_bank.log)
+
+check-gating-top: $(TOP_CHECK_NETLIST) $(BANK_CHECK_LEF)
+	$(call check_run,python3 checks/clock_gating.py $(TOP_CHECK_NETLIST) --lef $(BANK_CHECK_LEF),$(CHECKS_WORK)/gating/gpf_top.log)
+
+# IR DROP OF BOTH LEVELS
+ir_reports = --top $(1)/gpf_top/report.json --partition $(1)/gpf_bank/report.json
+
+check-ir:
+	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(SIGNOFF_REPORTS)),$(CHECKS_WORK)/ir/total.log)
+
+# DAMAGED INPUTS
+# Each check must fail on its own damaged copy of a good input. The IR cases are small
+# reports of our own, and the one within the limit must pass.
+FAULTS_WORK := $(CHECKS_WORK)/faults
+IR_CASES    := tests/cases/checks/ir
+
+check-faults-static: $(BANK_CHECK_NETLIST)
+	checks/damage.sh slvt $(BANK_CHECK_NETLIST) $(FAULTS_WORK)/slvt.v
+	$(call check_run,python3 checks/slvt_share.py $(FAULTS_WORK)/slvt.v,$(FAULTS_WORK)/slvt.log,--expect-fail)
+	checks/damage.sh root_gate_open $(BANK_CHECK_NETLIST) $(FAULTS_WORK)/root_gate_open.v
+	$(call check_run,python3 checks/clock_gating.py $(FAULTS_WORK)/root_gate_open.v,$(FAULTS_WORK)/root_gate_open.log,--expect-fail)
+	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/within),$(FAULTS_WORK)/ir_within.log)
+	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/by_rail),$(FAULTS_WORK)/ir_by_rail.log)
+	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/over),$(FAULTS_WORK)/ir_over.log,--expect-fail)
+	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/no_figure),$(FAULTS_WORK)/ir_no_figure.log,--expect-fail)
+	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/missing),$(FAULTS_WORK)/ir_missing.log,--expect-fail)
