@@ -1,0 +1,72 @@
+# SIMULATIONS OF THE PROJECT CHECKS
+# poppy runs every check in four states, gate-level netlists with the kit's cell models and
+# without specify blocks.
+
+CHECK_SIM_THREADS ?= 3
+CHECK_CELLS       := $(CHECKS_WORK)/cells/asap7_cells.v
+CHECK_RTL_FILES    = $(call design_files,design.json)
+CHECK_BANK_FILES   = $(call design_files,designs/gpf_bank.json)
+CHECK_BANK_MACROS := sim/fakeram_256x128.v sim/fakeram_32x46.v sim/fakeram7_128x64.v
+CHECK_TOP_MACROS  := $(CHECK_BANK_MACROS) sim/fakeram_256x64.v sim/fakeram7_64x256.v
+
+.PHONY: checks-sim check-scan-bank check-scan-top check-reset-rtl check-reset-bank-rtl check-reset-bank \
+  check-reset-top check-faults-sim
+
+checks-sim: check-scan-bank check-scan-top check-reset-rtl check-reset-bank-rtl check-reset-bank check-reset-top
+
+$(CHECK_CELLS): checks/cell_models.py
+	python3 checks/cell_models.py --output $@
+
+# $(call check_sim,TOP,FILES,WORK,OPTIONS,VERDICT_OPTIONS)
+define check_sim
+	mkdir -p $(3)
+	$(SIM_EXE) sim $(2) --top $(1) $(4) --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) \
+	  --cache $(3)/cache > $(3)/sim.log 2>&1; echo "exit $$?" >> $(3)/sim.log
+	python3 checks/verdict.py $(3)/sim.log $(5)
+endef
+
+# SCAN SHIFT
+# Every input but the clocks, scan_en and test_mode is held at 0 and the resets are
+# released, so that only scan_en can open the clock gates.
+scan_holds := --hold scan_en=1 --hold test_mode=1 --hold core_rst_n=1 --hold reg_rst_n=1
+
+# $(call scan_trace,NETLIST,WORK,OPTIONS)
+define scan_trace
+	mkdir -p $(2)
+	python3 checks/scan_chains.py $(1) $(scan_holds) --include $(2)/scan_dut.svh $(3)
+endef
+
+check-scan-bank: $(BANK_CHECK_NETLIST) $(CHECK_CELLS)
+	$(call scan_trace,$(BANK_CHECK_NETLIST),$(CHECKS_WORK)/scan/gpf_bank,--clock core_clk)
+	$(call check_sim,gpf_scan_tb,tests/gpf_scan_tb.sv $(BANK_CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_BANK_MACROS),$(CHECKS_WORK)/scan/gpf_bank,-nospecify +incdir+$(CHECKS_WORK)/scan/gpf_bank)
+
+check-scan-top: $(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST) $(BANK_CHECK_LEF) $(CHECK_CELLS)
+	$(call scan_trace,$(TOP_CHECK_NETLIST),$(CHECKS_WORK)/scan/gpf_top,--clock core_clk --clock reg_clk \
+	  --block gpf_bank=$(BANK_CHECK_NETLIST) --lef $(BANK_CHECK_LEF))
+	$(call check_sim,gpf_scan_tb,tests/gpf_scan_tb.sv $(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_TOP_MACROS),$(CHECKS_WORK)/scan/gpf_top,-nospecify +incdir+$(CHECKS_WORK)/scan/gpf_top)
+
+# RESET FROM AN UNKNOWN START
+# Assertions are left out: before the reset synchronizers' outputs are known, disable iff
+# sees an unknown reset and lets them fire on unknown state.
+check-reset-rtl:
+	$(call check_sim,gpf_reset_tb,$(CHECK_RTL_FILES) $(CHECK_TOP_MACROS) sim/ICGx1_ASAP7_75t_R.v tests/gpf_reset_tb.sv,$(CHECKS_WORK)/reset/rtl,--no-assert)
+
+check-reset-bank-rtl:
+	$(call check_sim,gpf_bank_reset_tb,$(CHECK_BANK_FILES) $(CHECK_BANK_MACROS) sim/ICGx1_ASAP7_75t_R.v tests/gpf_bank_reset_tb.sv,$(CHECKS_WORK)/reset/bank_rtl,--no-assert)
+
+check-reset-bank: $(BANK_CHECK_NETLIST) $(CHECK_CELLS)
+	$(call check_sim,gpf_bank_reset_tb,$(BANK_CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_BANK_MACROS) tests/gpf_bank_reset_tb.sv,$(CHECKS_WORK)/reset/bank_netlist,-nospecify)
+
+check-reset-top: $(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST) $(CHECK_CELLS)
+	$(call check_sim,gpf_reset_tb,$(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_TOP_MACROS) tests/gpf_reset_tb.sv,$(CHECKS_WORK)/reset/top_netlist,-nospecify)
+
+# DAMAGED INPUTS
+FAULTS_WORK := $(CHECKS_WORK)/faults
+check-faults-sim: $(BANK_CHECK_NETLIST) $(CHECK_CELLS)
+	checks/damage.sh scan_enable_cut $(BANK_CHECK_NETLIST) $(FAULTS_WORK)/scan_enable_cut.v
+	$(call scan_trace,$(FAULTS_WORK)/scan_enable_cut.v,$(FAULTS_WORK)/scan_enable_cut,--clock core_clk)
+	$(call check_sim,gpf_scan_tb,tests/gpf_scan_tb.sv $(FAULTS_WORK)/scan_enable_cut.v $(CHECK_CELLS) $(CHECK_BANK_MACROS),$(FAULTS_WORK)/scan_enable_cut,-nospecify +incdir+$(FAULTS_WORK)/scan_enable_cut,--expect-fail)
+	checks/damage.sh root_gate_shut $(BANK_CHECK_NETLIST) $(FAULTS_WORK)/root_gate_shut.v
+	$(call check_sim,gpf_bank_reset_tb,$(FAULTS_WORK)/root_gate_shut.v $(CHECK_CELLS) $(CHECK_BANK_MACROS) tests/gpf_bank_reset_tb.sv,$(FAULTS_WORK)/root_gate_shut,-nospecify,--expect-fail)
+	checks/damage.sh ready_not_reset rtl/gpf_host_port.sv $(FAULTS_WORK)/ready_not_reset/gpf_host_port.sv
+	$(call check_sim,gpf_reset_tb,$(subst rtl/gpf_host_port.sv,$(FAULTS_WORK)/ready_not_reset/gpf_host_port.sv,$(CHECK_RTL_FILES)) $(CHECK_TOP_MACROS) sim/ICGx1_ASAP7_75t_R.v tests/gpf_reset_tb.sv,$(FAULTS_WORK)/ready_not_reset,--no-assert,--expect-fail)
