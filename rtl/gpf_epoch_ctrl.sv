@@ -78,7 +78,7 @@ module gpf_epoch_ctrl
   logic [CTX_W-1:0]                    ack_completion_ctx;
 
   // EVENT SELECTION (CYCLE 4)
-  logic [CONTEXTS-1:0]                 just_sent;
+  logic [CONTEXTS-1:0]                 just_sent;           // context of the event now on drain_, one-hot
   logic [CONTEXTS-1:0]                 completion_candidates;
   logic [CONTEXTS-1:0]                 close_candidates;
   logic [CONTEXTS-1:0]                 completion_pick;
@@ -164,7 +164,6 @@ module gpf_epoch_ctrl
   // The completion that follows an acknowledgement goes first, then other completions, then
   // closes, each group round robin. A context whose event went out at the last edge was checked
   // against its old state, so it sits out this cycle.
-  assign just_sent = drain_valid ? CONTEXTS'(1) << drain_ctx : '0;
   assign completion_candidates = completion_ready & ~just_sent;
   assign close_candidates = close_ready_mask & ~just_sent;
   assign ack_pick = ack_completion && !just_sent[ack_completion_ctx] ? CONTEXTS'(1) << ack_completion_ctx : '0;
@@ -219,6 +218,7 @@ module gpf_epoch_ctrl
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       drain_valid <= 1'b0;
+      just_sent <= '0;
       drain_ctx <= '0;
       drain_oldest <= '0;
       drain_closed <= 1'b0;
@@ -232,6 +232,7 @@ module gpf_epoch_ctrl
       cmp_domain <= '0;
     end else begin
       drain_valid <= event_send;
+      just_sent <= event_select;
       if (event_send) begin
         drain_ctx <= event_ctx;
         drain_oldest <= event_oldest;
@@ -294,7 +295,8 @@ module gpf_epoch_ctrl
   // CONTEXT STATE UPDATE
   // A close that opens a new epoch while the completion of the old oldest goes out makes the
   // new oldest closed too. The event carried the registered state, so that close is pending.
-  assign state_change = close_accept || event_send || close_drop != '0;
+  // The gate opens on anything that may select an event, which is a wider and earlier signal than the selection.
+  assign state_change = close_accept || ack_completion || completion_ready != '0 || close_ready_mask != '0 || close_drop != '0;
 
   gpf_clock_gate u_state_gate (
     .clk         (core_clk),

@@ -67,7 +67,7 @@ module gpf_media_port
   assign skid_pop = out_free && skid_count != '0;
   assign skid_push = beat_valid && !load_from_beat;
   assign out_load = skid_pop || load_from_beat;
-  assign out_next = skid_pop ? skid_entry[skid_read] : incoming;
+  assign out_next = skid_count != '0 ? skid_entry[skid_read] : incoming;
 
   gpf_clock_gate u_out_gate (
     .clk         (core_clk),

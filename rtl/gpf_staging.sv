@@ -113,11 +113,12 @@ module gpf_staging
   logic [SLOTS-1:0][SLOT_W-1:0]   order_slot;
   logic [SLOT_W-1:0]              order_write;
   logic [SLOT_W-1:0]              order_read;
-  logic [COUNT_W-1:0]             order_count;
   logic                           order_pop;
   logic                           head_valid;
   logic [SLOT_W-1:0]              head_slot;
   logic                           head_beat;
+  logic [COUNT_W-1:0]             lines_ready;        // written lines whose read has not started
+  logic                           line_ready;
 
   // READ AND SRAM PORTS
   logic                           write_active;
@@ -144,6 +145,11 @@ module gpf_staging
   logic [CONTEXTS-1:0][COUNT_W-1:0] ctx_count_next;
   logic [CONTEXTS-1:0][7:0]       written_next;
   logic [CONTEXTS-1:0][7:0]       evicted_next;
+  logic [CONTEXTS-1:0]            count_up;
+  logic [CONTEXTS-1:0]            count_down;
+  logic [CONTEXTS-1:0]            ctx_single;         // count is one
+  logic [CONTEXTS-1:0]            empty_next;
+  logic [CONTEXTS-1:0]            single_next;
 
   // GRANT ARBITER
   // A bank's ret_req accounts for a grant two cycles after the grant shows, so a bank is not granted
@@ -324,13 +330,14 @@ module gpf_staging
     assign order_slot[entry] = entry_q;
   end
 
-  assign order_pop = order_count != '0 && (!head_valid || (read_issue && head_beat));
+  // The queue never holds 64 entries (a full queue would leave no slot for the head), so equal
+  // pointers mean empty.
+  assign order_pop = order_read != order_write && (!head_valid || (read_issue && head_beat));
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       order_write <= '0;
       order_read <= '0;
-      order_count <= '0;
       head_valid <= 1'b0;
       head_slot <= '0;
       head_beat <= 1'b0;
@@ -341,7 +348,6 @@ module gpf_staging
       if (order_pop) begin
         order_read <= order_read + 1'b1;
       end
-      order_count <= order_count + COUNT_W'(grant_decide) - COUNT_W'(order_pop);
       if (order_pop) begin
         head_valid <= 1'b1;
         head_slot <= order_slot[order_read];
@@ -354,6 +360,19 @@ module gpf_staging
     end
   end
 
+  // Lines finish stage 5 in grant order, which is also the send order, so the head line is
+  // written exactly when the count of written lines not yet started is above zero. That keeps
+  // the slot state multiplexer out of the read issue.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      lines_ready <= '0;
+      line_ready <= 1'b0;
+    end else begin
+      lines_ready <= lines_ready + COUNT_W'(stage_valid[5]) - COUNT_W'(read_issue && !head_beat);
+      line_ready <= lines_ready + COUNT_W'(stage_valid[5]) - COUNT_W'(read_issue && !head_beat) != '0;
+    end
+  end
+
   // SRAM PORTS
   // Writes come at a fixed time after the grant and always win. A read of the head line
   // waits for a cycle in which its SRAM is not being written.
@@ -362,7 +381,7 @@ module gpf_staging
   assign write_beat = stage_valid[5];
 
   assign read_issue = head_valid
-                      && slot_state[head_slot] == SLOT_WRITTEN
+                      && (head_beat || line_ready)
                       && beat_space
                       && !(write_active && write_slot[0] == head_slot[0])
                       && !bist_running;
@@ -499,6 +518,25 @@ module gpf_staging
   // CONTEXT COUNTS
   // A line counts as outstanding for its context from the edge that ends stage 4 (g+3) until its
   // good acknowledgement. The written and evicted counts take it at the acknowledgement.
+  // ctx_empty is worked out from registered zero and one flags, not from the new count,
+  // because it sits at the end of the acknowledgement lookup.
+  always_comb begin
+    for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+      count_up[ctx] = stage_valid[4] && return_ctx == CTX_W'(ctx);
+      count_down[ctx] = ack_good && ack_ctx == CTX_W'(ctx);
+      if (count_up[ctx] == count_down[ctx]) begin
+        empty_next[ctx] = ctx_empty[ctx];
+        single_next[ctx] = ctx_single[ctx];
+      end else if (count_down[ctx]) begin
+        empty_next[ctx] = ctx_single[ctx];
+        single_next[ctx] = ctx_count[ctx] == COUNT_W'(2);
+      end else begin
+        empty_next[ctx] = 1'b0;
+        single_next[ctx] = ctx_empty[ctx];
+      end
+    end
+  end
+
   always_comb begin
     ctx_count_next = ctx_count;
     written_next = lines_written;
@@ -534,15 +572,15 @@ module gpf_staging
     if (core_rst) begin
       ctx_count <= '0;
       ctx_empty <= '1;
+      ctx_single <= '0;
       lines_written <= '0;
       lines_evicted <= '0;
     end else begin
       ctx_count <= ctx_count_next;
+      ctx_empty <= empty_next;
+      ctx_single <= single_next;
       lines_written <= written_next;
       lines_evicted <= evicted_next;
-      for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
-        ctx_empty[ctx] <= ctx_count_next[ctx] == '0;
-      end
     end
   end
 
@@ -582,6 +620,14 @@ module gpf_staging
     int'(staging_used) == SLOTS - $countones(slot_free));
 
   order_holds_waiting: assert property (@(posedge core_clk) disable iff (core_rst)
-    int'(order_count) <= SLOTS && order_count <= staging_used);
+    COUNT_W'(SLOT_W'(order_write - order_read)) + COUNT_W'(head_valid) <= staging_used);
+
+  head_read_when_written: assert property (@(posedge core_clk) disable iff (core_rst)
+    read_issue |-> slot_state[head_slot] == SLOT_WRITTEN);
+
+  for (genvar ctx = 0; ctx < CONTEXTS; ctx++) begin : g_count_check
+    count_flags_match: assert property (@(posedge core_clk) disable iff (core_rst)
+      ctx_empty[ctx] == (ctx_count[ctx] == '0) && ctx_single[ctx] == (ctx_count[ctx] == COUNT_W'(1)));
+  end
 
 endmodule
