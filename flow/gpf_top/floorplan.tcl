@@ -11,7 +11,6 @@ proc outline_of {master} {
   list [ord::dbu_to_microns [$found getWidth]] [ord::dbu_to_microns [$found getHeight]]
 }
 lassign [outline_of gpf_bank] bank_width bank_height
-lassign [outline_of fakeram_256x64] log_width log_height
 lassign [outline_of fakeram7_64x256] staging_width staging_height
 
 set site NULL
@@ -24,9 +23,10 @@ set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
 # The host pins need 76 um of the west edge, and the worst east-west cut about 70 um of
-# M4 and M6. East of the partitions' pins the barrier log stands under one staging SRAM,
-# which sets the spine a little higher than those 88 um.
-set spine_least [expr {max(88.0, $log_height + $staging_height + 2 * $row_height)}]
+# M4 and M6. East of the partitions' pins the two staging SRAMs stand one above the
+# other, since the pin bunches leave too little width for them side by side, and that
+# sets the spine a little higher than those 88 um.
+set spine_least [expr {max(88.0, 2 * $staging_height + 2 * $row_height)}]
 set channel_least 10.0
 set margin [expr {4 * $row_height}]
 

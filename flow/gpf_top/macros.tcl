@@ -47,8 +47,22 @@ foreach {name orientation x y} [list \
   u_bank1 MY $east_column $north_row \
   u_bank2 MX $core_west $core_south \
   u_bank3 R180 $east_column $core_south] {
-  macro_named $name
+  set inst [macro_named $name]
   place_macro -macro_name $name -orientation $orientation -location [list $x $y]
+
+  # Putting the pins on their tracks can move a partition by part of a track. One that
+  # then leaves the core goes back by a whole M5 pitch.
+  set box [$inst getBBox]
+  set step 0.0
+  if {[$box xMin] < [$core xMin]} {
+    set step 0.048
+  } elseif {[$box xMax] > [$core xMax]} {
+    set step -0.048
+  }
+  if {$step != 0.0} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -orientation $orientation -location [list [expr {$x + $step}] $y]
+  }
 }
 set spine_south [expr {$core_south + $bank_height}]
 set spine_north $north_row
@@ -63,31 +77,33 @@ foreach mterm [[[ord::get_db] findMaster gpf_bank] getMTerms] {
 set bunch_east [expr {$core_east - $pins_west}]
 
 # SPINE SRAMS
-# The three SRAMs stand east of the partitions' pins, clear of the crossbar and the
-# host wires. The barrier log sits on the south edge of the spine under the even staging
-# SRAM, with both pin edges facing west across a gap, and the odd staging SRAM follows
-# to the east on the north edge, so M4 runs free along the south half to the media pins.
+# The three SRAMs stand east of the partitions' pins, clear of the crossbar and the host
+# wires. The two staging SRAMs fill the height of the spine one above the other, with
+# their pins facing west across a gap to the pin bunches. The barrier log follows on the
+# north edge, its pins facing west across a second gap, so M4 runs free along the south
+# half to the media pins.
 # M4 tracks run every 0.048 um, and the kit's pins sit on them only from a multiple of that.
 set track 0.048
 set pin_gap 5.0
-set staging_gap 14.0
+set log_gap 8.0
 lassign [size_of fakeram_256x64] log_width log_height
 lassign [size_of fakeram7_64x256] staging_width staging_height
 lassign [macros_of fakeram7_64x256] staging_even staging_odd
 set log [lindex [macros_of fakeram_256x64] 0]
 set column [expr {ceil(($bunch_east + $pin_gap) / $track) * $track}]
-set staging_south [expr {floor(($spine_north - $staging_height) / $track) * $track}]
-if {$spine_south + $log_height > $staging_south} {
-  error "macros.tcl: the spine is too low to stack the barrier log under a staging SRAM"
+set staging_north [expr {floor(($spine_north - $staging_height) / $track) * $track}]
+set staging_south [expr {ceil($spine_south / $track) * $track}]
+if {$staging_south + $staging_height > $staging_north} {
+  error "macros.tcl: the spine is too low to stack the staging SRAMs"
+}
+place_macro -macro_name $staging_even -orientation R0 -location [list $column $staging_north]
+place_macro -macro_name $staging_odd -orientation R0 -location [list $column $staging_south]
+set log_column [expr {ceil(($column + $staging_width + $log_gap) / $track) * $track}]
+if {$log_column + $log_width > $core_east} {
+  error "macros.tcl: the barrier log does not fit east of the staging SRAMs"
 }
 place_macro -macro_name $log -orientation R0 \
-  -location [list $column [expr {ceil($spine_south / $track) * $track}]]
-place_macro -macro_name $staging_even -orientation R0 -location [list $column $staging_south]
-set odd_column [expr {ceil(($column + $staging_width + $staging_gap) / $track) * $track}]
-if {$odd_column + $staging_width > $core_east} {
-  error "macros.tcl: the odd staging SRAM does not fit east of the partitions' pins"
-}
-place_macro -macro_name $staging_odd -orientation R0 -location [list $odd_column $staging_south]
+  -location [list $log_column [expr {floor(($spine_north - $log_height) / $track) * $track}]]
 
 foreach name [concat [macros_of gpf_bank] [macros_of fakeram_256x64] [macros_of fakeram7_64x256]] {
   set inst [macro_named $name]

@@ -46,7 +46,7 @@ for {set host 0} {$host < 4} {incr host} {
 }
 
 # MEDIA PORT
-# East edge, in the south half of the spine, which stays free of SRAMs to the east end.
+# East edge, in the south half of the spine, below the barrier log.
 set media_margin 4.0
 set spine_middle [expr {($spine_south + $spine_north) / 2}]
 set_io_pin_constraint -pin_names [port_names media_*] \

@@ -21,11 +21,15 @@ TOP_LEFS     = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 .PHONY: top-synth top-global top-place top-early top-early-synth top-picture
 
 # SYNTHESIS
-# The partitions are black boxes here. The flow times them by their own views.
+# The partitions are black boxes, timed by their slow view once it exists. The TAP's flops
+# clear on trst_n, and its TDO flop takes the falling edge, so both kinds are allowed.
+TOP_BANK_LIB  = $(wildcard $(BANK_VIEWS)/gpf_bank_SS.lib)
+TOP_TAP_CELLS = DFFASRHQNx1_ASAP7_75t_R DFFLQNx1_ASAP7_75t_R
+
 top-synth: $(TOP_NETLIST)
 
 $(TOP_NETLIST): $(TOP_FILES) $(TOP_SDC) tools/synth.tcl
-	$(call synthesize,gpf_top,$(TOP_FILES),$(TOP_SDC),$(TOP_SYNTH),$(TOP_VT),$(TOP_MACROS),gpf_bank)
+	$(call synthesize,gpf_top,$(TOP_FILES),$(TOP_SDC),$(TOP_SYNTH),$(TOP_VT),$(TOP_MACROS),gpf_bank,$(TOP_BANK_LIB),$(TOP_TAP_CELLS))
 
 # PLACEMENT
 top-global: $(TOP_NETLIST)
@@ -41,9 +45,9 @@ top-picture:
 # CI holds the constraints of every mode to the limits on the synthesized netlist, and
 # after placement on the placed DEF.
 top-early-synth: $(TOP_NETLIST)
-	time signoff run signoff/gpf_top.toml --early $(TOP_NETLIST) -D bank_views=$(BANK_VIEWS) \
+	time signoff run signoff/gpf_top.toml -j $(FLOW_THREADS) --early $(TOP_NETLIST) -D bank_views=$(BANK_VIEWS) \
 	  --out $(BUILD)/signoff_early/gpf_top_synth
 
 top-early: top-global
-	time signoff run signoff/gpf_top.toml --early $(TOP_RESULTS)/3_3_place_gp.def -D bank_views=$(BANK_VIEWS) \
+	time signoff run signoff/gpf_top.toml -j $(FLOW_THREADS) --early $(TOP_RESULTS)/3_3_place_gp.def -D bank_views=$(BANK_VIEWS) \
 	  --out $(BUILD)/signoff_early/gpf_top
