@@ -128,10 +128,11 @@ module gpf_barrier_log (
   assign log_rd_data = sram_rdata;
 
   // ASSERTIONS
-  one_read_at_a_time: assert property (@(posedge core_clk) disable iff (core_rst)
+  // Each is off while the reset is 1 or still unknown, because flops start at any value.
+  one_read_at_a_time: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     log_rd_req |-> !read_pending);
 
-  barrier_offer_taken: assert property (@(posedge core_clk) disable iff (core_rst)
+  barrier_offer_taken: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     barrier_valid |-> barrier_ready);
 
 endmodule

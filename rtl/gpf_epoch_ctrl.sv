@@ -390,23 +390,24 @@ module gpf_epoch_ctrl
   end
 
   // ASSERTIONS
+  // Each is off while the reset is 1 or still unknown, because flops start at any value.
   // Release bound: a completion found in cycle 3 for the context of the acknowledgement counted
   // in cycle 2 is on the event pins after the edge that ends cycle 4, whatever else is ready.
   // With the ack register (cycle 1) and the bank's pin register and update, that is six edges.
-  release_within_six: assert property (@(posedge core_clk) disable iff (core_rst)
+  release_within_six: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     $past(ack_done && completion_check[ack_done_ctx], 2) && !$past(core_rst, 2)
     |-> drain_valid && drain_ctx == $past(ack_done_ctx, 2) && drain_seq != $past(sequence_bit[ack_done_ctx], 2));
 
-  completion_only_when_empty: assert property (@(posedge core_clk) disable iff (core_rst)
+  completion_only_when_empty: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     event_completion |-> (completion_select & ~(ctx_empty & ~flag_any & flags_current & oldest_closed)) == '0);
 
-  event_only_on_echo: assert property (@(posedge core_clk) disable iff (core_rst)
+  event_only_on_echo: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     event_send |-> (event_select & ~flags_current) == '0);
 
-  one_event_a_cycle: assert property (@(posedge core_clk) disable iff (core_rst)
+  one_event_a_cycle: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     $onehot0(event_select));
 
-  live_epochs_bounded: assert property (@(posedge core_clk) disable iff (core_rst)
+  live_epochs_bounded: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     close_accept |-> !context_full[accept_ctx]);
 
 endmodule

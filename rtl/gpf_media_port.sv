@@ -171,16 +171,17 @@ module gpf_media_port
   end
 
   // ASSERTIONS
-  no_skid_overflow: assert property (@(posedge core_clk) disable iff (core_rst)
+  // Each is off while the reset is 1 or still unknown, because flops start at any value.
+  no_skid_overflow: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     skid_push |-> skid_count < 2'(SKID_DEPTH) || skid_pop);
 
-  no_send_in_bist: assert property (@(posedge core_clk) disable iff (core_rst)
+  no_send_in_bist: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     bist_running |-> !media_valid);
 
-  beat_held_until_ready: assert property (@(posedge core_clk) disable iff (core_rst || core_rst_early)
+  beat_held_until_ready: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || core_rst_early !== 1'b0)
     $past(media_valid && !media_ready) && !$past(core_rst) |-> media_valid && $stable(media_id) && $stable(media_last) && $stable(media_data));
 
-  no_send_in_reset: assert property (@(posedge core_clk)
+  no_send_in_reset: assert property (@(posedge core_clk) disable iff ($isunknown(core_rst))
     core_rst |-> !media_valid);
 
 endmodule

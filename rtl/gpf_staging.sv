@@ -147,8 +147,9 @@ module gpf_staging
   logic [CONTEXTS-1:0][7:0]       evicted_next;
   logic [CONTEXTS-1:0]            count_up;
   logic [CONTEXTS-1:0]            count_down;
+  logic [CONTEXTS-1:0]            ctx_nonempty;
   logic [CONTEXTS-1:0]            ctx_single;         // count is one
-  logic [CONTEXTS-1:0]            empty_next;
+  logic [CONTEXTS-1:0]            nonempty_next;
   logic [CONTEXTS-1:0]            single_next;
 
   // GRANT ARBITER
@@ -519,23 +520,26 @@ module gpf_staging
   // A line counts as outstanding for its context from the edge that ends stage 4 (g+3) until its
   // good acknowledgement. The written and evicted counts take it at the acknowledgement.
   // ctx_empty is worked out from registered zero and one flags, not from the new count,
-  // because it sits at the end of the acknowledgement lookup.
+  // because it sits at the end of the acknowledgement lookup. The flag is kept as
+  // nonempty, so that flops that start at zero agree with a zero count.
   always_comb begin
     for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
       count_up[ctx] = stage_valid[4] && return_ctx == CTX_W'(ctx);
       count_down[ctx] = ack_good && ack_ctx == CTX_W'(ctx);
       if (count_up[ctx] == count_down[ctx]) begin
-        empty_next[ctx] = ctx_empty[ctx];
+        nonempty_next[ctx] = ctx_nonempty[ctx];
         single_next[ctx] = ctx_single[ctx];
       end else if (count_down[ctx]) begin
-        empty_next[ctx] = ctx_single[ctx];
+        nonempty_next[ctx] = !ctx_single[ctx];
         single_next[ctx] = ctx_count[ctx] == COUNT_W'(2);
       end else begin
-        empty_next[ctx] = 1'b0;
-        single_next[ctx] = ctx_empty[ctx];
+        nonempty_next[ctx] = 1'b1;
+        single_next[ctx] = !ctx_nonempty[ctx];
       end
     end
   end
+
+  assign ctx_empty = ~ctx_nonempty;
 
   always_comb begin
     ctx_count_next = ctx_count;
@@ -571,13 +575,13 @@ module gpf_staging
   always_ff @(posedge count_clk) begin
     if (core_rst) begin
       ctx_count <= '0;
-      ctx_empty <= '1;
+      ctx_nonempty <= '0;
       ctx_single <= '0;
       lines_written <= '0;
       lines_evicted <= '0;
     end else begin
       ctx_count <= ctx_count_next;
-      ctx_empty <= empty_next;
+      ctx_nonempty <= nonempty_next;
       ctx_single <= single_next;
       lines_written <= written_next;
       lines_evicted <= evicted_next;
@@ -585,48 +589,49 @@ module gpf_staging
   end
 
   // ASSERTIONS
-  grant_to_requester: assert property (@(posedge core_clk) disable iff (core_rst)
+  // Each is off while the reset is 1 or still unknown, because flops start at any value.
+  grant_to_requester: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     grant_decide |-> ret_req[grant_bank]);
 
-  grant_slot_free: assert property (@(posedge core_clk) disable iff (core_rst)
+  grant_slot_free: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     grant_decide |-> slot_state[alloc_slot] == SLOT_FREE);
 
-  beat_zero_on_time: assert property (@(posedge core_clk) disable iff (core_rst)
+  beat_zero_on_time: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     stage_valid[3] |-> ret_valid[stage_bank[3]] && !ret_beat[stage_bank[3]]);
 
-  beat_one_on_time: assert property (@(posedge core_clk) disable iff (core_rst)
+  beat_one_on_time: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     stage_valid[4] |-> ret_valid[stage_bank[4]] && ret_beat[stage_bank[4]]);
 
-  no_unexpected_beat: assert property (@(posedge core_clk) disable iff (core_rst)
+  no_unexpected_beat: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     (ret_valid & ~({BANKS{stage_valid[3]}} & (BANKS'(1) << stage_bank[3]))
                & ~({BANKS{stage_valid[4]}} & (BANKS'(1) << stage_bank[4]))) == '0);
 
-  write_reserved_slot: assert property (@(posedge core_clk) disable iff (core_rst)
+  write_reserved_slot: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     write_active |-> slot_state[write_slot] == SLOT_RESERVED);
 
-  sent_from_written: assert property (@(posedge core_clk) disable iff (core_rst)
+  sent_from_written: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     line_sent |-> slot_state[line_sent_slot] == SLOT_WRITTEN);
 
-  count_no_underflow: assert property (@(posedge core_clk) disable iff (core_rst)
+  count_no_underflow: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     ack_good |-> ctx_count[ack_ctx] != '0);
 
-  count_no_overflow: assert property (@(posedge core_clk) disable iff (core_rst)
+  count_no_overflow: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     stage_valid[4] |-> ctx_count[return_ctx] < COUNT_W'(SLOTS));
 
-  clear_without_ack: assert property (@(posedge core_clk) disable iff (core_rst)
+  clear_without_ack: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     line_count_clear && ack_good |-> line_count_ctx != ack_ctx);
 
-  used_matches_states: assert property (@(posedge core_clk) disable iff (core_rst)
+  used_matches_states: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     int'(staging_used) == SLOTS - $countones(slot_free));
 
-  order_holds_waiting: assert property (@(posedge core_clk) disable iff (core_rst)
+  order_holds_waiting: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     COUNT_W'(SLOT_W'(order_write - order_read)) + COUNT_W'(head_valid) <= staging_used);
 
-  head_read_when_written: assert property (@(posedge core_clk) disable iff (core_rst)
+  head_read_when_written: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     read_issue |-> slot_state[head_slot] == SLOT_WRITTEN);
 
   for (genvar ctx = 0; ctx < CONTEXTS; ctx++) begin : g_count_check
-    count_flags_match: assert property (@(posedge core_clk) disable iff (core_rst)
+    count_flags_match: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
       ctx_empty[ctx] == (ctx_count[ctx] == '0) && ctx_single[ctx] == (ctx_count[ctx] == COUNT_W'(1)));
   end
 
