@@ -79,12 +79,12 @@ set bunch_east [expr {$core_east - $pins_west}]
 # SPINE SRAMS
 # The three SRAMs stand east of the partitions' pins, clear of the crossbar and the host
 # wires. The two staging SRAMs fill the height of the spine one above the other, with
-# their pins facing west across a gap to the pin bunches. The barrier log follows on the
-# north edge, its pins facing west across a second gap, so M4 runs free along the south
-# half to the media pins.
+# their pins facing west across a 10 um gap to the pin bunches, which the pins of both
+# need. The barrier log follows on the north edge, its pins facing west across a second
+# gap, so M4 runs free along the south half to the media pins.
 # M4 tracks run every 0.048 um, and the kit's pins sit on them only from a multiple of that.
 set track 0.048
-set pin_gap 5.0
+set pin_gap 10.0
 set log_gap 8.0
 lassign [size_of fakeram_256x64] log_width log_height
 lassign [size_of fakeram7_64x256] staging_width staging_height
