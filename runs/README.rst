@@ -20,4 +20,8 @@ gpf_bank/05_logic_column, D 4, col 36    placement  +147.2    0        n/a    13
 gpf_bank/05_logic_column, D 4, col 44    placement  +161.4    0        n/a    11        n/a   8,611 (57%)
 gpf_bank/06_pins_on_m5                   placement  +107.0    0        n/a    17        n/a   8,613 (57%)
 gpf_bank/06_pins_on_m5, east half        placement  +61.7     0        n/a    2         n/a   8,615 (57%)
+gpf_top/01_setup_repair, no repair       placement  -293.2    -12,319  n/a    n/a       n/a   not recorded
+gpf_top/01_setup_repair, repair          placement  +94.7     0        n/a    n/a       n/a   74,008 (82%)
+gpf_top/02_stacked_staging, gap 5        placement  +108.8    0        n/a    157       n/a   not recorded
+gpf_top/02_stacked_staging, gap 10       placement  +113.9    0        n/a    90        n/a   75,269 (80%)
 ======================================== ========== ========= ======== ====== ========= ===== ===================
