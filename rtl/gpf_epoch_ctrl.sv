@@ -95,11 +95,9 @@ module gpf_epoch_ctrl
   logic [EPOCH_W-1:0]                  event_oldest;
   logic                                event_closed;
   logic                                event_seq;
-  logic [EPOCH_W-1:0]                  event_done_epoch;
-  logic                                event_done_cause;
   logic                                record_pending;      // a completion event went out at the last edge
-  logic [EPOCH_W-1:0]                  record_epoch;
-  logic                                record_cause;
+  logic [EPOCH_W-1:0]                  done_epoch;
+  logic                                done_cause;
 
   // CLOSES
   logic [HOSTS-1:0][CTX_W-1:0]         close_ctx;
@@ -108,6 +106,7 @@ module gpf_epoch_ctrl
   logic [HOST_INDEX_W-1:0]             host_candidate;
   logic                                close_accept;
   logic [HOST_INDEX_W-1:0]             close_host;
+  logic [HOSTS-1:0][EPOCH_W-1:0]       host_epoch;
   logic [CTX_W-1:0]                    accept_ctx;
   logic [EPOCH_W-1:0]                  accept_epoch;
   logic [CONTEXTS-1:0]                 close_apply;
@@ -201,16 +200,12 @@ module gpf_epoch_ctrl
     event_oldest = '0;
     event_closed = 1'b0;
     event_seq = 1'b0;
-    event_done_epoch = '0;
-    event_done_cause = 1'b0;
     for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
       if (event_select[ctx]) begin
         event_ctx = event_ctx | CTX_W'(ctx);
         event_oldest = event_oldest | (oldest_epoch[ctx] + EPOCH_W'(completion_select[ctx]));
         event_closed = event_closed | close_select[ctx] | (oldest_epoch[ctx] + 1'b1 != current_epoch[ctx]);
         event_seq = event_seq | !sequence_bit[ctx];
-        event_done_epoch = event_done_epoch | oldest_epoch[ctx];
-        event_done_cause = event_done_cause | close_cause_of[ctx][oldest_epoch[ctx]];
       end
     end
   end
@@ -226,10 +221,6 @@ module gpf_epoch_ctrl
       completion_pointer <= '0;
       close_pointer <= '0;
       record_pending <= 1'b0;
-      record_epoch <= '0;
-      record_cause <= 1'b0;
-      cmp_valid <= '0;
-      cmp_domain <= '0;
     end else begin
       drain_valid <= event_send;
       just_sent <= event_select;
@@ -246,15 +237,6 @@ module gpf_epoch_ctrl
         close_pointer <= event_ctx;
       end
       record_pending <= event_completion;
-      record_epoch <= event_done_epoch;
-      record_cause <= event_done_cause;
-      cmp_valid <= '0;
-      for (int host = 0; host < HOSTS; host++) begin
-        if (event_completion && event_ctx[CTX_W-1 -: HOST_W] == HOST_W'(host) && !event_done_cause && !host_lost[host]) begin
-          cmp_valid[host] <= 1'b1;
-          cmp_domain[host] <= event_ctx[DOMAIN_W-1:0];
-        end
-      end
     end
   end
 
@@ -264,6 +246,7 @@ module gpf_epoch_ctrl
     for (int host = 0; host < HOSTS; host++) begin
       close_ctx[host] = {HOST_W'(host), close_domain[host]};
       close_allowed[host] = close_valid[host] && !context_full[close_ctx[host]];
+      host_epoch[host] = current_epoch[close_ctx[host]];
     end
   end
 
@@ -285,7 +268,7 @@ module gpf_epoch_ctrl
 
   assign close_ready = close_accept ? HOSTS'(1) << close_host : '0;
   assign accept_ctx = close_ctx[close_host];
-  assign accept_epoch = current_epoch[accept_ctx];
+  assign accept_epoch = host_epoch[close_host];
   assign close_apply = close_accept ? CONTEXTS'(1) << accept_ctx : '0;
 
   assign barrier_valid = close_accept;
@@ -337,15 +320,34 @@ module gpf_epoch_ctrl
     end
   end
 
-  // COMPLETION RECORD
-  // Written from the cycle after the event, when the staging counts still hold the epoch's
-  // lines. They are cleared at the same edge, before any line of the next epoch can arrive.
+  // COMPLETION RECORD AND HOST COMPLETION
+  // Both are made in the cycle after the event, from the event flops, when the staging counts
+  // still hold the epoch's lines. The counts are cleared at that edge, before any line of the
+  // next epoch can arrive. The completed epoch's cause cannot be overwritten yet, because its
+  // number comes round again only with a close taken after the event.
+  assign done_epoch = drain_oldest - 1'b1;
+  assign done_cause = close_cause_of[drain_ctx][done_epoch];
   assign completion_valid = record_pending;
-  assign completion_index = {drain_ctx, record_epoch, 1'b1};
-  assign completion_record = {1'b1, 1'b1, record_cause, drain_ctx, record_epoch, 6'd0,
+  assign completion_index = {drain_ctx, done_epoch, 1'b1};
+  assign completion_record = {1'b1, 1'b1, done_cause, drain_ctx, done_epoch, 6'd0,
                               lines_written[drain_ctx], lines_evicted[drain_ctx], cycle_count};
   assign line_count_clear = record_pending;
   assign line_count_ctx = drain_ctx;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      cmp_valid <= '0;
+      cmp_domain <= '0;
+    end else begin
+      cmp_valid <= '0;
+      for (int host = 0; host < HOSTS; host++) begin
+        if (record_pending && drain_ctx[CTX_W-1 -: HOST_W] == HOST_W'(host) && !done_cause && !host_lost[host]) begin
+          cmp_valid[host] <= 1'b1;
+          cmp_domain[host] <= drain_ctx[DOMAIN_W-1:0];
+        end
+      end
+    end
+  end
 
   // LOST HOSTS AND DRAIN STATUS
   // drain_lost follows host_lost two edges later, so event_wake can announce the change.

@@ -46,6 +46,11 @@ module gpf_media_port
   logic [MEDIA_ID_W-1:0]             out_id;
   logic                              out_free;
   logic                              out_load;
+  logic                              skid_used;
+  logic                              free_push;
+  logic                              free_load;
+  logic [1:0]                        free_count;
+  logic [1:0]                        stall_count;
   logic                              out_clk;
   logic [BEAT_BITS-1:0]              incoming;
   logic [BEAT_BITS-1:0]              out_next;
@@ -55,19 +60,22 @@ module gpf_media_port
   logic                              skid_write;
   logic                              skid_push;
   logic                              skid_pop;
-  logic                              load_from_beat;
   logic [1:0]                        held_count;
 
   // OUTPUT REGISTER
-  // media_ready reaches only the load enable of this register and the skid push, because
-  // the pin budget leaves little of the cycle.
+  // The pin budget leaves little of the cycle after media_ready, so every next state is worked
+  // out for both cases from registered state and media_ready only picks one at the end.
   assign incoming = {beat_data, beat_strb, beat_addr, beat_last, beat_id};
+  assign skid_used = skid_count != '0;
+  assign free_push = beat_valid && skid_used;
+  assign free_load = beat_valid || skid_used;
+  assign free_count = skid_count + 2'(free_push) - 2'(skid_used);
+  assign stall_count = skid_count + 2'(beat_valid);
   assign out_free = !out_valid || media_ready;
-  assign load_from_beat = out_free && skid_count == '0 && beat_valid;
-  assign skid_pop = out_free && skid_count != '0;
-  assign skid_push = beat_valid && !load_from_beat;
-  assign out_load = skid_pop || load_from_beat;
-  assign out_next = skid_count != '0 ? skid_entry[skid_read] : incoming;
+  assign skid_pop = out_free && skid_used;
+  assign skid_push = out_free ? free_push : beat_valid;
+  assign out_load = out_free && free_load;
+  assign out_next = skid_used ? skid_entry[skid_read] : incoming;
 
   gpf_clock_gate u_out_gate (
     .clk         (core_clk),
@@ -132,7 +140,7 @@ module gpf_media_port
       skid_read <= 1'b0;
       skid_write <= 1'b0;
     end else begin
-      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+      skid_count <= out_free ? free_count : stall_count;
       if (skid_push) begin
         skid_write <= !skid_write;
       end

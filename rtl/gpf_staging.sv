@@ -85,6 +85,10 @@ module gpf_staging
   logic [SLOT_W-1:0]              alloc_slot;
   logic                           alloc_valid_next;
   logic [SLOT_W-1:0]              alloc_slot_next;
+  logic [SLOTS/2-1:0]             free_even;
+  logic [SLOTS/2-1:0]             free_odd;
+  logic [SLOT_W-1:0]              lowest_even;
+  logic [SLOT_W-1:0]              lowest_odd;
   logic                           alloc_parity;
   logic [LINE_STAGES:1]           stage_valid;
   logic [LINE_STAGES-1:1][BANK_W-1:0] stage_bank;
@@ -207,19 +211,28 @@ module gpf_staging
     end
   end
 
+  // The lowest free slot of each parity is found separately, then the parity after the last one
+  // is preferred.
   always_comb begin
-    alloc_valid_next = 1'b0;
-    alloc_slot_next = '0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (slot_free[slot]) begin
-        alloc_valid_next = 1'b1;
-        alloc_slot_next = SLOT_W'(slot);
+    for (int half = 0; half < SLOTS / 2; half++) begin
+      free_even[half] = slot_free[2 * half];
+      free_odd[half] = slot_free[2 * half + 1];
+    end
+    lowest_even = '0;
+    lowest_odd = '0;
+    for (int half = SLOTS / 2 - 1; half >= 0; half--) begin
+      if (free_even[half]) begin
+        lowest_even = SLOT_W'(2 * half);
+      end
+      if (free_odd[half]) begin
+        lowest_odd = SLOT_W'(2 * half + 1);
       end
     end
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (slot_free[slot] && slot[0] != alloc_parity) begin
-        alloc_slot_next = SLOT_W'(slot);
-      end
+    alloc_valid_next = free_even != '0 || free_odd != '0;
+    if (alloc_parity ? free_even != '0 : free_odd == '0) begin
+      alloc_slot_next = lowest_even;
+    end else begin
+      alloc_slot_next = lowest_odd;
     end
   end
 
