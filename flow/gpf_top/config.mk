@@ -8,7 +8,6 @@ PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
 # NETLIST AND CONSTRAINTS
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/gpf_top/synth/gpf_top.v
 export SDC_FILE            = $(PROJECT_DIR)/constraints/gpf_top.sdc
-export TOP_SDC             = $(SDC_FILE)
 export CORNER              = WC
 export ASAP7_USE_VT       ?= RVT LVT
 

@@ -11,7 +11,7 @@ proc outline_of {master} {
   list [ord::dbu_to_microns [$found getWidth]] [ord::dbu_to_microns [$found getHeight]]
 }
 lassign [outline_of gpf_bank] bank_width bank_height
-lassign [outline_of fakeram7_64x256] staging_width staging_height
+set staging_height [lindex [outline_of fakeram7_64x256] 1]
 
 set site NULL
 foreach lib [$db getLibs] {
@@ -25,7 +25,7 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 # The host pins need 76 um of the west edge, and the worst east-west cut about 70 um of
 # M4 and M6. East of the partitions' pins the two staging SRAMs stand one above the
 # other, since the pin bunches leave too little width for them side by side, and that
-# sets the spine a little higher than those 88 um.
+# sets the spine above those 88 um.
 set spine_least [expr {max(88.0, 2 * $staging_height + 2 * $row_height)}]
 set channel_least 10.0
 set margin [expr {4 * $row_height}]
