@@ -37,8 +37,9 @@ unit-%:
 	verilator --binary --timing --assert -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --Mdir $(CURDIR)/$(BUILD)/unit/$* --top-module $* $(RTL_FILES) sim/*.v tb/unit/$*.sv >$(BUILD)/unit/$*/build.log 2>&1 \
 	  || { tail -20 $(BUILD)/unit/$*/build.log; exit 1; }
-	$(BUILD)/unit/$*/V$* >$(BUILD)/unit/$*/run.log 2>&1; status=$$?; tail -3 $(BUILD)/unit/$*/run.log; \
-	  test $$status -eq 0 && test "$$(tail -1 $(BUILD)/unit/$*/run.log)" = "BENCH PASS"
+	$(BUILD)/unit/$*/V$* >$(BUILD)/unit/$*/run.log 2>&1; status=$$?; grep -E '^BENCH (PASS|FAIL)' $(BUILD)/unit/$*/run.log | tail -1; \
+	  test $$status -eq 0 && test "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/unit/$*/run.log | tail -1)" = "BENCH PASS" \
+	  && ! grep -qE '^BENCH FAIL|%Error|Assertion failed' $(BUILD)/unit/$*/run.log
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check-bank: bank-global
