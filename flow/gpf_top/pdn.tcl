@@ -26,8 +26,9 @@ set m8_offset [expr {fmod($pair_start - $core_south, $top_pitch)}]
 # CORE GRID
 # Rails on M1 and M2 under every row of the spine, M5 and M6 straps across them, M7
 # straps over everything, which meet the partitions' M6 supply pins, and M8 and M9 under
-# the bumps. Signals route up to M7 only.
-define_pdn_grid -name core -voltage_domains CORE
+# the bumps. Signals route up to M7 only. The M9 straps are the block's supply pins, on
+# which the bumps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
