@@ -15,7 +15,8 @@ ASAP7_LEFS    = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(BANK_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(BANK_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
 
-.PHONY: bank-synth bank-place bank-global bank-check bank-equiv bank-early bank-ci bank-picture bank-views
+.PHONY: bank-synth bank-place bank-global bank-cts bank-route bank-gds bank-check bank-equiv bank-early bank-ci \
+  bank-picture bank-views
 
 # SYNTHESIS
 bank-synth: $(BANK_NETLIST)
@@ -29,6 +30,28 @@ bank-global: $(BANK_NETLIST)
 
 bank-place: $(BANK_NETLIST)
 	$(call run_flow,gpf_bank,$(BANK_CONFIG),$(BANK_NETLIST),$(BANK_SDC),$(BANK_FLOW),place)
+
+# CLOCK TREE, ROUTING AND GDS
+# The flow does not follow its hooks, so a stage's database goes when one of its hooks is
+# newer, and that stage and the ones after it run again.
+BANK_HOOKS = 4_1_cts.odb:cts_pre.tcl,cts_post.tcl,scan_restitch.tcl 5_1_grt.odb:grt_pre.tcl
+define restart_stages
+	$(foreach entry,$(BANK_HOOKS),for hook in $(subst $(comma), ,$(lastword $(subst :, ,$(entry)))); do \
+	  if [ flow/gpf_bank/$$hook -nt $(BANK_RESULTS)/$(firstword $(subst :, ,$(entry))) ]; then \
+	    rm -f $(BANK_RESULTS)/$(firstword $(subst :, ,$(entry))); fi; done;)
+endef
+
+bank-cts: $(BANK_NETLIST)
+	$(restart_stages)
+	$(call run_flow,gpf_bank,$(BANK_CONFIG),$(BANK_NETLIST),$(BANK_SDC),$(BANK_FLOW),cts)
+
+bank-route: $(BANK_NETLIST)
+	$(restart_stages)
+	$(call run_flow,gpf_bank,$(BANK_CONFIG),$(BANK_NETLIST),$(BANK_SDC),$(BANK_FLOW),route)
+
+bank-gds: $(BANK_NETLIST)
+	$(restart_stages)
+	$(call run_flow,gpf_bank,$(BANK_CONFIG),$(BANK_NETLIST),$(BANK_SDC),$(BANK_FLOW),finish)
 
 bank-picture:
 	$(call draw,flow/common/picture.tcl,$(BANK_RESULTS)/3_place.def,runs/gpf_bank/placed.png,$(ASAP7_LEFS))

@@ -10,8 +10,12 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/gpf_bank/synth/gpf_bank.v
 export SDC_FILE            = $(PROJECT_DIR)/constraints/gpf_bank.sdc
 export ASAP7_USE_VT       ?= RVT LVT
 
-# Placement is timed at SS alone. The fast corner joins for hold once the tree is built.
-export CORNER = WC
+# Synthesis and the flow's single-corner steps take SS. Every step from the floorplan on
+# reads both corners, so that repair keeps slew and capacitance at SS and hold at FF.
+export CORNER  = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis keeps to the same list. The platform sets its own list after this file, so the
 # list is overridden here.
@@ -51,3 +55,20 @@ export PLACE_DENSITY                 = 0.62
 export POST_GLOBAL_PLACE_TCL         = $(BANK_FLOW_DIR)/write_global.tcl
 export POST_DETAIL_PLACE_TCL         = $(BANK_FLOW_DIR)/write_placed.tcl
 export SKIP_REPORT_METRICS           = 1
+
+# CLOCK TREE
+# The tree starts at the root clock gate behind the wake and reset pin registers. Skew is
+# bounded at 25 ps because sign-off holds the port registers to 30 ps of the mean arrival.
+# Repair waits for the hook after the tree, which reads the constraints again with the port
+# budgets counted from the mean arrival. The hold margin covers the 4 to 6 ps that flat
+# timing at the top reads worse inside the partition.
+export PRE_CTS_TCL            = $(BANK_FLOW_DIR)/cts_pre.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BANK_FLOW_DIR)/cts_post.tcl
+export BANK_SDC_FILE          = $(PROJECT_DIR)/constraints/gpf_bank.sdc
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/grt_pre.tcl
