@@ -102,10 +102,14 @@ set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports tap_tdo]
 # SCAN PORTS
 # The tester takes half of each shift cycle outside. The flow times the ports at the same
 # share of the core period, so that the first and last flop of each chain get hold repair.
+# There scan_en and test_mode are free as well, and their trees get the whole cycle.
 if {$sdc_mode in {flow shift}} {
   set scan_share [expr {$core_period / 2}]
   set_input_delay {*}$core_outside -max $scan_share [get_ports scan_in*]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+  if {$sdc_mode eq "flow"} {
+    set_input_delay {*}$core_outside 0 [get_ports {scan_en test_mode}]
+  }
   set_output_delay {*}$core_outside -max $scan_share [get_ports scan_out*]
   set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 } else {

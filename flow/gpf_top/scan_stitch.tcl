@@ -191,3 +191,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {[llength $flops] + ($chain == $reg_chain ? [llength $reg_flops] : 0)}]
   puts "Scan chain $chain: $length top flops into u_bank$bank/scan_in\[[expr {$chain % 4}]\]"
 }
+
+# The latches are new, so their supply pins join the grid's nets here.
+global_connect
