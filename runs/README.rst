@@ -25,4 +25,5 @@ gpf_top/01_setup_repair, repair          placement  +94.7     0        n/a    n/
 gpf_top/02_stacked_staging, gap 5        placement  +108.8    0        n/a    157       n/a   not recorded
 gpf_top/02_stacked_staging, gap 10       placement  +113.9    0        n/a    90        n/a   75,269 (80%)
 gpf_top/03_partition_views               placement  +136.9    0        n/a    97        n/a   75,248 (80%)
+gpf_top/03_partition_views, SE timed     placement  +118.0    0        n/a    106       n/a   75,324 (81%)
 ======================================== ========== ========= ======== ====== ========= ===== ===================

@@ -28,3 +28,29 @@ Design area (utilization) 75,248 um2 (80%)
 
 The crowding beside the return pins of u_bank0 and u_bank2 remains, as in the run before.
 Hold is unchecked until the clock tree is built.
+
+The layout check of the placed top (the router's run record with the CI check script) then
+failed twice:
+
+::
+
+   check_setup: 16694 unconstrained endpoint(s), first bank_bist_start_q[0]$_SDFF_PP0_/SE.
+   34 supply pins off their net: scan_lockup_0/VDD scan_lockup_0/VSS ...
+
+In the flow's own mode scan_en and test_mode are left free, so that shift paths get hold
+repair, but they had no input delay, which left every scan enable pin untimed. They now
+arrive at the start of the cycle, so their trees get the whole cycle. The lockup latches
+are made after the supply nets were joined, so the stitching now joins them too. Two ends
+stay untimed for that check, the first stages of the reset synchronizers, which the timer
+reports under their set_max_delay (+948 ps of 1,176 ps), so we take them as a difference
+between the check and the timer.
+
+========================= =================== ===================
+Placement                 Scan enable free    Scan enable timed
+========================= =================== ===================
+WNS at SS                 +136.9 ps           +118.0 ps
+TNS                       0                   0
+Overflow, trial route     97 tracks           106 tracks
+WNS on route wires        +120.6 ps           +66.2 ps
+Design area (utilization) 75,248 um2 (80%)    75,324 um2 (81%)
+========================= =================== ===================
