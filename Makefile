@@ -12,7 +12,7 @@ BUILD := build
 -include flow/gpf_bank/bank.mk
 -include flow/gpf_top/top.mk
 
-.PHONY: help model lint unit ci signoff clean floorplan-check-bank
+.PHONY: help model lint unit ci signoff clean floorplan-check-bank floorplan-check-top
 
 help:
 	@echo "make lint       Verilator lint of the RTL"
@@ -45,6 +45,14 @@ unit-%:
 floorplan-check-bank: bank-global
 	python3 checks/floorplan_check.py --level gpf_bank --def $(BANK_RESULTS)/3_3_place_gp.def --config $(BANK_CONFIG)
 	checks/floorplan_faults.sh gpf_bank $(BANK_RESULTS)/3_3_place_gp.def $(BANK_CONFIG) $(BUILD)/floorplan_faults/gpf_bank
+
+# The top's chains pass through the partitions, whose segment lengths come from the bank's own DEF.
+floorplan-check-top: bank-global top-global
+	mkdir -p $(BUILD)/floorplan
+	python3 checks/floorplan_check.py --level gpf_bank --def $(BANK_RESULTS)/3_3_place_gp.def --config $(BANK_CONFIG) \
+	  | awk '/^chain lengths/ {for (i = 3; i <= NF; i++) printf "scan_in[%d] %s\n", i - 3, $$i}' > $(BUILD)/floorplan/bank_segments.txt
+	python3 checks/floorplan_check.py --level gpf_top --def $(TOP_RESULTS)/3_3_place_gp.def --config $(TOP_CONFIG) \
+	  --lef $(BANK_VIEWS)/gpf_bank.lef --segments $(BUILD)/floorplan/bank_segments.txt
 
 # CI
 # The sign-off command judges the design description and the testbench of each level, the
