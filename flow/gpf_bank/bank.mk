@@ -16,7 +16,7 @@ ASAP7_LEFS    = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,$(BANK_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
 
 .PHONY: bank-synth bank-place bank-global bank-cts bank-route bank-gds bank-check bank-equiv bank-early bank-ci \
-  bank-picture bank-views
+  bank-picture bank-routed-picture bank-views bank-signoff
 
 # SYNTHESIS
 bank-synth: $(BANK_NETLIST)
@@ -56,12 +56,20 @@ bank-gds: $(BANK_NETLIST)
 bank-picture:
 	$(call draw,flow/common/picture.tcl,$(BANK_RESULTS)/3_place.def,runs/gpf_bank/placed.png,$(ASAP7_LEFS))
 
+bank-routed-picture:
+	$(call draw,flow/common/picture.tcl,$(BANK_RESULTS)/6_final.def,runs/gpf_bank/routed.png,$(ASAP7_LEFS))
+
 # VIEWS FOR THE TOP
-# Abstract LEF and Liberty at SS, TT and FF from the latest database, which is the placed one
-# until the bank is routed.
-BANK_VIEW_DB ?= $(BANK_RESULTS)/3_place.odb
+# Abstract LEF and Liberty at SS, TT and FF from the routed database, with the real tree
+# and extracted wires.
+BANK_VIEW_DB ?= $(BANK_RESULTS)/6_final.odb
+bank-views: export VIEW_ROUTED = 1
 bank-views:
 	$(call write_views,flow/gpf_bank/views.tcl,$(BANK_VIEW_DB),$(BANK_SDC),$(BANK_VT),$(BANK_MACROS),$(BANK_BUILD)/views)
+
+# SIGN-OFF OF THE ROUTED BANK
+bank-signoff: bank-gds
+	signoff run -j $(FLOW_THREADS) signoff/gpf_bank.toml
 
 # CI: CHECKS, EQUIVALENCE AND EARLY SIGN-OFF AFTER GLOBAL PLACEMENT
 bank-check: bank-global
