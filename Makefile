@@ -12,7 +12,7 @@ BUILD := build
 -include flow/gpf_bank/bank.mk
 -include flow/gpf_top/top.mk
 
-.PHONY: help model lint unit ci signoff clean floorplan-check-bank floorplan-check-top
+.PHONY: help model lint unit ci signoff clean signoff-function-gpf_top signoff-function-gpf_bank floorplan-check-bank floorplan-check-top
 
 help:
 	@echo "make lint       Verilator lint of the RTL"
@@ -60,8 +60,14 @@ floorplan-check-top: bank-global top-global
 # top's constraints are held to the limits on its synthesized netlist.
 SIGNOFF_CI := $(BUILD)/signoff_ci
 
-signoff-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_CI)/$*
+SIGNOFF_THREADS ?= 8
+
+# Mutants and coverage run at the top, whose RTL holds the partition's.
+signoff-function-gpf_top:
+	signoff run -j $(SIGNOFF_THREADS) signoff/gpf_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/gpf_top
+
+signoff-function-gpf_bank:
+	signoff run -j $(SIGNOFF_THREADS) signoff/gpf_bank.toml --only lock,design,bench --out $(SIGNOFF_CI)/gpf_bank
 
 ci: lint unit signoff-function-gpf_top signoff-function-gpf_bank bank-ci floorplan-check-bank top-early-synth
 
