@@ -42,10 +42,12 @@ check-ir:
 	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(SIGNOFF_REPORTS)),$(CHECKS_WORK)/ir/total.log)
 
 # DAMAGED INPUTS
-# Each check must fail on its own damaged copy of a good input. The IR cases are small
-# reports of our own, and the one within the limit must pass.
+# Each check must fail on its own damaged copy of a good input. The IR and power cases are
+# small reports of our own, and the ones within the limits must pass.
 FAULTS_WORK := $(CHECKS_WORK)/faults
 IR_CASES    := tests/cases/checks/ir
+POWER_CASES := tests/cases/checks/power
+power_cases = --peak $(POWER_CASES)/peak.txt --idle $(POWER_CASES)/$(1).txt
 
 check-faults-static: $(BANK_CHECK_NETLIST)
 	checks/damage.sh slvt $(BANK_CHECK_NETLIST) $(FAULTS_WORK)/slvt.v
@@ -57,3 +59,27 @@ check-faults-static: $(BANK_CHECK_NETLIST)
 	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/over),$(FAULTS_WORK)/ir_over.log,--expect-fail)
 	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/no_figure),$(FAULTS_WORK)/ir_no_figure.log,--expect-fail)
 	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/missing),$(FAULTS_WORK)/ir_missing.log,--expect-fail)
+	$(call check_run,python3 checks/power_ratio.py $(call power_cases,idle_low),$(FAULTS_WORK)/power_idle_low.log)
+	$(call check_run,python3 checks/power_ratio.py $(call power_cases,idle_high),$(FAULTS_WORK)/power_idle_high.log,--expect-fail)
+	$(call check_run,python3 checks/power_ratio.py $(call power_cases,truncated),$(FAULTS_WORK)/power_truncated.log,--expect-fail)
+	$(call check_run,python3 checks/power_ratio.py $(call power_cases,unannotated),$(FAULTS_WORK)/power_unannotated.log,--expect-fail)
+
+# IDLE AGAINST PEAK POWER
+# Activity comes from tools/checks.mk (power-activity). Parasitics are read where POWER_SPEF
+# names them as pairs of an instance path (- for the top) and a SPEF file, and a netlist
+# without them is timed with pin loads alone.
+TIMER_EXE   ?= sta
+POWER_WORK  ?= $(CHECKS_WORK)/power
+POWER_LIBS   = $(call asap7_libs,RVT LVT SLVT,TT) \
+  $(foreach macro,fakeram_256x128 fakeram_32x46 fakeram7_128x64 fakeram_256x64 fakeram7_64x256,$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+POWER_SPEF  ?=
+
+.PHONY: check-power
+check-power: $(POWER_WORK)/power_report.log $(POWER_WORK)/idle_report.log
+	$(call check_run,python3 checks/power_ratio.py --peak $(POWER_WORK)/power_report.log --idle $(POWER_WORK)/idle_report.log,$(POWER_WORK)/ratio.log)
+
+$(POWER_WORK)/%_report.log: $(POWER_WORK)/%.saif
+	python3 checks/saif_activity.py $< --scope gpf_tb/dut --clock core_clk --period 1.176 --output $(POWER_WORK)/$*_activity.tcl
+	LIBS='$(POWER_LIBS)' NETLISTS='$(BANK_CHECK_NETLIST) $(TOP_CHECK_NETLIST)' TOP=gpf_top \
+	  CLOCKS='core_clk 1.176 reg_clk 10 tck 40' ACTIVITY=$(POWER_WORK)/$*_activity.tcl SPEF='$(POWER_SPEF)' \
+	  $(TIMER_EXE) -no_init -exit checks/power.tcl > $@ 2>&1 || { tail -5 $@; exit 1; }
