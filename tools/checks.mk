@@ -70,3 +70,38 @@ check-faults-sim: $(BANK_CHECK_NETLIST) $(CHECK_CELLS)
 	$(call check_sim,gpf_bank_reset_tb,$(FAULTS_WORK)/root_gate_shut.v $(CHECK_CELLS) $(CHECK_BANK_MACROS) tests/gpf_bank_reset_tb.sv,$(FAULTS_WORK)/root_gate_shut,-nospecify,--expect-fail)
 	checks/damage.sh ready_not_reset rtl/gpf_host_port.sv $(FAULTS_WORK)/ready_not_reset/gpf_host_port.sv
 	$(call check_sim,gpf_reset_tb,$(subst rtl/gpf_host_port.sv,$(FAULTS_WORK)/ready_not_reset/gpf_host_port.sv,$(CHECK_RTL_FILES)) $(CHECK_TOP_MACROS) sim/ICGx1_ASAP7_75t_R.v tests/gpf_reset_tb.sv,$(FAULTS_WORK)/ready_not_reset,--no-assert,--expect-fail)
+
+# POWER ACTIVITY
+# The workload run of the testbench names a peak window (power_start_ns, power_end_ns) and an
+# idle window (idle_start_ns, idle_end_ns). The simulator writes activity from a start tick to
+# the end of a run, so each window takes one netlist run from its start and one from its end,
+# and checks/saif_window.py subtracts them. A first run on the RTL reads the windows.
+POWER_WORK        ?= $(CHECKS_WORK)/power
+POWER_RUN         ?= +test=workload +period_ns=1.176
+POWER_BENCH_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_NETLISTS     = $(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_TOP_MACROS)
+power_sim = $(SIM_EXE) sim $(1) $(POWER_BENCH_FILES) --top gpf_tb --timescale 1ns/1ps $(POWER_RUN) \
+  --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) --cache $(POWER_WORK)/cache $(2)
+
+.PHONY: power-activity
+power-activity: $(POWER_WORK)/power.saif $(POWER_WORK)/idle.saif
+
+$(POWER_WORK)/windows.log: $(CHECK_RTL_FILES) $(POWER_BENCH_FILES)
+	mkdir -p $(POWER_WORK)
+	$(call power_sim,$(CHECK_RTL_FILES) $(CHECK_TOP_MACROS) sim/ICGx1_ASAP7_75t_R.v,--no-assert) > $@ 2>&1 || { tail -5 $@; exit 1; }
+
+# Ticks are ps, from the bench's time scale. From an unknown start the testbench reports
+# unknown outputs at its first edges, before the reset has acted, so a netlist run's activity
+# is taken whatever its verdict, once its windows fall where the RTL run put them.
+$(POWER_WORK)/%.saif: $(POWER_WORK)/windows.log $(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST) $(CHECK_CELLS)
+	set -e; for edge in start end; do \
+	  ns=$$(sed -n "s/^FIGURE $*_$${edge}_ns //p" $(POWER_WORK)/windows.log); \
+	  test -n "$$ns" || { echo "FAIL  the workload run names no $*_$${edge}_ns"; exit 1; }; \
+	  tick=$$(python3 -c "print(round($$ns * 1000))"); \
+	  $(call power_sim,$(POWER_NETLISTS),-nospecify --activity $(POWER_WORK)/$*_from_$$edge.saif --activity-from $$tick) \
+	    > $(POWER_WORK)/$*_from_$$edge.log 2>&1 || true; \
+	  test -s $(POWER_WORK)/$*_from_$$edge.saif || { tail -5 $(POWER_WORK)/$*_from_$$edge.log; exit 1; }; \
+	  grep -q "^FIGURE $*_$${edge}_ns $$ns$$" $(POWER_WORK)/$*_from_$$edge.log \
+	    || { echo "FAIL  the netlist run does not place $*_$${edge}_ns at $$ns ns as the RTL does"; exit 1; }; \
+	done
+	python3 checks/saif_window.py $(POWER_WORK)/$*_from_start.saif $(POWER_WORK)/$*_from_end.saif $@
