@@ -1,5 +1,3 @@
-"""Read a flat gate-level netlist, from Verilog or DEF, with the cells' pin directions."""
-
 import glob
 import gzip
 import os

@@ -95,8 +95,11 @@ module gpf_scan_tb;
           other_lag = chain_lag(chain, other, other_inverted);
           if (other_lag >= 0) $display("chain %0d shows the pattern of scan_in[%0d] after %0d cycles", chain, other, other_lag);
         end
-        $display("FAIL  chain %0d: its pattern never appears at scan_out[%0d] (first unknown bit at cycle %0d)",
-                 chain, chain, first_unknown);
+        if (first_unknown >= 0)
+          $display("FAIL  chain %0d: its pattern never appears at scan_out[%0d], which is unknown from cycle %0d",
+                   chain, chain, first_unknown);
+        else
+          $display("FAIL  chain %0d: its pattern never appears at scan_out[%0d]", chain, chain);
         failures++;
         continue;
       end
