@@ -1,6 +1,4 @@
 # SIMULATIONS OF THE PROJECT CHECKS
-# poppy runs every check in four states, gate-level netlists with the kit's cell models and
-# without specify blocks.
 
 CHECK_SIM_THREADS ?= 3
 CHECK_CELLS       := $(CHECKS_WORK)/cells/asap7_cells.v
