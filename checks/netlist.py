@@ -233,6 +233,10 @@ def _read_module(body):
 
 # DEF
 
+def _unescape(name):
+    return name.replace("\\", "")
+
+
 def read_def(path):
     netlist = Netlist()
     section = None
@@ -257,22 +261,22 @@ def read_def(path):
             statement = ""
             if section == "COMPONENTS":
                 parts = text.split()
-                netlist.cells[_clean(parts[1])] = (parts[2], {})
+                netlist.cells[_unescape(parts[1])] = (parts[2], {})
             elif section == "PINS":
-                name = _clean(text.split()[1])
+                name = _unescape(text.split()[1])
                 net = re.search(r"\+ NET (\S+)", text)
                 direction = re.search(r"\+ DIRECTION (\S+)", text)
                 use = re.search(r"\+ USE (\S+)", text)
                 if use and use.group(1) in ("POWER", "GROUND"):
                     continue
                 netlist.ports[name] = direction.group(1).lower() if direction else "input"
-                netlist.port_nets[name] = _clean(net.group(1)) if net else name
+                netlist.port_nets[name] = _unescape(net.group(1)) if net else name
             elif section == "NETS":
-                name = _clean(text.split()[1])
+                name = _unescape(text.split()[1])
                 for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text):
                     if inst == "PIN":
                         continue
-                    cell = netlist.cells.get(_clean(inst))
+                    cell = netlist.cells.get(_unescape(inst))
                     if cell is not None:
                         cell[1][pin] = name
     return netlist
