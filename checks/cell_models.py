@@ -28,9 +28,10 @@ def main():
     with open(os.path.join(arguments.models, "empty.v")) as handle:
         text += handle.read() + "\n"
 
-    # Flops and latches get a small clock-to-output delay. Without it a flop behind more
-    # buffers or gates of the clock tree would take its neighbour's new value in the same
-    # time step, and a scan chain would lose bits.
+    # Flops and latches get a small clock-to-output delay, so that a flop behind more clock
+    # buffers or gates than its neighbour never takes the neighbour's new value in the same
+    # time step. The placed netlists also shifted correctly without it, but that rests on
+    # the simulator's event order.
     text, count = re.subn(r"buf \((QN?), (int_fwire_IQN?)\);", rf"buf #({arguments.delay}) (\1, \2);", text)
     if count == 0:
         print("FAIL  no flop or latch output found in the kit's models")
@@ -52,7 +53,7 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(variants))
-    print(f"{len(set(names))} cells in {len(variants)} flavours, {count} sequential outputs delayed by {arguments.delay} ns")
+    print(f"{len(set(names))} cells in {len(variants)} flavours, {count} sequential outputs of each delayed by {arguments.delay} ns")
     return 0
 
 
