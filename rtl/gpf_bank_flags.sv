@@ -124,7 +124,7 @@ module gpf_bank_flags
   assign busy = arrive_late || depart_late || (flag_next != drain_flag) || (table_seq != drain_flag_seq);
 
   // CHECKS
-  a_no_underflow: assert property (@(posedge clk) disable iff (rst) depart_late && !(arrive_late && arrive_late_index == depart_late_index) |-> count[depart_late_index] != '0);
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst) arrive_late && !(depart_late && arrive_late_index == depart_late_index) |-> count[arrive_late_index] != '1);
+  a_no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) depart_late && !(arrive_late && arrive_late_index == depart_late_index) |-> count[depart_late_index] != '0);
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) arrive_late && !(depart_late && arrive_late_index == depart_late_index) |-> count[arrive_late_index] != '1);
 
 endmodule

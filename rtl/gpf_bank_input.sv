@@ -209,9 +209,9 @@ module gpf_bank_input
   assign busy = in_valid | (held_count != '0) | xbar_credit;
 
   // CHECKS
-  a_second_follows_first: assert property (@(posedge clk) disable iff (rst) first_write |=> second_write);
-  a_second_alone: assert property (@(posedge clk) disable iff (rst) second_write |-> $past(first_write));
-  a_credit_overrun: assert property (@(posedge clk) disable iff (rst) first_write |-> held_count < HELD_W'(BANK_CREDITS));
-  a_release_held: assert property (@(posedge clk) disable iff (rst) release_head |-> held_count != '0);
+  a_second_follows_first: assert property (@(posedge clk) disable iff (rst !== 1'b0) first_write |=> second_write);
+  a_second_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) second_write |-> $past(first_write));
+  a_credit_overrun: assert property (@(posedge clk) disable iff (rst !== 1'b0) first_write |-> held_count < HELD_W'(BANK_CREDITS));
+  a_release_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) release_head |-> held_count != '0);
 
 endmodule

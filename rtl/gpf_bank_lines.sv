@@ -313,12 +313,12 @@ module gpf_bank_lines
     end
   end
 
-  a_pick_valid_line: assert property (@(posedge clk) disable iff (rst) pick_valid |-> line_valid[pick_line] && !line_picked[pick_line]);
-  a_pick_age_order: assert property (@(posedge clk) disable iff (rst) pick_valid |-> !older_copy_waiting[pick_line]);
-  a_alloc_free_way: assert property (@(posedge clk) disable iff (rst) alloc_valid |-> !line_valid[alloc_line]);
-  a_alloc_select: assert property (@(posedge clk) disable iff (rst) alloc_valid |-> alloc_hit[alloc_line] && $onehot(alloc_hit));
-  a_free_select: assert property (@(posedge clk) disable iff (rst) free_valid |-> free_hit[free_line] && $onehot(free_hit));
-  a_copies_one_context: assert property (@(posedge clk) disable iff (rst) alloc_valid |-> !copy_mismatch);
-  a_free_picked_line: assert property (@(posedge clk) disable iff (rst) free_valid |-> line_valid[free_line] && line_picked[free_line]);
+  a_pick_valid_line: assert property (@(posedge clk) disable iff (rst !== 1'b0) pick_valid |-> line_valid[pick_line] && !line_picked[pick_line]);
+  a_pick_age_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) pick_valid |-> !older_copy_waiting[pick_line]);
+  a_alloc_free_way: assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |-> !line_valid[alloc_line]);
+  a_alloc_select: assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |-> alloc_hit[alloc_line] && $onehot(alloc_hit));
+  a_free_select: assert property (@(posedge clk) disable iff (rst !== 1'b0) free_valid |-> free_hit[free_line] && $onehot(free_hit));
+  a_copies_one_context: assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |-> !copy_mismatch);
+  a_free_picked_line: assert property (@(posedge clk) disable iff (rst !== 1'b0) free_valid |-> line_valid[free_line] && line_picked[free_line]);
 
 endmodule

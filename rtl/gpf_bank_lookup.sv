@@ -176,7 +176,7 @@ module gpf_bank_lookup
   assign busy = lookup_valid | force_valid;
 
   // CHECKS
-  a_one_context: assert property (@(posedge clk) disable iff (rst) lookup_valid |-> !((copies != '0) && (others != '0)));
-  a_force_one: assert property (@(posedge clk) disable iff (rst) force_now |-> $onehot(force_way));
+  a_one_context: assert property (@(posedge clk) disable iff (rst !== 1'b0) lookup_valid |-> !((copies != '0) && (others != '0)));
+  a_force_one: assert property (@(posedge clk) disable iff (rst !== 1'b0) force_now |-> $onehot(force_way));
 
 endmodule

@@ -96,7 +96,7 @@ module gpf_bank_pick
   assign busy = pick_valid | (candidate != '0) | (batch != '0);
 
   // CHECKS
-  a_take_picked: assert property (@(posedge clk) disable iff (rst) take |-> pick_valid);
-  a_pick_eligible: assert property (@(posedge clk) disable iff (rst) pick_now |-> eligible[pick_index]);
+  a_take_picked: assert property (@(posedge clk) disable iff (rst !== 1'b0) take |-> pick_valid);
+  a_pick_eligible: assert property (@(posedge clk) disable iff (rst !== 1'b0) pick_now |-> eligible[pick_index]);
 
 endmodule

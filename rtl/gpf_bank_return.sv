@@ -150,10 +150,10 @@ module gpf_bank_return
   assign busy = holding | grant;
 
   // CHECKS
-  a_grant_requested: assert property (@(posedge clk) disable iff (rst) grant |-> ret_req && !ret_valid);
-  a_beat_first: assert property (@(posedge clk) disable iff (rst) $past(ret_grant, 2) |-> ret_valid && !ret_beat);
-  a_beat_second: assert property (@(posedge clk) disable iff (rst) $past(ret_grant, 3) |-> ret_valid && ret_beat);
-  a_beat_end: assert property (@(posedge clk) disable iff (rst) $past(ret_grant, 4) |-> !ret_valid);
-  a_fill_idle: assert property (@(posedge clk) disable iff (rst) read_start |-> !ret_req && !fill_first && !fill_second);
+  a_grant_requested: assert property (@(posedge clk) disable iff (rst !== 1'b0) grant |-> ret_req && !ret_valid);
+  a_beat_first: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(ret_grant, 2) |-> ret_valid && !ret_beat);
+  a_beat_second: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(ret_grant, 3) |-> ret_valid && ret_beat);
+  a_beat_end: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(ret_grant, 4) |-> !ret_valid);
+  a_fill_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) read_start |-> !ret_req && !fill_first && !fill_second);
 
 endmodule

@@ -191,8 +191,8 @@ module gpf_bank_slots
   assign busy = alloc_valid | slot_write | slot_read;
 
   // CHECKS
-  a_fresh_alone: assert property (@(posedge clk) disable iff (rst) fresh |-> !pending);
-  a_slot_kinds: assert property (@(posedge clk) disable iff (rst) !(slot_write && slot_read));
-  a_alloc_strobe: assert property (@(posedge clk) disable iff (rst) alloc_now == (first_cycle && slot_write));
+  a_fresh_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) fresh |-> !pending);
+  a_slot_kinds: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(slot_write && slot_read));
+  a_alloc_strobe: assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_now == (first_cycle && slot_write));
 
 endmodule

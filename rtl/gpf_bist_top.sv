@@ -228,7 +228,7 @@ module gpf_bist_top
   assign status_tck = {refused_tck, running_tck, macro_fail & done_tck, done_tck};
 
   // CHECKS
-  a_start_only_idle: assert property (@(posedge core_clk) disable iff (core_rst) start_pulse |-> $past(engine_idle) && $past(run_state == RUN_SETTLE));
-  a_run_needs_edge: assert property (@(posedge core_clk) disable iff (core_rst) $rose(bist_running) |-> $past(start_rise) && $past(engine_idle));
+  a_start_only_idle: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) start_pulse |-> $past(engine_idle) && $past(run_state == RUN_SETTLE));
+  a_run_needs_edge: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) $rose(bist_running) |-> $past(start_rise) && $past(engine_idle));
 
 endmodule

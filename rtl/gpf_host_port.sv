@@ -428,10 +428,10 @@ module gpf_host_port
   assign status = {idle, barrier_close & ~close_ready, host_lost, link_q};
 
   // ASSERTIONS
-  a_skid_holds: assert property (@(posedge clk) disable iff (rst) !(capture && in_keep));
+  a_skid_holds: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(capture && in_keep));
   a_no_take_in_reset_or_loss: assert property (@(posedge clk) (rst || host_lost) |-> !(host_valid && host_ready));
-  a_grant_only_on_request: assert property (@(posedge clk) disable iff (rst) line_grant |-> line_req);
-  a_outstanding_bounded: assert property (@(posedge clk) disable iff (rst) !(outstanding == 2'd3 && line_grant && !line_landed));
-  a_landed_only_when_sent: assert property (@(posedge clk) disable iff (rst) line_landed |-> (outstanding != 2'd0));
+  a_grant_only_on_request: assert property (@(posedge clk) disable iff (rst !== 1'b0) line_grant |-> line_req);
+  a_outstanding_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(outstanding == 2'd3 && line_grant && !line_landed));
+  a_landed_only_when_sent: assert property (@(posedge clk) disable iff (rst !== 1'b0) line_landed |-> (outstanding != 2'd0));
 
 endmodule

@@ -164,7 +164,7 @@ module gpf_mbist #(
   assign bist_sel = running;
 
   // CHECKS
-  a_no_read_after_done: assert property (@(posedge clk) disable iff (rst) done |-> !bist_ce);
-  a_port_owned: assert property (@(posedge clk) disable iff (rst) bist_ce |-> bist_sel);
+  a_no_read_after_done: assert property (@(posedge clk) disable iff (rst !== 1'b0) done |-> !bist_ce);
+  a_port_owned: assert property (@(posedge clk) disable iff (rst !== 1'b0) bist_ce |-> bist_sel);
 
 endmodule

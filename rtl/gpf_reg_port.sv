@@ -189,7 +189,7 @@ module gpf_reg_port (
   end
 
   // CHECKS
-  a_rsp_expected: assert property (@(posedge core_clk) disable iff (core_rst) core_rsp |-> core_state == CORE_WAIT_RSP);
-  a_ack_after_request: assert property (@(posedge reg_clk) disable iff (reg_rst) $rose(cfg_ack) |-> $past(cfg_req_q));
+  a_rsp_expected: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) core_rsp |-> core_state == CORE_WAIT_RSP);
+  a_ack_after_request: assert property (@(posedge reg_clk) disable iff (reg_rst !== 1'b0) $rose(cfg_ack) |-> $past(cfg_req_q));
 
 endmodule

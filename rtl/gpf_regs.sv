@@ -355,7 +355,7 @@ module gpf_regs
   end
 
   // ASSERTIONS
-  a_one_access_at_a_time: assert property (@(posedge clk) disable iff (rst) core_req |-> !(log_wait || access_q));
-  a_log_answer_expected: assert property (@(posedge clk) disable iff (rst) log_rd_valid |-> log_wait);
+  a_one_access_at_a_time: assert property (@(posedge clk) disable iff (rst !== 1'b0) core_req |-> !(log_wait || access_q));
+  a_log_answer_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) log_rd_valid |-> log_wait);
 
 endmodule

@@ -205,15 +205,15 @@ module gpf_xbar
     assign credits_full[b] = (credits[b] == CREDIT_W'(BANK_CREDITS));
 
     // ASSERTIONS
-    a_credit_spent_only_when_held: assert property (@(posedge clk) disable iff (rst) bank_granted[b] |-> (credits[b] != '0));
-    a_credit_bounded: assert property (@(posedge clk) disable iff (rst) credits[b] <= CREDIT_W'(BANK_CREDITS));
-    a_select_matches: assert property (@(posedge clk) disable iff (rst) beat_select[b] == (grant_first[b] | grant_second[b]));
-    a_one_grant: assert property (@(posedge clk) disable iff (rst) $onehot0(grant[b]));
-    a_second_follows_first: assert property (@(posedge clk) disable iff (rst)
+    a_credit_spent_only_when_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) bank_granted[b] |-> (credits[b] != '0));
+    a_credit_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0) credits[b] <= CREDIT_W'(BANK_CREDITS));
+    a_select_matches: assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_select[b] == (grant_first[b] | grant_second[b]));
+    a_one_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant[b]));
+    a_second_follows_first: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       (xbar_valid[b] && !xbar_beat[b]) |=> (xbar_valid[b] && xbar_beat[b] && $stable(xbar_ctx[b])));
-    a_first_before_second: assert property (@(posedge clk) disable iff (rst)
+    a_first_before_second: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       (xbar_valid[b] && xbar_beat[b]) |-> $past(xbar_valid[b] && !xbar_beat[b]));
-    a_wake_ahead: assert property (@(posedge clk) disable iff (rst)
+    a_wake_ahead: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       ($changed(xbar_valid[b]) || $changed(xbar_beat[b])) |-> $past(wake[b]));
   end
 
@@ -232,6 +232,6 @@ module gpf_xbar
 
   assign idle = ~(|grant_first) & ~(|grant_second) & ~(|xbar_valid) & (&credits_full);
 
-  a_grant_on_request: assert property (@(posedge clk) disable iff (rst) (line_grant & ~line_req) == '0);
+  a_grant_on_request: assert property (@(posedge clk) disable iff (rst !== 1'b0) (line_grant & ~line_req) == '0);
 
 endmodule
