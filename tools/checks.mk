@@ -47,10 +47,10 @@ check-scan-top: $(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST) $(BANK_CHECK_LEF) $(C
 # Assertions are left out: before the reset synchronizers' outputs are known, disable iff
 # sees an unknown reset and lets them fire on unknown state.
 check-reset-rtl:
-	$(call check_sim,gpf_reset_tb,$(CHECK_RTL_FILES) $(CHECK_TOP_MACROS) sim/ICGx1_ASAP7_75t_R.v tests/gpf_reset_tb.sv,$(CHECKS_WORK)/reset/rtl,--no-assert)
+	$(call check_sim,gpf_reset_tb,$(CHECK_RTL_FILES) $(CHECK_TOP_MACROS) sim/ICGx1_ASAP7_75t_R.v tests/gpf_reset_tb.sv,$(CHECKS_WORK)/reset/rtl,)
 
 check-reset-bank-rtl:
-	$(call check_sim,gpf_bank_reset_tb,$(CHECK_BANK_FILES) $(CHECK_BANK_MACROS) sim/ICGx1_ASAP7_75t_R.v tests/gpf_bank_reset_tb.sv,$(CHECKS_WORK)/reset/bank_rtl,--no-assert)
+	$(call check_sim,gpf_bank_reset_tb,$(CHECK_BANK_FILES) $(CHECK_BANK_MACROS) sim/ICGx1_ASAP7_75t_R.v tests/gpf_bank_reset_tb.sv,$(CHECKS_WORK)/reset/bank_rtl,)
 
 check-reset-bank: $(BANK_CHECK_NETLIST) $(CHECK_CELLS)
 	$(call check_sim,gpf_bank_reset_tb,$(BANK_CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_BANK_MACROS) tests/gpf_bank_reset_tb.sv,$(CHECKS_WORK)/reset/bank_netlist,-nospecify)
@@ -67,7 +67,7 @@ check-faults-sim: $(BANK_CHECK_NETLIST) $(CHECK_CELLS)
 	checks/damage.sh root_gate_shut $(BANK_CHECK_NETLIST) $(FAULTS_WORK)/root_gate_shut.v
 	$(call check_sim,gpf_bank_reset_tb,$(FAULTS_WORK)/root_gate_shut.v $(CHECK_CELLS) $(CHECK_BANK_MACROS) tests/gpf_bank_reset_tb.sv,$(FAULTS_WORK)/root_gate_shut,-nospecify,--expect-fail)
 	checks/damage.sh ready_not_reset rtl/gpf_host_port.sv $(FAULTS_WORK)/ready_not_reset/gpf_host_port.sv
-	$(call check_sim,gpf_reset_tb,$(subst rtl/gpf_host_port.sv,$(FAULTS_WORK)/ready_not_reset/gpf_host_port.sv,$(CHECK_RTL_FILES)) $(CHECK_TOP_MACROS) sim/ICGx1_ASAP7_75t_R.v tests/gpf_reset_tb.sv,$(FAULTS_WORK)/ready_not_reset,--no-assert,--expect-fail)
+	$(call check_sim,gpf_reset_tb,$(subst rtl/gpf_host_port.sv,$(FAULTS_WORK)/ready_not_reset/gpf_host_port.sv,$(CHECK_RTL_FILES)) $(CHECK_TOP_MACROS) sim/ICGx1_ASAP7_75t_R.v tests/gpf_reset_tb.sv,$(FAULTS_WORK)/ready_not_reset,,--expect-fail)
 
 # POWER ACTIVITY
 # The workload run of the testbench names a peak window (power_start_ns, power_end_ns) and an
@@ -86,7 +86,7 @@ power-activity: $(POWER_WORK)/power.saif $(POWER_WORK)/idle.saif
 
 $(POWER_WORK)/windows.log: $(CHECK_RTL_FILES) $(POWER_BENCH_FILES)
 	mkdir -p $(POWER_WORK)
-	$(call power_sim,$(CHECK_RTL_FILES) $(CHECK_TOP_MACROS) sim/ICGx1_ASAP7_75t_R.v,--no-assert) > $@ 2>&1 || { tail -5 $@; exit 1; }
+	$(call power_sim,$(CHECK_RTL_FILES) $(CHECK_TOP_MACROS) sim/ICGx1_ASAP7_75t_R.v,) > $@ 2>&1 || { tail -5 $@; exit 1; }
 
 # Ticks are ps, from the bench's time scale. From an unknown start the testbench reports
 # unknown outputs at its first edges, before the reset has acted, so a netlist run's activity
