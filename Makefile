@@ -8,6 +8,8 @@ BUILD := build
 
 -include tools/tools.mk
 -include tools/poppy_bench.mk
+-include checks.mk
+-include tools/checks.mk
 -include tb/bench.mk
 -include flow/gpf_bank/bank.mk
 -include flow/gpf_top/top.mk
@@ -69,7 +71,10 @@ signoff-function-gpf_top:
 signoff-function-gpf_bank:
 	signoff run -j $(SIGNOFF_THREADS) signoff/gpf_bank.toml --only lock,design,bench --out $(SIGNOFF_CI)/gpf_bank
 
-ci: lint unit signoff-function-gpf_top signoff-function-gpf_bank bank-ci floorplan-check-bank top-early-synth
+CI_CHECKS := check-slvt-bank check-gating-bank check-scan-bank check-reset-rtl check-reset-bank-rtl check-reset-bank \
+  check-faults-static check-faults-sim
+
+ci: lint unit signoff-function-gpf_top signoff-function-gpf_bank bank-ci floorplan-check-bank $(CI_CHECKS) top-early-synth
 
 model:
 	$(MAKE) -C model
