@@ -26,15 +26,20 @@ $(BANK_NETLIST): $(BANK_FILES) $(BANK_SDC) tools/synth.tcl
 
 # PLACEMENT
 bank-global: $(BANK_NETLIST)
+	$(restart_stages)
 	$(call run_flow,gpf_bank,$(BANK_CONFIG),$(BANK_NETLIST),$(BANK_SDC),$(BANK_FLOW),3_3_place_gp)
 
 bank-place: $(BANK_NETLIST)
+	$(restart_stages)
 	$(call run_flow,gpf_bank,$(BANK_CONFIG),$(BANK_NETLIST),$(BANK_SDC),$(BANK_FLOW),place)
 
 # CLOCK TREE, ROUTING AND GDS
 # The flow does not follow its hooks, so a stage's database goes when one of its hooks is
 # newer, and that stage and the ones after it run again.
-BANK_HOOKS = 4_1_cts.odb:cts_pre.tcl,cts_post.tcl,scan_restitch.tcl 5_1_grt.odb:grt_pre.tcl
+BANK_HOOKS = 2_1_floorplan.odb:scan_swap.tcl 2_2_floorplan_macro.odb:macros.tcl \
+  2_4_floorplan_pdn.odb:pdn.tcl 3_1_place_gp_skip_io.odb:scan_stitch.tcl 3_2_place_iop.odb:pins.tcl \
+  3_3_place_gp.odb:write_global.tcl 3_5_place_dp.odb:write_placed.tcl \
+  4_1_cts.odb:cts_pre.tcl,cts_post.tcl,scan_restitch.tcl 5_1_grt.odb:grt_pre.tcl
 define restart_stages
 	$(foreach entry,$(BANK_HOOKS),for hook in $(subst $(comma), ,$(lastword $(subst :, ,$(entry)))); do \
 	  if [ flow/gpf_bank/$$hook -nt $(BANK_RESULTS)/$(firstword $(subst :, ,$(entry))) ]; then \

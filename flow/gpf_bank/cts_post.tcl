@@ -1,7 +1,19 @@
 # SRAM CLOCK PINS
-# Each SRAM joins the leaf net of the tree buffer nearest its clock pin, so that it is
-# clocked with the flops around it. A leaf is a net that a tree buffer drives and that
-# reaches flops.
+# Each SRAM gets a buffer of its own beside the leaf buffer nearest its clock pin, fed from
+# the same net, so that it is clocked with the flops around it. The SRAM's clock pin takes
+# 25 fF, which on the leaf itself slowed the edges of its flops past the slew limit. Only
+# leaves below the SRAM's own net qualify: the leaves behind the enable gates would clock
+# it only while their group is enabled.
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 set block [ord::get_db_block]
 set leaves {}
 foreach net [$block getNets] {
@@ -11,14 +23,12 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
       lassign [[$driver getInst] getLocation] x y
-      lappend leaves [list $net $x $y]
+      lappend leaves [list $net $x $y [tree_root $net]]
       break
     }
   }
 }
-if {![llength $leaves]} {
-  error "cts_post.tcl: the tree has no leaf nets"
-}
+set index 0
 foreach entry $::bank_sram_clocks {
   lassign $entry name original
   set inst [$block findInst $name]
@@ -27,15 +37,30 @@ foreach entry $::bank_sram_clocks {
   set best {}
   set best_distance Inf
   foreach leaf $leaves {
-    lassign $leaf net x y
+    lassign $leaf net x y root
+    if {$root ne $original} continue
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "SRAM %s clocked from %s, %.1f um from its buffer" $name [$best getName] \
+  if {$best eq ""} {
+    error "cts_post.tcl: no leaf of the tree below $original reaches $name"
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [$leaf_buffer getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+  puts [format "SRAM %s clocked beside %s, %.1f um from it" $name [$leaf_buffer getName] \
     [ord::dbu_to_microns $best_distance]]
 }
 

@@ -68,6 +68,16 @@ foreach tag $tags column {0 1 0 1} row {0 0 1 1} {
   set orientation [lindex {R0 MY} $column]
   place_macro -macro_name $tag -orientation $orientation -location [list $x $y]
 }
+# The east tag column's pins face the port strip, where the crossbar beats climb north, and
+# global routing overflowed there at the tightest spot of the bank. Cells keep 4 um off
+# that pin face, which leaves its tracks to the pin wires.
+set pin_face [expr {$east_region + $gap + 2 * $tag_width + 2.0}]
+set tag_north [expr {$tag_south + round(($tag_height + $gap) / $track) * $track + $tag_height}]
+set keep_out [odb::dbBlockage_create $block [ord::microns_to_dbu $pin_face] \
+  [ord::microns_to_dbu $tag_south] [ord::microns_to_dbu [expr {$pin_face + 4.0}]] \
+  [ord::microns_to_dbu $tag_north]]
+$keep_out setSoft
+
 set enables [macros_of fakeram7_128x64]
 set enable_south [expr {$tag_south + round((2 * $tag_height + 2 * $gap) / $track) * $track}]
 place_macro -macro_name [lindex $enables 0] -orientation R0 \
