@@ -160,7 +160,7 @@ def check_utilization(design, macros, targets, report):
         if master is None or master["size"] is None:
             unknown.add(component["master"])
             continue
-        if "FILLER" in master["class"] or "DECAP" in master["class"]:
+        if "SPACER" in master["class"] or master["class"].startswith("CORE FILLER"):
             continue
         cells += master["size"][0] * master["size"][1]
     if unknown:
