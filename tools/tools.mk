@@ -40,9 +40,16 @@ define run_flow
 	  fi; \
 	done
 	$(MAKE) --no-print-directory -C $(5) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(2)) \
-	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(abspath $(3)) \
+	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(abspath $(3)) $(PNR_SETTINGS_$(1)) \
 	  -o results/asap7/$(1)/base/1_2_yosys.v -o results/asap7/$(1)/base/1_2_yosys.sdc $(6)
 endef
+
+# The router's own settings by level, as a hook of the flow.
+# At the top, laypnr's repair buffers every net that runs into or over a partition against
+# crosstalk, which no limit asks for: 21,000 buffers at the first global route, with
+# -186 ps of hold and 3,200 tracks of overflow. router_top.tcl turns its noise cures off.
+# PNR_AIM_PARTS on the flow's command line did not reach the steps.
+PNR_SETTINGS_gpf_top = PRE_MACRO_PLACE_TCL=$(abspath tools/router_top.tcl)
 
 # PICTURES
 # The router draws no picture, so the placed DEF goes through OpenROAD's viewer, and the
