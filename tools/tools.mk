@@ -51,15 +51,32 @@ endef
 # PNR_AIM_PARTS on the flow's command line did not reach the steps.
 PNR_SETTINGS_gpf_top = PRE_MACRO_PLACE_TCL=$(abspath tools/router_top.tcl)
 
+# ROUTER SCRIPTS
+# A layout script of the project in one router session; its inputs come as variables.
+# $(call run_script,SCRIPT,LOG)
+run_script = $(PNR_EXE) -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
+
+# FLAT TIMING
+# Both levels' routed netlists and parasitics in one router session, one corner a session.
+# $(call flat_timing,SCRIPT,CORNER,VT,MACROS,TOP_NETLIST,TOP_SPEF,BANK_NETLIST,BANK_SPEF,SDC,REPORT)
+define flat_timing
+	mkdir -p $(dir $(10))
+	FLAT_CORNER=$(2) FLAT_LIBS='$(call asap7_libs,$(3),$(2)) $(foreach macro,$(4),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)' \
+	  TOP_NETLIST=$(5) TOP_SPEF=$(6) BANK_NETLIST=$(7) BANK_SPEF=$(8) TOP_SDC=$(9) FLAT_REPORT=$(10) \
+	  $(PNR_EXE) -threads $(FLOW_THREADS) -exit $(1) > $(10:.txt=.log) 2>&1 || { tail -5 $(10:.txt=.log); exit 1; }
+	grep -E '^core_clk|^worst slack' $(10)
+endef
+
 # PICTURES
 # The router draws no picture, so the placed DEF goes through OpenROAD's viewer, and the
-# image is cut to 16 colours to stay small in the repository.
-# $(call draw,SCRIPT,DEF,PNG,LEFS)
+# image is cut to 16 colours to stay small in the repository. A script that draws larger
+# names the kept size as the fifth word (600x, say).
+# $(call draw,SCRIPT,DEF,PNG,LEFS[,SIZE])
 define draw
 	mkdir -p $(dir $(3))
 	QT_QPA_PLATFORM=offscreen DEF=$(2) PNG=$(BUILD)/$(notdir $(3)) LEFS='$(4)' \
 	  $(PICTURE_EXE) -exit -no_init $(1) > $(BUILD)/$(notdir $(3)).log 2>&1
-	convert $(BUILD)/$(notdir $(3)) -colors 16 $(3)
+	convert $(BUILD)/$(notdir $(3)) $(if $(5),-resize $(5)) -colors 16 $(3)
 endef
 
 # EQUIVALENCE
