@@ -109,6 +109,10 @@ if {$sdc_mode in {flow shift}} {
   set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
   if {$sdc_mode eq "flow"} {
     set_input_delay {*}$core_outside 0 [get_ports {scan_en test_mode}]
+    # One chain opens with the register port's reg_clk flops, which the flow would time from
+    # a core_clk input under the core-to-register-port bound. Shift mode times that entry
+    # against the tester.
+    set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
   }
   set_output_delay {*}$core_outside -max $scan_share [get_ports scan_out*]
   set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]

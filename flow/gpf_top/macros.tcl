@@ -86,13 +86,17 @@ set bunch_east [expr {$core_east - $pins_west}]
 set track 0.048
 set pin_gap 10.0
 set log_gap 8.0
+
+# The SRAMs' M4 obstructions must keep the layer's spacing to the partitions' own, which
+# cover their whole outline, so the SRAMs stand three M4 tracks off the spine's edges.
+set edge_gap [expr {3 * $track}]
 lassign [size_of fakeram_256x64] log_width log_height
 lassign [size_of fakeram7_64x256] staging_width staging_height
 lassign [macros_of fakeram7_64x256] staging_even staging_odd
 set log [lindex [macros_of fakeram_256x64] 0]
 set column [expr {ceil(($bunch_east + $pin_gap) / $track) * $track}]
-set staging_north [expr {floor(($spine_north - $staging_height) / $track) * $track}]
-set staging_south [expr {ceil($spine_south / $track) * $track}]
+set staging_north [expr {floor(($spine_north - $staging_height - $edge_gap) / $track) * $track}]
+set staging_south [expr {ceil(($spine_south + $edge_gap) / $track) * $track}]
 if {$staging_south + $staging_height > $staging_north} {
   error "macros.tcl: the spine is too low to stack the staging SRAMs"
 }
@@ -103,7 +107,7 @@ if {$log_column + $log_width > $core_east} {
   error "macros.tcl: the barrier log does not fit east of the staging SRAMs"
 }
 place_macro -macro_name $log -orientation R0 \
-  -location [list $log_column [expr {floor(($spine_north - $log_height) / $track) * $track}]]
+  -location [list $log_column [expr {floor(($spine_north - $log_height - $edge_gap) / $track) * $track}]]
 
 foreach name [concat [macros_of gpf_bank] [macros_of fakeram_256x64] [macros_of fakeram7_64x256]] {
   set inst [macro_named $name]

@@ -1,4 +1,4 @@
-# TOP LEVEL: SYNTHESIS, PLACEMENT AND EARLY SIGN-OFF
+# TOP LEVEL: SYNTHESIS, LAYOUT, SIGN-OFF AND FLAT TIMING
 
 TOP_DESIGN  := design.json
 TOP_FILES    = $(call design_files,$(TOP_DESIGN))
@@ -18,7 +18,8 @@ TOP_LEFS     = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(TOP_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(TOP_MACROS),$(ASAP7_DIR)/lef/$(macro).lef) $(BANK_VIEWS)/gpf_bank.lef
 
-.PHONY: top-synth top-global top-place top-early top-early-synth top-picture
+.PHONY: top-synth top-global top-place top-cts top-grt top-route top-gds top-handoff top-signoff \
+  top-flat-timing top-early top-early-synth top-picture top-routed-picture
 
 # SYNTHESIS
 # The partitions are black boxes, timed by their slow view once it exists. The TAP's flops
@@ -31,15 +32,87 @@ top-synth: $(TOP_NETLIST)
 $(TOP_NETLIST): $(TOP_FILES) $(TOP_SDC) tools/synth.tcl
 	$(call synthesize,gpf_top,$(TOP_FILES),$(TOP_SDC),$(TOP_SYNTH),$(TOP_VT),$(TOP_MACROS),gpf_bank,$(TOP_BANK_LIB),$(TOP_TAP_CELLS))
 
+# STAGES AND THEIR INPUTS
+# The flow follows its databases, not its hooks or the partition's views, so a stage's
+# database goes when one of its inputs is newer, and that stage and the ones after it run
+# again.
+TOP_STAGE_INPUTS = \
+  2_1_floorplan.odb:flow/gpf_top/config.mk,flow/gpf_top/floorplan.tcl,flow/gpf_top/scan_swap.tcl,$(BANK_VIEWS)/gpf_bank.lef,$(BANK_VIEWS)/gpf_bank_SS.lib,$(BANK_VIEWS)/gpf_bank_FF.lib \
+  2_2_floorplan_macro.odb:flow/gpf_top/macros.tcl,tools/router_top.tcl \
+  2_3_floorplan_tapcell.odb:flow/gpf_top/tapcell.tcl \
+  2_4_floorplan_pdn.odb:flow/gpf_top/pdn.tcl \
+  3_1_place_gp_skip_io.odb:flow/gpf_top/scan_stitch.tcl \
+  3_2_place_iop.odb:flow/gpf_top/pins.tcl \
+  3_3_place_gp.odb:flow/gpf_top/write_global.tcl \
+  3_5_place_dp.odb:flow/gpf_top/placed.tcl \
+  4_1_cts.odb:flow/gpf_top/cts_pre.tcl,flow/gpf_top/cts_post.tcl,flow/gpf_top/scan_restitch.tcl \
+  5_1_grt.odb:flow/gpf_top/grt_pre.tcl \
+  6_1_fill.odb:flow/gpf_top/final_pre.tcl
+define top_restart
+	$(foreach entry,$(TOP_STAGE_INPUTS),for input in $(subst $(comma), ,$(lastword $(subst :, ,$(entry)))); do \
+	  if [ $$input -nt $(TOP_RESULTS)/$(firstword $(subst :, ,$(entry))) ]; then \
+	    rm -f $(TOP_RESULTS)/$(firstword $(subst :, ,$(entry))); fi; done;)
+endef
+
 # PLACEMENT
 top-global: $(TOP_NETLIST)
+	$(top_restart)
 	$(call run_flow,gpf_top,$(TOP_CONFIG),$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOW),3_3_place_gp)
 
 top-place: $(TOP_NETLIST)
+	$(top_restart)
 	$(call run_flow,gpf_top,$(TOP_CONFIG),$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOW),place)
+
+# CLOCK TREE, ROUTING AND GDS
+top-cts: $(TOP_NETLIST)
+	$(top_restart)
+	$(call run_flow,gpf_top,$(TOP_CONFIG),$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOW),cts)
+
+top-grt: $(TOP_NETLIST)
+	$(top_restart)
+	$(call run_flow,gpf_top,$(TOP_CONFIG),$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOW),grt)
+
+top-route: $(TOP_NETLIST)
+	$(top_restart)
+	$(call run_flow,gpf_top,$(TOP_CONFIG),$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOW),route)
+
+top-gds: $(TOP_NETLIST)
+	$(top_restart)
+	$(call run_flow,gpf_top,$(TOP_CONFIG),$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOW),finish)
 
 top-picture:
 	$(call draw,flow/common/picture.tcl,$(TOP_RESULTS)/3_place.def,runs/gpf_top/placed.png,$(TOP_LEFS))
+
+top-routed-picture:
+	$(call draw,flow/gpf_top/picture.tcl,$(TOP_RESULTS)/6_final.def,runs/gpf_top/routed.png,$(TOP_LEFS),600x)
+
+# HAND-OFF
+# The routed netlist, and the constraints of each mode written against this layout. The
+# sign-off writes the parasitics.
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+TOP_MODES   := func shift mbist
+
+top-handoff: top-gds
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/gpf_top.v
+	$(foreach mode,$(TOP_MODES),HANDOFF_MODE=$(mode) HANDOFF_DIR=$(TOP_HANDOFF) TOP_SDC=$(TOP_SDC) \
+	  HANDOFF_LIBS='$(call asap7_libs,$(TOP_VT),SS) $(foreach macro,$(TOP_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib) $(BANK_VIEWS)/gpf_bank_SS.lib' \
+	  TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  $(call run_script,flow/gpf_top/handoff.tcl,$(TOP_HANDOFF)/$(mode).log);)
+
+# FLAT TIMING ACROSS THE LEVELS
+# Setup at SS and hold at FF, with both levels' routed netlists and parasitics.
+TOP_ALL_MACROS = $(BANK_MACROS) $(TOP_MACROS)
+TOP_FLAT       = $(TOP_BUILD)/flat
+
+top-flat-timing:
+	$(call flat_timing,flow/gpf_top/flat_timing.tcl,SS,$(TOP_VT),$(TOP_ALL_MACROS),$(TOP_RESULTS)/6_final.v,$(TOP_RESULTS)/6_final.spef,$(BANK_RESULTS)/6_final.v,$(BANK_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_FLAT)/flat_SS.txt)
+	$(call flat_timing,flow/gpf_top/flat_timing.tcl,FF,$(TOP_VT),$(TOP_ALL_MACROS),$(TOP_RESULTS)/6_final.v,$(TOP_RESULTS)/6_final.spef,$(BANK_RESULTS)/6_final.v,$(BANK_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_FLAT)/flat_FF.txt)
+
+# SIGN-OFF OF THE ROUTED TOP
+# The partition must have had its own run on the same GDS and RTL first.
+top-signoff: top-gds
+	signoff run -j $(FLOW_THREADS) signoff/gpf_top.toml -D bank_views=$(BANK_VIEWS)
 
 # EARLY SIGN-OFF
 # CI holds the constraints of every mode to the limits on the synthesized netlist, and

@@ -1,0 +1,68 @@
+# FLAT DESIGN
+# Both levels' routed netlists are linked into one design, so that every register of the
+# top and of the four partitions is timed with its own tree. One corner a session.
+set corner $::env(FLAT_CORNER)
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(BANK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design gpf_top
+
+# PARASITICS
+# The top's wires, then each partition copy's own, under its instance.
+read_spef $::env(TOP_SPEF)
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  read_spef -path $bank $::env(BANK_SPEF)
+}
+
+# CONSTRAINTS
+# The top's functional mode, with the tree built. The partitions' SRAMs have typical views
+# only, so they take the same 10% as the top's.
+set sdc_mode func
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+foreach macro {fakeram_256x128 fakeram_32x46 fakeram7_128x64} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+}
+
+# PATHS ACROSS THE PARTITION BOUNDARY
+set report $::env(FLAT_REPORT)
+set boundary [get_pins {u_bank0/* u_bank1/* u_bank2/* u_bank3/*}]
+set check [expr {$corner eq "SS" ? "max" : "min"}]
+with_output_to_variable text {
+  puts "Flat timing at $corner, [llength [get_cells -hierarchical *]] cells"
+  report_checks -path_delay $check -through $boundary -group_path_count 10 -format end
+  report_checks -path_delay $check -through $boundary -fields {slew cap} -digits 1
+  report_checks -path_delay $check -group_path_count 5 -format end
+  report_worst_slack -$check -digits 1
+}
+set out [open $report w]
+puts $out $text
+
+# INSERTION DELAY AND SKEW ACROSS BOTH LEVELS
+# Arrival of the rising edge of core_clk at every register clock pin, of the top and of
+# each partition.
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock == 1"] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival > 1e5} continue
+  set level top
+  if {[regexp {^(u_bank[0-3])/} [get_full_name $pin] -> instance]} {
+    set level $instance
+  }
+  dict lappend arrivals $level $arrival
+}
+set all {}
+foreach level [lsort [dict keys $arrivals]] {
+  set values [lsort -real [dict get $arrivals $level]]
+  lappend all {*}$values
+  puts $out [format "core_clk %-8s registers %6d  insertion %6.1f .. %6.1f ps  skew %5.1f ps" $level \
+    [llength $values] [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+}
+set all [lsort -real $all]
+puts $out [format "core_clk both levels registers %6d  insertion %6.1f .. %6.1f ps  skew %5.1f ps" [llength $all] \
+  [lindex $all 0] [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
+close $out
+puts "Flat timing at $corner written to $report"
