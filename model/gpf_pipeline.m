@@ -356,6 +356,10 @@ begin
     if (action[h] = 1 | action[h] = 2) & (s.ctx[h].lines = LINES | (h = 0 & s.ctx[h].lines = 1)) then
       return false;
     end;
+    -- Host 1 writes only into bank 0, where it fills the set ahead of host 0.
+    if h = 1 & action[h] = 2 then
+      return false;
+    end;
   end;
   return ack = 0 | s.slot[ack - 1].kind = Staged;
 end;
