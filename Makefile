@@ -7,9 +7,8 @@ export TMPDIR ?= /tmp
 BUILD := build
 
 -include tools/tools.mk
--include tools/poppy_bench.mk
 -include checks.mk
--include tools/checks.mk
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 -include tb/bench.mk
 -include flow/gpf_bank/bank.mk
 -include flow/gpf_top/top.mk
