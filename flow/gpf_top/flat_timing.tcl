@@ -29,7 +29,7 @@ foreach macro {fakeram_256x128 fakeram_32x46 fakeram7_128x64} {
 
 # PATHS ACROSS THE PARTITION BOUNDARY
 set report $::env(FLAT_REPORT)
-set boundary [get_pins {u_bank0/* u_bank1/* u_bank2/* u_bank3/*}]
+set boundary [get_pins -filter "name != core_clk" {u_bank0/* u_bank1/* u_bank2/* u_bank3/*}]
 set check [expr {$corner eq "SS" ? "max" : "min"}]
 with_output_to_variable text {
   puts "Flat timing at $corner, [llength [get_cells -hierarchical *]] cells"
@@ -55,11 +55,17 @@ foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered
   dict lappend arrivals $level $arrival
 }
 set all {}
+set top_mean [expr {[tcl::mathop::+ {*}[dict get $arrivals top]] / [llength [dict get $arrivals top]]}]
 foreach level [lsort [dict keys $arrivals]] {
   set values [lsort -real [dict get $arrivals $level]]
   lappend all {*}$values
-  puts $out [format "core_clk %-8s registers %6d  insertion %6.1f .. %6.1f ps  skew %5.1f ps" $level \
-    [llength $values] [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $out [format "core_clk %-8s registers %6d  insertion %6.1f .. %6.1f ps  skew %5.1f ps  mean %6.1f ps (%+.1f to the top's)" \
+    $level [llength $values] [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] \
+    $mean [expr {$mean - $top_mean}]]
+}
+foreach pin [get_pins {*u_macro/clk}] {
+  puts $out [format "core_clk %-52s %6.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 set all [lsort -real $all]
 puts $out [format "core_clk both levels registers %6d  insertion %6.1f .. %6.1f ps  skew %5.1f ps" [llength $all] \
