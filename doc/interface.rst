@@ -377,8 +377,10 @@ The controller must meet these rules, because the engine cannot check them:
 * before ``core_rst_n`` is released, every outstanding acknowledgement has been
   given or cancelled, so no acknowledgement of a line sent before a core reset
   arrives after it
-* an acknowledgement is never repeated once its slot could have been given two
-  more lines, because the generation bit then matches again
+* a repeated acknowledgement is sampled no later than the edge that transfers
+  the second beat of the next line with the same id, which is the line that
+  the slot takes two lines later. The slot then waits with the same
+  generation, and a later repeat would free that line.
 
 Acknowledgements that the engine can see to be wrong are dropped and counted in
 ``BAD_ACK_COUNT``:
@@ -899,8 +901,9 @@ accept either order and check only what is stated.
        context never replaces the earlier one in the bank, so both are
        written to the media.
    * - Two lines to one address from two hosts
-     - The media receives them in the order in which their bank accepted
-       them, which the crossbar decides, so the order is free at the pins.
+     - The media receives them in the order in which they entered their
+       bank's input register, which the crossbar's arbitration decides, so the
+       order is free at the pins.
        Each line reaches the media exactly once, and the lines of each host
        keep that host's order. A line whose first beat is accepted after
        another line to that address has been sent always comes after it.
