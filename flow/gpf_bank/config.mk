@@ -60,14 +60,15 @@ export SKIP_REPORT_METRICS           = 1
 # The tree starts at the root clock gate behind the wake and reset pin registers. Skew is
 # bounded at 25 ps because sign-off holds the port registers to 30 ps of the mean arrival.
 # Repair waits for the hook after the tree, which reads the constraints again with the port
-# budgets counted from the mean arrival. The hold margin covers the 4 to 6 ps that flat
-# timing at the top reads worse inside the partition.
+# budgets counted from the mean arrival. Flat timing at the top reads hold inside the
+# partition 4 to 6 ps worse, and sign-off read hold 3 to 6 ps worse than the flow, so the
+# flow keeps 16 ps.
 export PRE_CTS_TCL            = $(BANK_FLOW_DIR)/cts_pre.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BANK_FLOW_DIR)/cts_post.tcl
 export BANK_SDC_FILE          = $(PROJECT_DIR)/constraints/gpf_bank.sdc
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 16
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING

@@ -16,8 +16,17 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM GRID
+# SRAM GRIDS
 # The SRAMs bring their supply on M4 bars across the whole macro. M5 straps pass over them,
-# and this grid drops vias onto the bars.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_32x46 fakeram7_128x64} -halo {2.0 2.0 2.0 2.0}
+# and these grids drop vias onto the bars.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The tag and byte-enable SRAMs are only 6 and 17 um wide, so the core's M5 straps reached
+# each of their bars through one or two vias, and static IR drop at the tag SRAMs came to
+# 1.5%. Their own M5 straps, one of each net every 1.08 um, multiply those vias.
+define_pdn_grid -name small_sram -voltage_domains CORE -macro -cells {fakeram_32x46 fakeram7_128x64} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid small_sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid small_sram -layers {M4 M5}
+add_pdn_connect -grid small_sram -layers {M5 M6}
