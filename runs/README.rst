@@ -26,4 +26,12 @@ gpf_top/02_stacked_staging, gap 5        placement  +108.8    0        n/a    15
 gpf_top/02_stacked_staging, gap 10       placement  +113.9    0        n/a    90        n/a   75,269 (80%)
 gpf_top/03_partition_views               placement  +136.9    0        n/a    97        n/a   75,248 (80%)
 gpf_top/03_partition_views, SE timed     placement  +118.0    0        n/a    106       n/a   75,324 (81%)
+gpf_top/04_crossbar_ranks, halo 1 um     placement  +102.3    0        n/a    1,840     n/a   not recorded
+gpf_top/04_crossbar_ranks, behind halo   placement  +86.0     0        n/a    951       n/a   not recorded
+gpf_top/05_clock_tree, first tree        global rt  -214.8    -223.5   -13.2  3,217     n/a   not recorded
+gpf_top/05_clock_tree, chains by leaf    global rt  +36.7     0        +5.9   15,045    n/a   not recorded
+gpf_top/05_clock_tree, compact leaves    global rt  +35.0     0        -10.1  3,144     n/a   not recorded
+gpf_top/05_clock_tree, half NDR          global rt  +35.0     0        +6.9   1,810     n/a   not recorded
+gpf_top/05_clock_tree, margin -1, M6 M7  global rt  +35.0     0        +6.8   398       4     not recorded
+gpf_top/06_routed                        routed     +47.7     0        +3.5   328       0     76,509 (82%)
 ======================================== ========== ========= ======== ====== ========= ===== ===================
