@@ -52,9 +52,11 @@ the host closes it and opens the next. The engine keeps these rules:
 * A barrier completes, and its host is told, once its epoch and every earlier
   epoch of the context have been acknowledged. A context's completions come in
   barrier order.
-* Writes to one line address reach the media in the order in which the banks
-  accepted them, whatever their contexts. The media controller applies them in
-  that order.
+* Writes to one line address reach the media in the order in which they
+  entered their bank's input register, whatever their contexts. That is the
+  crossbar's grant order for the bank, and for the lines of one host the order
+  in which its port accepted them. The media controller applies them in that
+  order.
 * Lines are never merged. The data SRAMs have no write mask, so a merge would be
   a read, a modify and a write, and a bank could no longer take a line every two
   cycles. A write that hits a buffered line of its own context takes a new way.
@@ -62,18 +64,31 @@ the host closes it and opens the next. The engine keeps these rules:
   inside one epoch, and the epoch order covers copies in different epochs.
 * A write that hits a buffered line of another context waits in the bank input
   until that line has been accepted by the staging buffer. When the line's epoch
-  is the oldest incomplete one of its context, the bank forces it out at once.
-  Otherwise the bank waits, because every older epoch of that context is closed
-  with all its lines buffered, so it will drain.
+  is the oldest incomplete one of its context, the bank forces out its oldest
+  copy, unless that copy is already leaving. Otherwise the bank waits, because
+  every older epoch of that context is closed with all its lines buffered, so
+  it will drain.
 * A write that finds its set full waits in the same way, and the bank forces out
   a way whose epoch is the oldest incomplete one of its context, oldest copy
-  first. Forcing out a line of an open epoch is safe, because no later epoch of
-  that context exists yet.
+  first. It does so only while no line of the set is flushable, forced or
+  picked already, because such a line frees a way by itself and a second
+  forced line would only leave early. Forcing out a line of an open epoch is
+  safe, because no later epoch of that context exists yet.
+* A way is freed at the edge at which the staging buffer accepts its line (the
+  end of cycle g+3 of the line return), not when the line is picked.
 * A context has at most E live epochs, counting the open one. A barrier that
   would open one more holds its host's port until the oldest completes. Epoch
   numbers are therefore unique modulo E among the live epochs of a context.
 * The close of a barrier goes to the banks only after every earlier write of
-  that host has been accepted into its bank's input register.
+  that host has been accepted into its bank's input register. The top applies
+  the close at least one edge after the host's last earlier line entered an
+  input register, and the flag that a bank registers at an edge counts every
+  line that was in its input register in the cycle that the edge ends. The
+  completion check therefore never reads a flag registered before that line
+  was counted. In the RTL the close is applied two edges after the line's first
+  beat is registered at the bank's pins (the host port waits for the second
+  beat to reach the pins), and the flag that counts the line is registered one
+  edge after it, so there is one edge to spare.
 * An epoch completes when it is closed, the staging buffer holds no
   unacknowledged line of it, and none of the four banks reports a line of it.
   A bank reports a line from the cycle in which its input register takes it,
@@ -321,6 +336,27 @@ A single bit cannot tell two events apart, so without this rule a second event
 sent before the first has been echoed would let the banks' stale flags match the
 new bit.
 
+A context whose oldest epoch has a close waiting for the bus is not checked for
+completion, so a completion never overtakes a close that the banks need. The
+close is sent and echoed first. Otherwise a close applied one edge after a
+write entered an input register could complete the epoch from a flag that was
+registered before the write was counted. A close that needs no event is
+dropped in the first cycle in which the flags are current and all clear, and
+the same check may find the epoch complete. Those flags were registered at or
+after the edge that applied the close, so they count every earlier line of the
+host (see Ordering rules).
+
+A completion event carries the closed state of the new oldest epoch as it
+stands after the edge that sends the event. A close of that epoch applied at
+the same edge therefore travels in the completion, and no separate close event
+is sent for it.
+
+A completion is sent on the strength of the check made in the cycle before,
+without reading the echo again. No other event of the context can go out in
+between, because the check skips a context with a close waiting, a younger
+close sends nothing, and a context whose event left at the last edge sits out
+one cycle.
+
 When several events are ready in one cycle, the order is:
 
 #. a completion that follows a media acknowledgement (at most one a cycle,
@@ -367,13 +403,65 @@ each, with no spare. Every partition port is registered on both sides, and of
 each 1,176 ps cycle the top gets 700 ps from its flop to the partition pin and
 the partition the remaining 476 ps from the pin to its flop.
 
-The bound needs the epoch closed and the four banks' flags for its context
-current at the edge that samples the last acknowledgement. A close sends an
-event only while a bank still holds a line of the epoch, and that line takes
-longer to pass the staging buffer and the media and come back acknowledged than
-the event takes to be echoed, so the flags are current by then. An assertion in
-the RTL holds the release to six cycles, including when other completions and
-closes are ready in the same cycle.
+The bound holds when, at the edge that samples the last acknowledgement, every
+bank already holds the epoch as its context's oldest and closed. An
+acknowledgement can come before that only for a line that a full set or a hit
+forced out while its epoch was still open. The epoch's close, or the
+completion of the epoch ahead of it, may then still be on its way to the banks,
+and the completion waits for their echo. This is the one exception to the
+six-cycle release. The pipeline model holds it to twelve cycles from the
+acknowledgement, with two contexts on the bus, and no smaller bound was
+searched. On the bus such a completion ranks with the other completions, not
+first, because the check that found it did not follow the acknowledgement. With
+sixteen contexts it can also wait for their turn, so the design gives this case
+no fixed bound.
+
+An assertion in the RTL holds cycles 4 to 6 whenever the check passes in cycle
+3 for the acknowledged context, including when other completions and closes are
+ready in the same cycle. Nothing in the RTL or the testbench measures the
+longer release of the exception.
+
+Reuse of an epoch number
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A barrier of a context with E live epochs waits. Its stall ends when the
+completion of the oldest epoch e is selected for the bus, not when the banks
+echo it. The close that follows opens epoch e+E, which has the number of e. A
+bank that still held e as its context's oldest and closed epoch would take a
+line of e+E as flushable, and the line could reach the media before the epochs
+between them are acknowledged. No line of e+E may therefore enter a bank's input
+register before that bank has applied the completion of e. The design meets
+this by timing, with edges counted from the one that registers the completion
+at the spine drivers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - work
+   * - T
+     - completion registered at the spine drivers, the top's oldest epoch
+       advances and the context is no longer full
+   * - T+1
+     - event at the partition pins, the waiting close applied at the top,
+       ``host_ready`` set
+   * - T+2
+     - every bank applies the completion, first beat of the next write taken
+       at the host pins at the earliest
+   * - T+3
+     - second beat taken
+   * - T+4
+     - crossbar grant registered
+   * - T+5
+     - first beat in the crossbar's output rank, with the epoch number read
+       from the open epoch
+   * - T+6
+     - first beat registered at the bank's pins, in its input register
+
+The margin is four cycles. A change to the event bus or to the host path that
+uses it up must make the barrier wait for every bank's echo of the completion
+instead.
 
 Host loss
 ---------
@@ -750,27 +838,217 @@ a size.
 Protocol model
 --------------
 
-The ordering rules and the drain event bus are model-checked in Murphi before
-the RTL of the epoch controller and the bank line state is settled. There are
-two models, each at the smallest size at which requests collide:
+The ordering rules and the drain event bus are model-checked in Murphi, with
+Rumur, at the smallest sizes at which requests collide. ``make model`` builds
+and runs both models outside CI. Every fix of the design review that a model
+holds has a switch, and so do the counting rule of the line return and the stall
+on another context's line. The make runs each model with all fixes on, which
+must pass, and once with each fix off, which must fail. A run longer than five
+minutes fails the make.
 
-* a message model of the hosts, barriers, link loss, banks, staging buffer and
-  media acknowledgements in any order, in which a message that a state does not
-  expect is an error
-* a cycle model of the bank pipeline and the drain event bus, with the context
-  table, line flags and sequence bits, and only the stalls and bypasses that
-  this note states
+Message model
+~~~~~~~~~~~~~
 
-Both check ownership (each line is in exactly one place), data (the line that
-reaches the media is the one written), order (the epoch rule and the
-same-address rule) and deadlock (every barrier completes). The cycle model
-also holds the epoch release to six cycles. Each fix of the design review can
-be turned off in the models, which must then show the failure that the fix
-prevents.
+The message model holds the messages between host ports, epoch controller,
+banks, staging buffer and media, each with any delay. A message that its
+receiver does not expect is an error. It has two hosts with one domain each,
+two banks with one line address each, two ways, two staging slots with a
+generation bit and E = 2, and each host makes at most two writes and three
+closes (barriers or link losses) in a run. With one address a bank, every write
+hits the lines of its set, so the new way of the same context, the stall on
+another context and the stall on a full set all occur. Events reach each bank
+with a delay of its own, and acknowledgements come in any order. Any id other
+than that of a line the media holds can be acknowledged at any time, which
+covers repeated, stale and unknown acknowledgements.
 
-The findings of the models, every choice their writer had to make, and what
-each model leaves out are pending. They will be entered here when the models
-run, and each counterexample becomes a testbench case.
+It checks that no line of epoch e+1 reaches the media before every line of
+epoch e is acknowledged, that no completion comes before every line of its
+epoch and of the epochs before it is acknowledged, that lines to one address
+reach the media in the order in which they entered their bank's input
+register, that a context never has more than E live epochs, that a bank
+receives a context's events in sequence, that no count falls below zero, that
+an acknowledgement frees only a line that the media has acknowledged, and that
+no state other than the drained one is stuck.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model holds the bank pipeline and the event bus cycle by cycle, one
+rule firing a core cycle, with the hosts' and the media's inputs chosen freely
+in every cycle. Its stages are one host port stage, the bank input register,
+lookup and allocation, the context table and the registered flags with their
+sequence bits, the return buffer with ``ret_req``, ``ret_grant`` and its two
+beats, the staging count under the counting rule, and the six cycles of the
+epoch release. The event bus has the priorities given above and the lowest
+context first among equals, and a full set with no flushable line forces out the
+line of its context's oldest epoch. No other stall or bypass is modelled. It has
+two hosts with one domain each, two banks with one set of one way, one staging
+slot and E = 2. Host 0 writes at most one line an epoch and can lose its link.
+Host 1 writes at most two lines an epoch, into bank 0 only, where it fills the
+set ahead of host 0.
+
+It checks the two epoch rules above, with the staging buffer in place of the
+media, and the release bound of six cycles, or twelve for the exception given
+under Epoch release.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - run
+     - states
+     - time
+     - result
+   * - message model, all fixes on
+     - 25,150,481
+     - 128 s, four threads
+     - no error
+   * - pipeline model, all fixes on
+     - 1,879,304
+     - 189 s, one thread
+     - no error
+
+Each fix switched off on its own gives the counterexample below, the shortest
+that a breadth-first search on one thread finds. A step is one rule firing,
+which in the pipeline model is one core cycle. Each of these runs took at most
+111 s on one thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 22 6 10 32
+
+   * - fix switched off
+     - model
+     - failure
+     - steps
+     - states
+     - testbench case
+   * - flags count the input register (R1)
+     - pipeline
+     - premature completion
+     - 11
+     - 110,677
+     - ``+test=barriers``, a write stalled behind a full set of bank 0, then
+       its host's barrier
+   * - flags carry the sequence bit (R1)
+     - pipeline
+     - premature completion
+     - 6
+     - 13,976
+     - ``+test=host_loss``, a barrier, a write one to eight cycles later and
+       the link falling after it, and ``+test=barriers``, the same with a
+       barrier in place of the link loss
+   * - close after the host's writes (R1)
+     - pipeline
+     - premature completion
+     - 11
+     - 86,041
+     - ``+test=barriers``, a barrier right after a write that stalls in its
+       bank behind another context's line or a full set
+   * - check on every context (R1)
+     - pipeline
+     - release over twelve cycles, the epoch never completes
+     - 22
+     - 331,546
+     - ``+test=barriers``, a line of an open epoch forced out of a full set,
+       with its acknowledgement let through from before to after the close
+   * - counting rule of the line return
+     - pipeline
+     - premature completion
+     - 11
+     - 94,550
+     - ``+test=barriers``, as for the check on every context
+   * - live epochs counted with the open one (R4)
+     - pipeline
+     - line staged before an older epoch is acknowledged
+     - 12
+     - 1,360,954
+     - ``+test=barriers``, a context held at E live epochs with slow media,
+       and a barrier that reopens the oldest epoch's number
+   * - acknowledged completion first (R7)
+     - pipeline
+     - release over six cycles
+     - 17
+     - 487,361
+     - ``+test=barriers``, an acknowledgement that completes an epoch beside
+       the close of an empty epoch of another host, with the release
+       assertion
+   * - event only after the echo (S1)
+     - pipeline
+     - premature completion
+     - 12
+     - 185,544
+     - ``+test=host_loss`` and ``+test=barriers`` as for the sequence bit, and
+       ``+test=barriers``, a close of the next epoch swept from four cycles
+       before to six after the last acknowledgement
+   * - no event for a younger close (S5)
+     - pipeline
+     - premature completion
+     - 10
+     - 82,362
+     - as for the event only after the echo
+   * - generation bit (R5)
+     - message
+     - an acknowledgement frees a line the media has not acknowledged
+     - 11
+     - 7,045
+     - ``+test=media_errors``, duplicate acknowledgements within one reuse of
+       their slot
+   * - barrier waits for the echo (M1)
+     - message
+     - line at the media before an older epoch is acknowledged
+     - 14
+     - 89,078
+     - ``+test=barriers``, the barrier that reopens the oldest epoch's number
+       followed by a write to another bank
+   * - stall on another context's line
+     - message
+     - write at the media ahead of an older write to its address
+     - 13
+     - 4,918
+     - ``+test=same_address``, one address written from four contexts
+
+In the close-order trace the write waits in its host port because the bank's
+input register is taken. The RTL's input buffer holds four lines, and no
+testbench case yet holds a write in its port behind four stalled lines before
+its host's barrier.
+
+The message model finds the failure of M1 because its barrier neither waits for
+the echo nor has the timing margin given under Reuse of an epoch number. In the
+RTL that margin is four cycles, so the testbench case cannot provoke the fault,
+and it would show only a change that removes the margin. The sequence-bit
+switch also lets the check run while a close waits for the bus, and the close
+that the younger-close switch sends toggles the sequence bit in the cycle in
+which the older epoch's check passes, so the old rule breaks durability as well
+as the release bound.
+
+Left out
+~~~~~~~~
+
+* Beats. A line is one transfer, or one message.
+* The crossbar arbiter (the pipeline model serves the lowest host first),
+  credits beyond one input register, the SRAM slot schedule with the drain's
+  slot in four, and the drain pick's batch mask and lost-host priority. The
+  pick's fairness is a liveness question that neither model checks.
+* Reset, BIST and the register port.
+* In the pipeline model, a second way, a second staging slot, a third context,
+  and deadlock, because Rumur's liveness pass did not finish in time at this
+  size. Deadlock is checked in the message model only.
+* Contention of more than two contexts on the event bus. The twelve-cycle bound
+  of the exception held at two contexts and is not a searched minimum.
+* The close that needs no event. Both models send an event for every close of
+  the oldest epoch. The design drops the close when the flags are current and
+  clear, which rests on the spare edge given under Ordering rules and is not
+  model-checked.
+* The pipeline model frees a way when its line enters the return buffer, earlier
+  than the design, which frees it when the staging buffer accepts the line.
+* The host path. The models' host port has one stage, and the pipeline model
+  passes with a line of a reused epoch number reaching an input register one
+  edge after the banks apply the completion. The RTL's path is the one given
+  under Reuse of an epoch number.
 
 Risks
 -----
