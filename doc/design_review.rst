@@ -4,12 +4,13 @@ Design review
 The architecture was reviewed twice before the RTL was written, from the
 requirements and the architecture alone. The first review gave ten findings
 (R1 to R10) and the second six cases (S1 to S6). Each was worked through the
-architecture again, every one held, and none was found wrong. The fixes are
-part of the specification.
+architecture again, every one held, and none was found wrong. The protocol
+models then found two more faults (M1 and M2). The fixes are part of the
+specification.
 
-Bench runs are named by their plusarg, and a directed case that the testbench
-does not hold yet is marked as to be added. The two Murphi models are the message
-model and the cycle model of the specification's Protocol model section.
+Bench runs are named by their plusarg. The two Murphi models are the message
+model and the pipeline model of the specification's Protocol model section,
+in which each fix can be switched off to show its failure.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +33,12 @@ model and the cycle model of the specification's Protocol model section.
        applied, and the top uses it only on a match. A close waits for the
        host's earlier writes to reach their input registers. The check runs
        on every context with current flags.
-     - * cycle model
+     - * pipeline model (input count, sequence bit, close order, check on
+         every context)
        * ``+test=barriers`` (barrier right after a write to a stalled bank,
-         back-to-back barriers)
+         back-to-back barriers, a write stalled behind a full set and then
+         its host's barrier, a forced line acknowledged around its close)
+       * ``+test=host_loss`` (barrier, write and link loss)
        * ``+test=random``
    * - R2
      - With ``wake`` 0 after power-up the partitions' root gates stay closed,
@@ -65,9 +69,10 @@ model and the cycle model of the specification's Protocol model section.
      - high
      - E counts live epochs with the open one, and a barrier that would
        exceed it stalls the host.
-     - * ``+test=barriers`` (a context held at E live epochs with slow
-         acknowledgements)
-       * message model at E = 2
+     - * pipeline model
+       * ``+test=barriers`` (a context held at E live epochs with slow
+         acknowledgements, and a barrier that reopens the oldest epoch's
+         number)
    * - R5
      - A repeated acknowledgement frees a reused slot and completes its
        epoch before the line is persistent. One for a free slot drives a
@@ -75,7 +80,8 @@ model and the cycle model of the specification's Protocol model section.
      - medium
      - Slot state and a generation bit in ``media_id``. Wrong
        acknowledgements are dropped and counted. Counts have seven bits.
-     - ``+test=media_errors``
+     - * message model (generation bit)
+       * ``+test=media_errors``
    * - R6
      - A 60 um spine gives about 1,090 pin places for 1,392 host pins, and
        a cut west of the crossbar carries more wires than the usable M4 and
@@ -95,9 +101,11 @@ model and the cycle model of the specification's Protocol model section.
      - high
      - A completion that follows an acknowledgement has strict priority on
        the event bus.
-     - * release assertion in the RTL
+     - * pipeline model
+       * release assertion in the RTL
        * ``+test=barriers`` (flush of empty domains during
-         acknowledgements)
+         acknowledgements, and an acknowledgement beside the close of an
+         empty epoch of another host)
        * ``+test=random``
    * - R8
      - Without a write mask a merge needs two reads and two writes, so a host
@@ -109,7 +117,9 @@ model and the cycle model of the specification's Protocol model section.
        copy leaves first. A waiting drain gets at least one slot in four.
      - * ``+test=burst`` (``host_line_cycles`` at most 2.0)
        * ``+test=same_address`` (a host rewriting one line while another
-         context flushes in the bank)
+         context flushes in the bank, full sets and six copies of one line in
+         every bank)
+       * message model (stall on another context's line)
        * ``+test=workload``
    * - R9
      - A completion record that keeps the barrier's arrival cycle needs a
@@ -136,9 +146,11 @@ model and the cycle model of the specification's Protocol model section.
      - high
      - An event for a context is sent only when all four banks return the
        top's current bit for it.
-     - * cycle model (back-to-back events of one context)
-       * ``+test=barriers`` (close right after a completion of the same
-         context, to be added)
+     - * pipeline model (back-to-back events of one context)
+       * ``+test=barriers`` (close of the next epoch swept from four cycles
+         before to six after the last acknowledgement, with and without a
+         line in that epoch, and a barrier, a write and a barrier)
+       * ``+test=host_loss`` (barrier, write and link loss)
    * - S2
      - A line is sent from slot 5, generation 0, and a core reset clears the
        slots. The slot is reused with generation 0, and the old
@@ -148,8 +160,8 @@ model and the cycle model of the specification's Protocol model section.
      - Before ``core_rst_n`` is released the media controller drops a half
        line and returns or cancels every outstanding acknowledgement. The
        engine ignores acknowledgements during reset.
-     - * ``+test=resets`` (reset between media beats, late acknowledgements
-         before release)
+     - * ``+test=resets`` (core reset in mid-traffic after a media first
+         beat, stale acknowledgements during the reset)
        * ``+test=media_errors``
    * - S3
      - ``core_rst_n`` falls just before a clock edge. The reset reaches
@@ -170,8 +182,9 @@ model and the cycle model of the specification's Protocol model section.
      - high
      - The pick works from a registered batch mask that reloads only when
        empty. The lost host's lines keep their priority.
-     - * ``+test=barriers`` (one line at the lowest position while two
-         contexts keep flushing, to be added)
+     - * ``+test=barriers`` (one line in the last set of bank 0, and a full
+         last set of bank 3, while two contexts close 60 epochs each in the
+         same bank)
        * ``+test=random``
    * - S5
      - A barrier closes a younger epoch just before the oldest epoch's last
@@ -182,9 +195,11 @@ model and the cycle model of the specification's Protocol model section.
      - A close of a younger epoch sends no event and keeps the bit. The
        completion event carries the next epoch's closed state. A close of
        the oldest epoch that no bank flags sends no event either.
-     - * release assertion in the RTL
-       * ``+test=barriers`` (barrier on a younger epoch during a release, to
-         be added)
+     - * pipeline model
+       * release assertion in the RTL
+       * ``+test=barriers`` (close of the next epoch up to four cycles before
+         the older epoch's last acknowledgement)
+       * ``+test=host_loss`` (barrier, write and link loss)
    * - S6
      - Three hosts write 1.5 lines a cycle and the media takes 0.5, so the
        peak lasts about 340 cycles. Activity from a long run describes the
@@ -195,3 +210,32 @@ model and the cycle model of the specification's Protocol model section.
        window and both rates.
      - ``+test=workload`` (``power_start_ns``, ``power_end_ns`` and the
        rates in the window)
+   * - M1
+     - A context at E live epochs completes epoch e, and bank 1 has not yet
+       applied the completion. The stalled barrier closes the open epoch
+       e+E-1, which holds line A in bank 0, and opens e+E, which has the
+       number of e. A
+       write B of e+E to bank 1 is flushable there as the oldest closed epoch,
+       and B reaches the media before A is acknowledged.
+     - high
+     - No line of epoch e+E enters a bank's input register before that bank
+       applies the completion of e. The barrier stall still ends at the
+       completion's selection, and the host path keeps the line four cycles
+       behind the banks. A change that removes the margin must make the
+       barrier wait for the banks' echo.
+     - * message model (barrier waits for the echo)
+       * ``+test=barriers`` (barrier that reopens the oldest epoch's number,
+         then a write to another bank), which cannot provoke the fault while
+         the margin holds
+   * - M2
+     - A full set forces out a line of an open epoch, and the media
+       acknowledges it before the banks have echoed the epoch's close or the
+       completion ahead of it. The completion waits for that echo, so the
+       release takes longer than six cycles.
+     - medium
+     - None in the design. The specification states the exception, which
+       the pipeline model holds to twelve cycles at two contexts. The
+       completion check runs on every context, so the epoch still completes.
+     - * pipeline model (late bound, and the check on every context)
+       * ``+test=barriers`` (forced line acknowledged from before to after
+         its close), which checks the completion but not its release time
