@@ -347,9 +347,14 @@ after the edge that applied the close, so they count every earlier line of the
 host (see Ordering rules).
 
 A completion event carries the closed state of the new oldest epoch as it
-stands after the edge that sends the event. A close of that epoch applied at
-the same edge therefore travels in the completion, and no separate close event
-is sent for it.
+stood before the edge that sends the event. A close of that epoch applied at
+the same edge is not in it. That close waits as a close of the oldest epoch and
+is sent as an event of its own once the completion has been echoed, or dropped
+if the flags are then current and all clear. The banks learn of such a close
+about five cycles later than if the completion had carried it. This costs
+latency only, since the flags and the echo still guard the completion of the
+new oldest epoch, and it keeps the event's closed bit off the close arbitration
+path.
 
 A completion is sent on the strength of the check made in the cycle before,
 without reading the echo again. No other event of the context can go out in
