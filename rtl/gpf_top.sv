@@ -623,11 +623,4 @@ module gpf_top
   a_no_host_transfer_in_bist: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) bist_engines_on |-> (host_valid & host_ready) == '0);
   a_no_host_transfer_in_reset: assert property (@(posedge core_clk) core_rst |-> (host_valid & host_ready) == '0);
 
-  // ASSERTION CONTROL
-  // Gate-level runs start every flop at any value, and the reset synchronizers take three edges to act, so the
-  // assertions below the top stay off until the core reset pin is first released.
-  initial $assertoff;
-
-  always @(posedge core_rst_n) $asserton;
-
 endmodule
