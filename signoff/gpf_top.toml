@@ -129,8 +129,10 @@ from = ["u_bist_top.macro_fail*"]
 reason = "fail bits, written only in the cycle that sets their done bit and read in tck only behind the synchronized done bit"
 
 # POWER
-# Bumps every 50 um from 25 um in, VDD where column and row have an even sum. Each feeds
-# the M9 strap of its net under it, 2.4 um from its centre.
+# Bumps every 50 um from 25 um in, VDD where column and row have an even sum. Each bump is
+# taken as a pad 16 um across that lands on the M9 strap of its net, 2.4 um from its centre,
+# so it feeds that strap at five points over 16 um. The specification gives the pitch, not
+# the pad, and one point a bump left the strap's own resistance around it in the drop.
 
 [power]
 workload = "test=workload"
@@ -139,18 +141,42 @@ to_ns = "power_end_ns"
 macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram7_64x256 = 2.5
 sources.VDD = [
-  ["M9", 27.4, 25.0], ["M9", 27.4, 125.0], ["M9", 27.4, 225.0],
-  ["M9", 77.4, 75.0], ["M9", 77.4, 175.0], ["M9", 77.4, 275.0],
-  ["M9", 127.4, 25.0], ["M9", 127.4, 125.0], ["M9", 127.4, 225.0],
-  ["M9", 177.4, 75.0], ["M9", 177.4, 175.0], ["M9", 177.4, 275.0],
-  ["M9", 227.4, 25.0], ["M9", 227.4, 125.0], ["M9", 227.4, 225.0],
-  ["M9", 277.4, 75.0], ["M9", 277.4, 175.0], ["M9", 277.4, 275.0],
+  ["M9", 27.4, 17.0], ["M9", 27.4, 21.0], ["M9", 27.4, 25.0], ["M9", 27.4, 29.0], ["M9", 27.4, 33.0],
+  ["M9", 27.4, 117.0], ["M9", 27.4, 121.0], ["M9", 27.4, 125.0], ["M9", 27.4, 129.0], ["M9", 27.4, 133.0],
+  ["M9", 27.4, 217.0], ["M9", 27.4, 221.0], ["M9", 27.4, 225.0], ["M9", 27.4, 229.0], ["M9", 27.4, 233.0],
+  ["M9", 77.4, 67.0], ["M9", 77.4, 71.0], ["M9", 77.4, 75.0], ["M9", 77.4, 79.0], ["M9", 77.4, 83.0],
+  ["M9", 77.4, 167.0], ["M9", 77.4, 171.0], ["M9", 77.4, 175.0], ["M9", 77.4, 179.0], ["M9", 77.4, 183.0],
+  ["M9", 77.4, 267.0], ["M9", 77.4, 271.0], ["M9", 77.4, 275.0], ["M9", 77.4, 279.0], ["M9", 77.4, 283.0],
+  ["M9", 127.4, 17.0], ["M9", 127.4, 21.0], ["M9", 127.4, 25.0], ["M9", 127.4, 29.0], ["M9", 127.4, 33.0],
+  ["M9", 127.4, 117.0], ["M9", 127.4, 121.0], ["M9", 127.4, 125.0], ["M9", 127.4, 129.0], ["M9", 127.4, 133.0],
+  ["M9", 127.4, 217.0], ["M9", 127.4, 221.0], ["M9", 127.4, 225.0], ["M9", 127.4, 229.0], ["M9", 127.4, 233.0],
+  ["M9", 177.4, 67.0], ["M9", 177.4, 71.0], ["M9", 177.4, 75.0], ["M9", 177.4, 79.0], ["M9", 177.4, 83.0],
+  ["M9", 177.4, 167.0], ["M9", 177.4, 171.0], ["M9", 177.4, 175.0], ["M9", 177.4, 179.0], ["M9", 177.4, 183.0],
+  ["M9", 177.4, 267.0], ["M9", 177.4, 271.0], ["M9", 177.4, 275.0], ["M9", 177.4, 279.0], ["M9", 177.4, 283.0],
+  ["M9", 227.4, 17.0], ["M9", 227.4, 21.0], ["M9", 227.4, 25.0], ["M9", 227.4, 29.0], ["M9", 227.4, 33.0],
+  ["M9", 227.4, 117.0], ["M9", 227.4, 121.0], ["M9", 227.4, 125.0], ["M9", 227.4, 129.0], ["M9", 227.4, 133.0],
+  ["M9", 227.4, 217.0], ["M9", 227.4, 221.0], ["M9", 227.4, 225.0], ["M9", 227.4, 229.0], ["M9", 227.4, 233.0],
+  ["M9", 277.4, 67.0], ["M9", 277.4, 71.0], ["M9", 277.4, 75.0], ["M9", 277.4, 79.0], ["M9", 277.4, 83.0],
+  ["M9", 277.4, 167.0], ["M9", 277.4, 171.0], ["M9", 277.4, 175.0], ["M9", 277.4, 179.0], ["M9", 277.4, 183.0],
+  ["M9", 277.4, 267.0], ["M9", 277.4, 271.0], ["M9", 277.4, 275.0], ["M9", 277.4, 279.0], ["M9", 277.4, 283.0],
 ]
 sources.VSS = [
-  ["M9", 22.6, 75.0], ["M9", 22.6, 175.0], ["M9", 22.6, 275.0],
-  ["M9", 72.6, 25.0], ["M9", 72.6, 125.0], ["M9", 72.6, 225.0],
-  ["M9", 122.6, 75.0], ["M9", 122.6, 175.0], ["M9", 122.6, 275.0],
-  ["M9", 172.6, 25.0], ["M9", 172.6, 125.0], ["M9", 172.6, 225.0],
-  ["M9", 222.6, 75.0], ["M9", 222.6, 175.0], ["M9", 222.6, 275.0],
-  ["M9", 272.6, 25.0], ["M9", 272.6, 125.0], ["M9", 272.6, 225.0],
+  ["M9", 22.6, 67.0], ["M9", 22.6, 71.0], ["M9", 22.6, 75.0], ["M9", 22.6, 79.0], ["M9", 22.6, 83.0],
+  ["M9", 22.6, 167.0], ["M9", 22.6, 171.0], ["M9", 22.6, 175.0], ["M9", 22.6, 179.0], ["M9", 22.6, 183.0],
+  ["M9", 22.6, 267.0], ["M9", 22.6, 271.0], ["M9", 22.6, 275.0], ["M9", 22.6, 279.0], ["M9", 22.6, 283.0],
+  ["M9", 72.6, 17.0], ["M9", 72.6, 21.0], ["M9", 72.6, 25.0], ["M9", 72.6, 29.0], ["M9", 72.6, 33.0],
+  ["M9", 72.6, 117.0], ["M9", 72.6, 121.0], ["M9", 72.6, 125.0], ["M9", 72.6, 129.0], ["M9", 72.6, 133.0],
+  ["M9", 72.6, 217.0], ["M9", 72.6, 221.0], ["M9", 72.6, 225.0], ["M9", 72.6, 229.0], ["M9", 72.6, 233.0],
+  ["M9", 122.6, 67.0], ["M9", 122.6, 71.0], ["M9", 122.6, 75.0], ["M9", 122.6, 79.0], ["M9", 122.6, 83.0],
+  ["M9", 122.6, 167.0], ["M9", 122.6, 171.0], ["M9", 122.6, 175.0], ["M9", 122.6, 179.0], ["M9", 122.6, 183.0],
+  ["M9", 122.6, 267.0], ["M9", 122.6, 271.0], ["M9", 122.6, 275.0], ["M9", 122.6, 279.0], ["M9", 122.6, 283.0],
+  ["M9", 172.6, 17.0], ["M9", 172.6, 21.0], ["M9", 172.6, 25.0], ["M9", 172.6, 29.0], ["M9", 172.6, 33.0],
+  ["M9", 172.6, 117.0], ["M9", 172.6, 121.0], ["M9", 172.6, 125.0], ["M9", 172.6, 129.0], ["M9", 172.6, 133.0],
+  ["M9", 172.6, 217.0], ["M9", 172.6, 221.0], ["M9", 172.6, 225.0], ["M9", 172.6, 229.0], ["M9", 172.6, 233.0],
+  ["M9", 222.6, 67.0], ["M9", 222.6, 71.0], ["M9", 222.6, 75.0], ["M9", 222.6, 79.0], ["M9", 222.6, 83.0],
+  ["M9", 222.6, 167.0], ["M9", 222.6, 171.0], ["M9", 222.6, 175.0], ["M9", 222.6, 179.0], ["M9", 222.6, 183.0],
+  ["M9", 222.6, 267.0], ["M9", 222.6, 271.0], ["M9", 222.6, 275.0], ["M9", 222.6, 279.0], ["M9", 222.6, 283.0],
+  ["M9", 272.6, 17.0], ["M9", 272.6, 21.0], ["M9", 272.6, 25.0], ["M9", 272.6, 29.0], ["M9", 272.6, 33.0],
+  ["M9", 272.6, 117.0], ["M9", 272.6, 121.0], ["M9", 272.6, 125.0], ["M9", 272.6, 129.0], ["M9", 272.6, 133.0],
+  ["M9", 272.6, 217.0], ["M9", 272.6, 221.0], ["M9", 272.6, 225.0], ["M9", 272.6, 229.0], ["M9", 272.6, 233.0],
 ]
