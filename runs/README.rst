@@ -3,9 +3,11 @@ Runs
 
 Each row is one run of the flow that decided something. Its record in the level's folder gives
 the report lines, the cause and the fix. Slack is setup at SS with 5% derates and 35 ps of
-uncertainty, under ideal clocks until the tree is built. Overflow comes from a trial global
-route on the placed database where routing was not run. Area is that of cells and macros,
-with the utilization of the core.
+uncertainty, under ideal clocks until the tree is built. Hold is the flow's worst hold slack
+over both corners once the tree is built, and on a routed layout both slacks are the
+sign-off's. Overflow comes from a trial global route on the placed database where routing
+was not run. DRC counts the router's violations. Area is that of cells and macros, with the
+utilization of the core.
 
 ======================================== ========== ========= ======== ====== ========= ===== ===================
 Run                                      Stage      WNS (ps)  TNS (ps) Hold   Overflow  DRC   Area (um2)
@@ -20,6 +22,10 @@ gpf_bank/05_logic_column, D 4, col 36    placement  +147.2    0        n/a    13
 gpf_bank/05_logic_column, D 4, col 44    placement  +161.4    0        n/a    11        n/a   8,611 (57%)
 gpf_bank/06_pins_on_m5                   placement  +107.0    0        n/a    17        n/a   8,613 (57%)
 gpf_bank/06_pins_on_m5, east half        placement  +61.7     0        n/a    2         n/a   8,615 (57%)
+gpf_bank/07_clock_tree, chains placed    global rt  +63.6     0        +10.2  2         n/a   n/a
+gpf_bank/07_clock_tree, chains by leaf   global rt  +63.8     0        n/a    6         n/a   n/a
+gpf_bank/07_clock_tree, M5 and M6 15%    global rt  +63.8     0        +10.5  0         n/a   n/a
+gpf_bank/08_route_and_signoff            routed     +92.8     0        +7.2   0         0     8,891 (59%)
 gpf_top/01_setup_repair, no repair       placement  -293.2    -12,319  n/a    n/a       n/a   not recorded
 gpf_top/01_setup_repair, repair          placement  +94.7     0        n/a    n/a       n/a   74,008 (82%)
 gpf_top/02_stacked_staging, gap 5        placement  +108.8    0        n/a    157       n/a   not recorded
