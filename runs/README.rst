@@ -25,7 +25,9 @@ gpf_bank/06_pins_on_m5, east half        placement  +61.7     0        n/a    2 
 gpf_bank/07_clock_tree, chains placed    global rt  +63.6     0        +10.2  2         n/a   n/a
 gpf_bank/07_clock_tree, chains by leaf   global rt  +63.8     0        n/a    6         n/a   n/a
 gpf_bank/07_clock_tree, M5 and M6 15%    global rt  +63.8     0        +10.5  0         n/a   n/a
-gpf_bank/08_route_and_signoff            routed     +92.8     0        +7.2   0         0     8,891 (59%)
+gpf_bank/08_route_and_signoff, first     routed     +92.8     0        +7.2   0         0     8,891 (59%)
+gpf_bank/08_route_and_signoff, SRAMs     routed     +91.2     0        +4.2   0         0     8,870 (59%)
+gpf_bank/09_ir_and_hold                  routed     +83.2     0        +14.7  0         0     8,888 (59%)
 gpf_top/01_setup_repair, no repair       placement  -293.2    -12,319  n/a    n/a       n/a   not recorded
 gpf_top/01_setup_repair, repair          placement  +94.7     0        n/a    n/a       n/a   74,008 (82%)
 gpf_top/02_stacked_staging, gap 5        placement  +108.8    0        n/a    157       n/a   not recorded

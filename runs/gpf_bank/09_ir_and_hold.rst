@@ -44,3 +44,39 @@ The mutants and the gate simulation fail in the testbench and in the top's RTL, 
 bank's checks run through the level above. A mutant in the bank's RTL that survives needs a
 test, and the assertion in the barrier log fires from random start states. Neither depends
 on the bank's layout, and both stand in the pending list.
+
+Third sign-off
+--------------
+
+The third full sign-off ran on the layout with the small SRAM grid and 16 ps of hold
+margin, took 43 min 12 s and recorded its figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 1872 s
+           fail drop/VSS: 0.86986 % (at most 0.8), 6.09 mV at u_memories.g_tag[3].u_sram.u_macro (119.97, 34.176)
+   FAIL  mutants      1 of 2 items passed, 2559 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  clocks       15 of 15 items passed, 2224 s
+   SIGNOFF FAIL gpf_bank (not signed off): 24 passed; failed: mutants, gatesim, ir
+
+=================================== ============ ============
+Figure                              second       third
+=================================== ============ ============
+Setup slack                         +91.2 ps     +83.2 ps
+Hold slack                          +4.2 ps      +14.7 ps
+IR drop, VDD                        1.535%       below 0.8%
+IR drop, VSS                        1.49%        0.870%
+Worst VDD drop at a tag SRAM        10.7 mV      4.1 mV
+Worst VSS drop at a tag SRAM        10.4 mV      6.1 mV
+Worst drop at a cell, VDD / VSS     2.6 / 2.6 mV 4.1 / 3.4 mV
+Power at the workload               35.4 mW      35.4 mW
+Mutants caught                      23 of 30     24 of 30
+=================================== ============ ============
+
+The mean clock arrival is 370 ps at SS, 261 ps at TT and 198 ps at FF, with 18.5 ps of
+skew, 10.9 ps at the port registers and 26.5 ps of clock slew. VSS still drops 0.07 points
+too much at the four tag SRAMs (5.6 to 6.1 mV), while VDD, with the same straps, drops
+3.3 to 4.1 mV there. We did not find the cause of that difference. Wider straps over the
+small SRAMs are the next step, and they were not tried. The IR figures rest on the typical
+SRAM power of the specification and are estimates.
