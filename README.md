@@ -72,7 +72,8 @@ on the top and `--only lock,design,bench` on the partition, synthesis and the fl
 through global placement with its layout checks and an equivalence proof against the RTL, the
 floorplan and scan targets, the project's own checks with the damaged inputs each must fail on, and
 `signoff run --early` on the partition's placed DEF and the top's synthesized netlist. It takes
-about 40 minutes on 15 cores, over the 20 minutes aimed at, and the mutants take about 14 of them.
+about 26 minutes on a clean clone with 15 cores, over the 20 minutes aimed at, and the mutants take
+about 14 of them.
 
 Other targets: `make bench` (the testbench in Verilator), `make unit`, `make model` (the Murphi
 models, outside CI), `make bank-gds`, `make top-place`, `make floorplan-check-top`.
