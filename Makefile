@@ -13,7 +13,7 @@ BUILD := build
 -include flow/gpf_bank/bank.mk
 -include flow/gpf_top/top.mk
 
-.PHONY: help model lint unit ci signoff clean signoff-function-gpf_top signoff-function-gpf_bank floorplan-check-bank floorplan-check-top
+.PHONY: help model lint unit ci signoff signoff-gpf_bank signoff-gpf_top clean signoff-function-gpf_top signoff-function-gpf_bank floorplan-check-bank floorplan-check-top
 
 help:
 	@echo "make lint       Verilator lint of the RTL"
@@ -74,6 +74,29 @@ CI_CHECKS := check-slvt-bank check-gating-bank check-scan-bank check-reset-rtl c
   check-faults-static check-faults-sim
 
 ci: lint unit signoff-function-gpf_top signoff-function-gpf_bank bank-ci floorplan-check-bank $(CI_CHECKS) top-early-synth
+
+# SIGN-OFF OF EVERY LEVEL
+# From a clean checkout: the partition to GDS and its views, the top to GDS, the sign-off
+# command at each level (the partition first, since the top takes its power from that run),
+# flat timing, the hand-off views, and the project's own checks on the routed netlists.
+# Every step runs even when an earlier one fails, and the target fails if any of them did.
+SIGNOFF_CHECKS := check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-scan-bank check-scan-top \
+  check-reset-rtl check-reset-bank check-reset-top check-mbist check-faults-mbist check-power check-ir
+ROUTED_NETLISTS = BANK_CHECK_NETLIST=$(abspath $(BANK_RESULTS))/6_final.v TOP_CHECK_NETLIST=$(abspath $(TOP_RESULTS))/6_final.v \
+  POWER_SPEF='u_bank0 $(abspath $(BANK_RESULTS))/6_final.spef u_bank1 $(abspath $(BANK_RESULTS))/6_final.spef u_bank2 $(abspath $(BANK_RESULTS))/6_final.spef u_bank3 $(abspath $(BANK_RESULTS))/6_final.spef - $(abspath $(TOP_RESULTS))/6_final.spef'
+
+signoff:
+	$(MAKE) bank-gds
+	$(MAKE) bank-views
+	$(MAKE) top-gds
+	$(MAKE) -k signoff-gpf_bank signoff-gpf_top top-flat-timing handoff $(SIGNOFF_CHECKS) $(ROUTED_NETLISTS)
+
+signoff-gpf_bank:
+	signoff run -j $(SIGNOFF_THREADS) signoff/gpf_bank.toml
+
+# The top's run takes four threads to bound its memory.
+signoff-gpf_top:
+	signoff run -j 4 signoff/gpf_top.toml -D bank_views=$(BANK_VIEWS)
 
 model:
 	$(MAKE) -C model

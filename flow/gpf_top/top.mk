@@ -18,7 +18,7 @@ TOP_LEFS     = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(TOP_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(TOP_MACROS),$(ASAP7_DIR)/lef/$(macro).lef) $(BANK_VIEWS)/gpf_bank.lef
 
-.PHONY: top-synth top-global top-place top-cts top-grt top-route top-gds top-handoff top-signoff \
+.PHONY: top-synth top-global top-place top-cts top-grt top-route top-gds handoff top-signoff \
   top-flat-timing top-early top-early-synth top-picture top-routed-picture
 
 # SYNTHESIS
@@ -87,18 +87,30 @@ top-routed-picture:
 	$(call draw,flow/gpf_top/picture.tcl,$(TOP_RESULTS)/6_final.def,runs/gpf_top/routed.png,$(TOP_LEFS),600x)
 
 # HAND-OFF
-# The routed netlist, and the constraints of each mode written against this layout. The
-# sign-off writes the parasitics.
-TOP_HANDOFF := $(TOP_BUILD)/handoff
-TOP_MODES   := func shift mbist
+# Each level's GDS, abstract, Liberty (the partition's, at SS, TT and FF), routed netlist,
+# parasitics and the constraints of each mode written against its layout.
+HANDOFF   := $(BUILD)/handoff
+TOP_MODES := func shift mbist
 
-top-handoff: top-gds
-	mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/gpf_top.v
-	$(foreach mode,$(TOP_MODES),HANDOFF_MODE=$(mode) HANDOFF_DIR=$(TOP_HANDOFF) TOP_SDC=$(TOP_SDC) \
-	  HANDOFF_LIBS='$(call asap7_libs,$(TOP_VT),SS) $(foreach macro,$(TOP_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib) $(BANK_VIEWS)/gpf_bank_SS.lib' \
-	  TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  $(call run_script,flow/gpf_top/handoff.tcl,$(TOP_HANDOFF)/$(mode).log);)
+# $(call handoff_level,LEVEL,DB,SPEF,SDC,LIBS,MODES[,LEF])
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)
+	$(foreach mode,$(6),HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(mode) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_SDC=$(4) \
+	  HANDOFF_LIBS='$(5)' HANDOFF_DB=$(2) HANDOFF_SPEF=$(3) $(if $(and $(7),$(filter $(firstword $(6)),$(mode))),HANDOFF_LEF=$(7)) \
+	  $(call run_script,flow/common/handoff.tcl,$(HANDOFF)/$(1)/$(mode).log);)
+endef
+
+handoff:
+	$(call handoff_level,gpf_bank,$(BANK_RESULTS)/6_final.odb,$(BANK_RESULTS)/6_final.spef,$(BANK_SDC),$(call asap7_libs,$(BANK_VT),SS) $(foreach macro,$(BANK_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib),$(TOP_MODES),)
+	cp $(BANK_RESULTS)/6_final.gds $(HANDOFF)/gpf_bank/gpf_bank.gds
+	cp $(BANK_RESULTS)/6_final.v $(HANDOFF)/gpf_bank/gpf_bank.v
+	cp $(BANK_RESULTS)/6_final.spef $(HANDOFF)/gpf_bank/gpf_bank.spef
+	cp $(BANK_VIEWS)/gpf_bank.lef $(BANK_VIEWS)/gpf_bank_SS.lib $(BANK_VIEWS)/gpf_bank_TT.lib $(BANK_VIEWS)/gpf_bank_FF.lib $(HANDOFF)/gpf_bank/
+	$(call handoff_level,gpf_top,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(call asap7_libs,$(TOP_VT),SS) $(foreach macro,$(TOP_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib) $(BANK_VIEWS)/gpf_bank_SS.lib,$(TOP_MODES),$(HANDOFF)/gpf_top/gpf_top.lef)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/gpf_top/gpf_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/gpf_top/gpf_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/gpf_top/gpf_top.spef
+	ls -l $(HANDOFF)/gpf_bank $(HANDOFF)/gpf_top
 
 # FLAT TIMING ACROSS THE LEVELS
 # Setup at SS and hold at FF, with both levels' routed netlists and parasitics.
