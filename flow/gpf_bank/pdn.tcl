@@ -24,9 +24,11 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 # The tag and byte-enable SRAMs are only 6 and 17 um wide, so the core's M5 straps reached
 # each of their bars through one or two vias, and static IR drop at the tag SRAMs came to
-# 1.5%. Their own M5 straps, one of each net every 1.08 um, multiply those vias.
+# 1.5%. Their own M5 straps, one of each net every 1.08 um, multiply those vias. The
+# worst drop then sat at a tag SRAM's far corner, up to 6 um along those straps from the
+# nearest M6 strap, so they are 0.216 um wide, which nearly halves that path and its vias.
 define_pdn_grid -name small_sram -voltage_domains CORE -macro -cells {fakeram_32x46 fakeram7_128x64} \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid small_sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid small_sram -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid small_sram -layers {M4 M5}
 add_pdn_connect -grid small_sram -layers {M5 M6}
