@@ -89,7 +89,7 @@ signoff:
 	$(MAKE) bank-gds
 	$(MAKE) bank-views
 	$(MAKE) top-gds
-	$(MAKE) -k signoff-gpf_bank signoff-gpf_top top-flat-timing handoff $(SIGNOFF_CHECKS) $(ROUTED_NETLISTS)
+	$(MAKE) -k signoff-gpf_bank top-bump-check signoff-gpf_top top-flat-timing handoff $(SIGNOFF_CHECKS) $(ROUTED_NETLISTS)
 
 signoff-gpf_bank:
 	signoff run -j $(SIGNOFF_THREADS) signoff/gpf_bank.toml

@@ -130,9 +130,11 @@ reason = "fail bits, written only in the cycle that sets their done bit and read
 
 # POWER
 # Bumps every 50 um from 25 um in, VDD where column and row have an even sum. Each bump is
-# taken as a pad 16 um across that lands on the M9 strap of its net, 2.4 um from its centre,
-# so it feeds that strap at five points over 16 um. The specification gives the pitch, not
+# taken as a pad 16 um across that lands on every M9 strap of its net lying wholly under
+# it, and feeds each at five points over 16 um. The specification gives the pitch, not
 # the pad, and one point a bump left the strap's own resistance around it in the drop.
+# The lists are written from the routed DEF by flow/gpf_top/bump_sources.py (make
+# top-bump-sources), and make top-bump-check fails when they no longer match it.
 
 [power]
 workload = "test=workload"
@@ -141,42 +143,42 @@ to_ns = "power_end_ns"
 macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram7_64x256 = 2.5
 sources.VDD = [
-  ["M9", 27.4, 17.0], ["M9", 27.4, 21.0], ["M9", 27.4, 25.0], ["M9", 27.4, 29.0], ["M9", 27.4, 33.0],
-  ["M9", 27.4, 117.0], ["M9", 27.4, 121.0], ["M9", 27.4, 125.0], ["M9", 27.4, 129.0], ["M9", 27.4, 133.0],
-  ["M9", 27.4, 217.0], ["M9", 27.4, 221.0], ["M9", 27.4, 225.0], ["M9", 27.4, 229.0], ["M9", 27.4, 233.0],
-  ["M9", 77.4, 67.0], ["M9", 77.4, 71.0], ["M9", 77.4, 75.0], ["M9", 77.4, 79.0], ["M9", 77.4, 83.0],
-  ["M9", 77.4, 167.0], ["M9", 77.4, 171.0], ["M9", 77.4, 175.0], ["M9", 77.4, 179.0], ["M9", 77.4, 183.0],
-  ["M9", 77.4, 267.0], ["M9", 77.4, 271.0], ["M9", 77.4, 275.0], ["M9", 77.4, 279.0], ["M9", 77.4, 283.0],
-  ["M9", 127.4, 17.0], ["M9", 127.4, 21.0], ["M9", 127.4, 25.0], ["M9", 127.4, 29.0], ["M9", 127.4, 33.0],
-  ["M9", 127.4, 117.0], ["M9", 127.4, 121.0], ["M9", 127.4, 125.0], ["M9", 127.4, 129.0], ["M9", 127.4, 133.0],
-  ["M9", 127.4, 217.0], ["M9", 127.4, 221.0], ["M9", 127.4, 225.0], ["M9", 127.4, 229.0], ["M9", 127.4, 233.0],
-  ["M9", 177.4, 67.0], ["M9", 177.4, 71.0], ["M9", 177.4, 75.0], ["M9", 177.4, 79.0], ["M9", 177.4, 83.0],
-  ["M9", 177.4, 167.0], ["M9", 177.4, 171.0], ["M9", 177.4, 175.0], ["M9", 177.4, 179.0], ["M9", 177.4, 183.0],
-  ["M9", 177.4, 267.0], ["M9", 177.4, 271.0], ["M9", 177.4, 275.0], ["M9", 177.4, 279.0], ["M9", 177.4, 283.0],
-  ["M9", 227.4, 17.0], ["M9", 227.4, 21.0], ["M9", 227.4, 25.0], ["M9", 227.4, 29.0], ["M9", 227.4, 33.0],
-  ["M9", 227.4, 117.0], ["M9", 227.4, 121.0], ["M9", 227.4, 125.0], ["M9", 227.4, 129.0], ["M9", 227.4, 133.0],
-  ["M9", 227.4, 217.0], ["M9", 227.4, 221.0], ["M9", 227.4, 225.0], ["M9", 227.4, 229.0], ["M9", 227.4, 233.0],
-  ["M9", 277.4, 67.0], ["M9", 277.4, 71.0], ["M9", 277.4, 75.0], ["M9", 277.4, 79.0], ["M9", 277.4, 83.0],
-  ["M9", 277.4, 167.0], ["M9", 277.4, 171.0], ["M9", 277.4, 175.0], ["M9", 277.4, 179.0], ["M9", 277.4, 183.0],
-  ["M9", 277.4, 267.0], ["M9", 277.4, 271.0], ["M9", 277.4, 275.0], ["M9", 277.4, 279.0], ["M9", 277.4, 283.0],
+  ["M9", 20.25, 17.0], ["M9", 20.25, 21.0], ["M9", 20.25, 25.0], ["M9", 20.25, 29.0], ["M9", 20.25, 33.0], ["M9", 26.5, 17.0], ["M9", 26.5, 21.0], ["M9", 26.5, 25.0], ["M9", 26.5, 29.0], ["M9", 26.5, 33.0],
+  ["M9", 20.25, 117.0], ["M9", 20.25, 121.0], ["M9", 20.25, 125.0], ["M9", 20.25, 129.0], ["M9", 20.25, 133.0], ["M9", 26.5, 117.0], ["M9", 26.5, 121.0], ["M9", 26.5, 125.0], ["M9", 26.5, 129.0], ["M9", 26.5, 133.0],
+  ["M9", 20.25, 217.0], ["M9", 20.25, 221.0], ["M9", 20.25, 225.0], ["M9", 20.25, 229.0], ["M9", 20.25, 233.0], ["M9", 26.5, 217.0], ["M9", 26.5, 221.0], ["M9", 26.5, 225.0], ["M9", 26.5, 229.0], ["M9", 26.5, 233.0],
+  ["M9", 70.25, 67.0], ["M9", 70.25, 71.0], ["M9", 70.25, 75.0], ["M9", 70.25, 79.0], ["M9", 70.25, 83.0], ["M9", 76.5, 67.0], ["M9", 76.5, 71.0], ["M9", 76.5, 75.0], ["M9", 76.5, 79.0], ["M9", 76.5, 83.0],
+  ["M9", 70.25, 167.0], ["M9", 70.25, 171.0], ["M9", 70.25, 175.0], ["M9", 70.25, 179.0], ["M9", 70.25, 183.0], ["M9", 76.5, 167.0], ["M9", 76.5, 171.0], ["M9", 76.5, 175.0], ["M9", 76.5, 179.0], ["M9", 76.5, 183.0],
+  ["M9", 70.25, 267.0], ["M9", 70.25, 271.0], ["M9", 70.25, 275.0], ["M9", 70.25, 279.0], ["M9", 70.25, 283.0], ["M9", 76.5, 267.0], ["M9", 76.5, 271.0], ["M9", 76.5, 275.0], ["M9", 76.5, 279.0], ["M9", 76.5, 283.0],
+  ["M9", 120.25, 17.0], ["M9", 120.25, 21.0], ["M9", 120.25, 25.0], ["M9", 120.25, 29.0], ["M9", 120.25, 33.0], ["M9", 126.5, 17.0], ["M9", 126.5, 21.0], ["M9", 126.5, 25.0], ["M9", 126.5, 29.0], ["M9", 126.5, 33.0],
+  ["M9", 120.25, 117.0], ["M9", 120.25, 121.0], ["M9", 120.25, 125.0], ["M9", 120.25, 129.0], ["M9", 120.25, 133.0], ["M9", 126.5, 117.0], ["M9", 126.5, 121.0], ["M9", 126.5, 125.0], ["M9", 126.5, 129.0], ["M9", 126.5, 133.0],
+  ["M9", 120.25, 217.0], ["M9", 120.25, 221.0], ["M9", 120.25, 225.0], ["M9", 120.25, 229.0], ["M9", 120.25, 233.0], ["M9", 126.5, 217.0], ["M9", 126.5, 221.0], ["M9", 126.5, 225.0], ["M9", 126.5, 229.0], ["M9", 126.5, 233.0],
+  ["M9", 170.25, 67.0], ["M9", 170.25, 71.0], ["M9", 170.25, 75.0], ["M9", 170.25, 79.0], ["M9", 170.25, 83.0], ["M9", 176.5, 67.0], ["M9", 176.5, 71.0], ["M9", 176.5, 75.0], ["M9", 176.5, 79.0], ["M9", 176.5, 83.0],
+  ["M9", 170.25, 167.0], ["M9", 170.25, 171.0], ["M9", 170.25, 175.0], ["M9", 170.25, 179.0], ["M9", 170.25, 183.0], ["M9", 176.5, 167.0], ["M9", 176.5, 171.0], ["M9", 176.5, 175.0], ["M9", 176.5, 179.0], ["M9", 176.5, 183.0],
+  ["M9", 170.25, 267.0], ["M9", 170.25, 271.0], ["M9", 170.25, 275.0], ["M9", 170.25, 279.0], ["M9", 170.25, 283.0], ["M9", 176.5, 267.0], ["M9", 176.5, 271.0], ["M9", 176.5, 275.0], ["M9", 176.5, 279.0], ["M9", 176.5, 283.0],
+  ["M9", 220.25, 17.0], ["M9", 220.25, 21.0], ["M9", 220.25, 25.0], ["M9", 220.25, 29.0], ["M9", 220.25, 33.0], ["M9", 226.5, 17.0], ["M9", 226.5, 21.0], ["M9", 226.5, 25.0], ["M9", 226.5, 29.0], ["M9", 226.5, 33.0],
+  ["M9", 220.25, 117.0], ["M9", 220.25, 121.0], ["M9", 220.25, 125.0], ["M9", 220.25, 129.0], ["M9", 220.25, 133.0], ["M9", 226.5, 117.0], ["M9", 226.5, 121.0], ["M9", 226.5, 125.0], ["M9", 226.5, 129.0], ["M9", 226.5, 133.0],
+  ["M9", 220.25, 217.0], ["M9", 220.25, 221.0], ["M9", 220.25, 225.0], ["M9", 220.25, 229.0], ["M9", 220.25, 233.0], ["M9", 226.5, 217.0], ["M9", 226.5, 221.0], ["M9", 226.5, 225.0], ["M9", 226.5, 229.0], ["M9", 226.5, 233.0],
+  ["M9", 270.25, 67.0], ["M9", 270.25, 71.0], ["M9", 270.25, 75.0], ["M9", 270.25, 79.0], ["M9", 270.25, 83.0], ["M9", 276.5, 67.0], ["M9", 276.5, 71.0], ["M9", 276.5, 75.0], ["M9", 276.5, 79.0], ["M9", 276.5, 83.0],
+  ["M9", 270.25, 167.0], ["M9", 270.25, 171.0], ["M9", 270.25, 175.0], ["M9", 270.25, 179.0], ["M9", 270.25, 183.0], ["M9", 276.5, 167.0], ["M9", 276.5, 171.0], ["M9", 276.5, 175.0], ["M9", 276.5, 179.0], ["M9", 276.5, 183.0],
+  ["M9", 270.25, 267.0], ["M9", 270.25, 271.0], ["M9", 270.25, 275.0], ["M9", 270.25, 279.0], ["M9", 270.25, 283.0], ["M9", 276.5, 267.0], ["M9", 276.5, 271.0], ["M9", 276.5, 275.0], ["M9", 276.5, 279.0], ["M9", 276.5, 283.0],
 ]
 sources.VSS = [
-  ["M9", 22.6, 67.0], ["M9", 22.6, 71.0], ["M9", 22.6, 75.0], ["M9", 22.6, 79.0], ["M9", 22.6, 83.0],
-  ["M9", 22.6, 167.0], ["M9", 22.6, 171.0], ["M9", 22.6, 175.0], ["M9", 22.6, 179.0], ["M9", 22.6, 183.0],
-  ["M9", 22.6, 267.0], ["M9", 22.6, 271.0], ["M9", 22.6, 275.0], ["M9", 22.6, 279.0], ["M9", 22.6, 283.0],
-  ["M9", 72.6, 17.0], ["M9", 72.6, 21.0], ["M9", 72.6, 25.0], ["M9", 72.6, 29.0], ["M9", 72.6, 33.0],
-  ["M9", 72.6, 117.0], ["M9", 72.6, 121.0], ["M9", 72.6, 125.0], ["M9", 72.6, 129.0], ["M9", 72.6, 133.0],
-  ["M9", 72.6, 217.0], ["M9", 72.6, 221.0], ["M9", 72.6, 225.0], ["M9", 72.6, 229.0], ["M9", 72.6, 233.0],
-  ["M9", 122.6, 67.0], ["M9", 122.6, 71.0], ["M9", 122.6, 75.0], ["M9", 122.6, 79.0], ["M9", 122.6, 83.0],
-  ["M9", 122.6, 167.0], ["M9", 122.6, 171.0], ["M9", 122.6, 175.0], ["M9", 122.6, 179.0], ["M9", 122.6, 183.0],
-  ["M9", 122.6, 267.0], ["M9", 122.6, 271.0], ["M9", 122.6, 275.0], ["M9", 122.6, 279.0], ["M9", 122.6, 283.0],
-  ["M9", 172.6, 17.0], ["M9", 172.6, 21.0], ["M9", 172.6, 25.0], ["M9", 172.6, 29.0], ["M9", 172.6, 33.0],
-  ["M9", 172.6, 117.0], ["M9", 172.6, 121.0], ["M9", 172.6, 125.0], ["M9", 172.6, 129.0], ["M9", 172.6, 133.0],
-  ["M9", 172.6, 217.0], ["M9", 172.6, 221.0], ["M9", 172.6, 225.0], ["M9", 172.6, 229.0], ["M9", 172.6, 233.0],
-  ["M9", 222.6, 67.0], ["M9", 222.6, 71.0], ["M9", 222.6, 75.0], ["M9", 222.6, 79.0], ["M9", 222.6, 83.0],
-  ["M9", 222.6, 167.0], ["M9", 222.6, 171.0], ["M9", 222.6, 175.0], ["M9", 222.6, 179.0], ["M9", 222.6, 183.0],
-  ["M9", 222.6, 267.0], ["M9", 222.6, 271.0], ["M9", 222.6, 275.0], ["M9", 222.6, 279.0], ["M9", 222.6, 283.0],
-  ["M9", 272.6, 17.0], ["M9", 272.6, 21.0], ["M9", 272.6, 25.0], ["M9", 272.6, 29.0], ["M9", 272.6, 33.0],
-  ["M9", 272.6, 117.0], ["M9", 272.6, 121.0], ["M9", 272.6, 125.0], ["M9", 272.6, 129.0], ["M9", 272.6, 133.0],
-  ["M9", 272.6, 217.0], ["M9", 272.6, 221.0], ["M9", 272.6, 225.0], ["M9", 272.6, 229.0], ["M9", 272.6, 233.0],
+  ["M9", 23.5, 67.0], ["M9", 23.5, 71.0], ["M9", 23.5, 75.0], ["M9", 23.5, 79.0], ["M9", 23.5, 83.0], ["M9", 29.75, 67.0], ["M9", 29.75, 71.0], ["M9", 29.75, 75.0], ["M9", 29.75, 79.0], ["M9", 29.75, 83.0],
+  ["M9", 23.5, 167.0], ["M9", 23.5, 171.0], ["M9", 23.5, 175.0], ["M9", 23.5, 179.0], ["M9", 23.5, 183.0], ["M9", 29.75, 167.0], ["M9", 29.75, 171.0], ["M9", 29.75, 175.0], ["M9", 29.75, 179.0], ["M9", 29.75, 183.0],
+  ["M9", 23.5, 267.0], ["M9", 23.5, 271.0], ["M9", 23.5, 275.0], ["M9", 23.5, 279.0], ["M9", 23.5, 283.0], ["M9", 29.75, 267.0], ["M9", 29.75, 271.0], ["M9", 29.75, 275.0], ["M9", 29.75, 279.0], ["M9", 29.75, 283.0],
+  ["M9", 73.5, 17.0], ["M9", 73.5, 21.0], ["M9", 73.5, 25.0], ["M9", 73.5, 29.0], ["M9", 73.5, 33.0], ["M9", 79.75, 17.0], ["M9", 79.75, 21.0], ["M9", 79.75, 25.0], ["M9", 79.75, 29.0], ["M9", 79.75, 33.0],
+  ["M9", 73.5, 117.0], ["M9", 73.5, 121.0], ["M9", 73.5, 125.0], ["M9", 73.5, 129.0], ["M9", 73.5, 133.0], ["M9", 79.75, 117.0], ["M9", 79.75, 121.0], ["M9", 79.75, 125.0], ["M9", 79.75, 129.0], ["M9", 79.75, 133.0],
+  ["M9", 73.5, 217.0], ["M9", 73.5, 221.0], ["M9", 73.5, 225.0], ["M9", 73.5, 229.0], ["M9", 73.5, 233.0], ["M9", 79.75, 217.0], ["M9", 79.75, 221.0], ["M9", 79.75, 225.0], ["M9", 79.75, 229.0], ["M9", 79.75, 233.0],
+  ["M9", 123.5, 67.0], ["M9", 123.5, 71.0], ["M9", 123.5, 75.0], ["M9", 123.5, 79.0], ["M9", 123.5, 83.0], ["M9", 129.75, 67.0], ["M9", 129.75, 71.0], ["M9", 129.75, 75.0], ["M9", 129.75, 79.0], ["M9", 129.75, 83.0],
+  ["M9", 123.5, 167.0], ["M9", 123.5, 171.0], ["M9", 123.5, 175.0], ["M9", 123.5, 179.0], ["M9", 123.5, 183.0], ["M9", 129.75, 167.0], ["M9", 129.75, 171.0], ["M9", 129.75, 175.0], ["M9", 129.75, 179.0], ["M9", 129.75, 183.0],
+  ["M9", 123.5, 267.0], ["M9", 123.5, 271.0], ["M9", 123.5, 275.0], ["M9", 123.5, 279.0], ["M9", 123.5, 283.0], ["M9", 129.75, 267.0], ["M9", 129.75, 271.0], ["M9", 129.75, 275.0], ["M9", 129.75, 279.0], ["M9", 129.75, 283.0],
+  ["M9", 173.5, 17.0], ["M9", 173.5, 21.0], ["M9", 173.5, 25.0], ["M9", 173.5, 29.0], ["M9", 173.5, 33.0], ["M9", 179.75, 17.0], ["M9", 179.75, 21.0], ["M9", 179.75, 25.0], ["M9", 179.75, 29.0], ["M9", 179.75, 33.0],
+  ["M9", 173.5, 117.0], ["M9", 173.5, 121.0], ["M9", 173.5, 125.0], ["M9", 173.5, 129.0], ["M9", 173.5, 133.0], ["M9", 179.75, 117.0], ["M9", 179.75, 121.0], ["M9", 179.75, 125.0], ["M9", 179.75, 129.0], ["M9", 179.75, 133.0],
+  ["M9", 173.5, 217.0], ["M9", 173.5, 221.0], ["M9", 173.5, 225.0], ["M9", 173.5, 229.0], ["M9", 173.5, 233.0], ["M9", 179.75, 217.0], ["M9", 179.75, 221.0], ["M9", 179.75, 225.0], ["M9", 179.75, 229.0], ["M9", 179.75, 233.0],
+  ["M9", 223.5, 67.0], ["M9", 223.5, 71.0], ["M9", 223.5, 75.0], ["M9", 223.5, 79.0], ["M9", 223.5, 83.0], ["M9", 229.75, 67.0], ["M9", 229.75, 71.0], ["M9", 229.75, 75.0], ["M9", 229.75, 79.0], ["M9", 229.75, 83.0],
+  ["M9", 223.5, 167.0], ["M9", 223.5, 171.0], ["M9", 223.5, 175.0], ["M9", 223.5, 179.0], ["M9", 223.5, 183.0], ["M9", 229.75, 167.0], ["M9", 229.75, 171.0], ["M9", 229.75, 175.0], ["M9", 229.75, 179.0], ["M9", 229.75, 183.0],
+  ["M9", 223.5, 267.0], ["M9", 223.5, 271.0], ["M9", 223.5, 275.0], ["M9", 223.5, 279.0], ["M9", 223.5, 283.0], ["M9", 229.75, 267.0], ["M9", 229.75, 271.0], ["M9", 229.75, 275.0], ["M9", 229.75, 279.0], ["M9", 229.75, 283.0],
+  ["M9", 273.5, 17.0], ["M9", 273.5, 21.0], ["M9", 273.5, 25.0], ["M9", 273.5, 29.0], ["M9", 273.5, 33.0], ["M9", 279.75, 17.0], ["M9", 279.75, 21.0], ["M9", 279.75, 25.0], ["M9", 279.75, 29.0], ["M9", 279.75, 33.0],
+  ["M9", 273.5, 117.0], ["M9", 273.5, 121.0], ["M9", 273.5, 125.0], ["M9", 273.5, 129.0], ["M9", 273.5, 133.0], ["M9", 279.75, 117.0], ["M9", 279.75, 121.0], ["M9", 279.75, 125.0], ["M9", 279.75, 129.0], ["M9", 279.75, 133.0],
+  ["M9", 273.5, 217.0], ["M9", 273.5, 221.0], ["M9", 273.5, 225.0], ["M9", 273.5, 229.0], ["M9", 273.5, 233.0], ["M9", 279.75, 217.0], ["M9", 279.75, 221.0], ["M9", 279.75, 225.0], ["M9", 279.75, 229.0], ["M9", 279.75, 233.0],
 ]

@@ -8,17 +8,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bumps stand every 50 um from 25 um in from the die's corner, VDD and VSS alternating in
 # a checkerboard. Under each column of bumps an M9 pair runs up the die (VSS west, VDD
 # east of the bump's centre), and under each row an M8 pair (VSS south, VDD north), so a
-# bump lands on the strap of its own net whatever its colour. A second pair halfway
-# between the bumps halves the run along M8 and M9. The offsets place strap centres.
+# bump lands on the strap of its own net whatever its colour. M8 and M9 carry nothing
+# else, and the kit caps their width at 2 um, so the pairs repeat every 6.25 um, eight to
+# a bump pitch, and a 16 um pad lands on three straps of its net. With one 1.6 um pair
+# every 25 um the whole die's current spread through straps that covered an eighth of
+# the layer. The offsets place strap centres.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_west [ord::dbu_to_microns [$core xMin]]
 set core_south [ord::dbu_to_microns [$core yMin]]
 set bump_pitch 50.0
 set bump_first 25.0
-set top_width 1.6
-set top_gap 3.2
-set top_pitch [expr {$bump_pitch / 2}]
+set top_width 2.0
+set top_gap 1.0
+set top_pitch [expr {$bump_pitch / 8}]
 set pair_start [expr {$bump_first - ($top_gap + $top_width) / 2}]
 set m9_offset [expr {fmod($pair_start - $core_west, $top_pitch)}]
 set m8_offset [expr {fmod($pair_start - $core_south, $top_pitch)}]

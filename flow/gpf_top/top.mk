@@ -19,7 +19,7 @@ TOP_LEFS     = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,$(TOP_MACROS),$(ASAP7_DIR)/lef/$(macro).lef) $(BANK_VIEWS)/gpf_bank.lef
 
 .PHONY: top-synth top-global top-place top-cts top-grt top-route top-gds handoff top-signoff \
-  top-flat-timing top-early top-early-synth top-picture top-routed-picture
+  top-flat-timing top-bump-sources top-bump-check top-early top-early-synth top-picture top-routed-picture
 
 # SYNTHESIS
 # The partitions are black boxes, timed by their slow view once it exists. The TAP's flops
@@ -120,6 +120,16 @@ TOP_FLAT       = $(TOP_BUILD)/flat
 top-flat-timing:
 	$(call flat_timing,flow/gpf_top/flat_timing.tcl,SS,$(TOP_VT),$(TOP_ALL_MACROS),$(TOP_RESULTS)/6_final.v,$(TOP_RESULTS)/6_final.spef,$(BANK_RESULTS)/6_final.v,$(BANK_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_FLAT)/flat_SS.txt)
 	$(call flat_timing,flow/gpf_top/flat_timing.tcl,FF,$(TOP_VT),$(TOP_ALL_MACROS),$(TOP_RESULTS)/6_final.v,$(TOP_RESULTS)/6_final.spef,$(BANK_RESULTS)/6_final.v,$(BANK_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_FLAT)/flat_FF.txt)
+
+# BUMP FEED POINTS
+# The sign-off feeds each rail at its bumps' pads, on the M9 straps of the routed DEF.
+# top-bump-sources rewrites the lists in the configuration, and top-bump-check fails when
+# they no longer match the layout.
+top-bump-sources:
+	python3 flow/gpf_top/bump_sources.py $(TOP_RESULTS)/6_final.def signoff/gpf_top.toml
+
+top-bump-check:
+	python3 flow/gpf_top/bump_sources.py --check $(TOP_RESULTS)/6_final.def signoff/gpf_top.toml
 
 # SIGN-OFF OF THE ROUTED TOP
 # The partition must have had its own run on the same GDS and RTL first.
