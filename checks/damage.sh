@@ -36,6 +36,11 @@ case $kind in
     sed "0,/host_ready <= 1'b0;/s//host_ready <= host_ready;/" "$input" > "$output"
     ;;
 
+  # Bit 0 of every tag SRAM's read data is stuck at 0, so March C- must fail those macros.
+  tag_bit_stuck)
+    sed 's/rd_out <= mem\[addr_in\];/rd_out <= mem[addr_in] \& ~46'"'"'h1;/' "$input" > "$output"
+    ;;
+
   *)
     echo "damage.sh: unknown damage $kind" >&2
     exit 2
