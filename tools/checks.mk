@@ -103,3 +103,29 @@ $(POWER_WORK)/%.saif: $(POWER_WORK)/windows.log $(TOP_CHECK_NETLIST) $(BANK_CHEC
 	    || { echo "FAIL  the netlist run does not place $*_$${edge}_ns at $$ns ns as the RTL does"; exit 1; }; \
 	done
 	python3 checks/saif_window.py $(POWER_WORK)/$*_from_start.saif $(POWER_WORK)/$*_from_end.saif $@
+
+# MEMORY BIST THROUGH THE TAP
+# The testbench's mbist run on the netlists of both levels together, from a random start as in
+# the sign-off's gate runs. checks/mbist_result.py reads each macro's result, which the bench
+# takes from the TAP's status register. The damaged case has a stuck bit in every tag SRAM.
+MBIST_WORK ?= $(CHECKS_WORK)/mbist
+MBIST_NETLISTS = $(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST) $(CHECK_CELLS)
+
+# $(call mbist_sim,FILES,WORK)
+define mbist_sim
+	mkdir -p $(2)
+	$(SIM_EXE) sim $(1) $(POWER_BENCH_FILES) --top gpf_tb --timescale 1ns/1ps +test=mbist +period_ns=1.176 \
+	  -nospecify --two-state=random:1 --two-state-module gpf_top --threads $(CHECK_SIM_THREADS) \
+	  --build-threads $(CHECK_SIM_THREADS) --cache $(2)/cache > $(2)/sim.log 2>&1; echo "exit $$?" >> $(2)/sim.log
+endef
+
+.PHONY: check-mbist check-faults-mbist
+
+check-mbist: $(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST) $(CHECK_CELLS)
+	$(call mbist_sim,$(MBIST_NETLISTS) $(CHECK_TOP_MACROS),$(MBIST_WORK)/netlists)
+	$(call check_run,python3 checks/mbist_result.py $(MBIST_WORK)/netlists/sim.log,$(MBIST_WORK)/netlists/result.log)
+
+check-faults-mbist: $(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST) $(CHECK_CELLS)
+	checks/damage.sh tag_bit_stuck sim/fakeram_32x46.v $(FAULTS_WORK)/tag_bit_stuck/fakeram_32x46.v
+	$(call mbist_sim,$(MBIST_NETLISTS) $(filter-out sim/fakeram_32x46.v,$(CHECK_TOP_MACROS)) $(FAULTS_WORK)/tag_bit_stuck/fakeram_32x46.v,$(FAULTS_WORK)/tag_bit_stuck)
+	$(call check_run,python3 checks/mbist_result.py $(FAULTS_WORK)/tag_bit_stuck/sim.log,$(FAULTS_WORK)/tag_bit_stuck/result.log,--expect-fail)
