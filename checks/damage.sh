@@ -36,9 +36,10 @@ case $kind in
     sed "0,/host_ready <= 1'b0;/s//host_ready <= host_ready;/" "$input" > "$output"
     ;;
 
-  # Bit 0 of every tag SRAM's read data is stuck at 0, so March C- must fail those macros.
-  tag_bit_stuck)
-    sed 's/rd_out <= mem\[addr_in\];/rd_out <= mem[addr_in] \& ~46'"'"'h1;/' "$input" > "$output"
+  # Bit 0 of the barrier log SRAM's read data is stuck at 0. Only the register port reads
+  # the log, so traffic is untouched and March C- must fail that one macro.
+  log_bit_stuck)
+    sed 's/rd_out <= mem\[addr_in\];/rd_out <= mem[addr_in] \& ~64'"'"'h1;/' "$input" > "$output"
     ;;
 
   *)
