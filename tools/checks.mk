@@ -126,6 +126,6 @@ check-mbist: $(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST) $(CHECK_CELLS)
 	$(call check_run,python3 checks/mbist_result.py $(MBIST_WORK)/netlists/sim.log,$(MBIST_WORK)/netlists/result.log)
 
 check-faults-mbist: $(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST) $(CHECK_CELLS)
-	checks/damage.sh tag_bit_stuck sim/fakeram_32x46.v $(FAULTS_WORK)/tag_bit_stuck/fakeram_32x46.v
-	$(call mbist_sim,$(MBIST_NETLISTS) $(filter-out sim/fakeram_32x46.v,$(CHECK_TOP_MACROS)) $(FAULTS_WORK)/tag_bit_stuck/fakeram_32x46.v,$(FAULTS_WORK)/tag_bit_stuck)
-	$(call check_run,python3 checks/mbist_result.py $(FAULTS_WORK)/tag_bit_stuck/sim.log,$(FAULTS_WORK)/tag_bit_stuck/result.log,--expect-fail)
+	checks/damage.sh log_bit_stuck sim/fakeram_256x64.v $(FAULTS_WORK)/log_bit_stuck/fakeram_256x64.v
+	$(call mbist_sim,$(MBIST_NETLISTS) $(filter-out sim/fakeram_256x64.v,$(CHECK_TOP_MACROS)) $(FAULTS_WORK)/log_bit_stuck/fakeram_256x64.v,$(FAULTS_WORK)/log_bit_stuck)
+	$(call check_run,python3 checks/mbist_result.py $(FAULTS_WORK)/log_bit_stuck/sim.log,$(FAULTS_WORK)/log_bit_stuck/result.log,--expect-fail)
