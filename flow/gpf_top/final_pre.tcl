@@ -3,3 +3,58 @@
 # straps there. They take the values of the kit's extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ECO ON THE ROUTED TOP
+# Two kinds of miss are left once the top is routed, and this hook mends them on the routed
+# layout before the final database is written: cells are added, placed and routed, and
+# nothing else moves.
+set block [ord::get_db_block]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+follow_edits
+
+# PORT BUFFERS
+# Repair after the tree can split a port's loads so that a gate hangs on the pin itself
+# (host_valid[3] and host_link_up[3] in the first full sign-off). Each input that reaches
+# anything but a buffer or an inverter gets a buffer of its own.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_port_buffer \
+      -net_name eco_port_net
+    puts "ECO: buffer on input [$bterm getName]"
+  }
+}
+
+# SHIFT HOLD AT THE SCAN INPUTS
+# A scan input's budget allows 0 ps of hold, and the flow's hold margin of -1 ps left ends
+# that miss by a few ps once the wires are extracted (5.3 ps at SS from scan_in[13] in the
+# first full sign-off). Every scan input end with less than 15 ps of hold slack in either
+# corner gets a hold cell ahead of its pin. Shift runs at 100 MHz, so setup is not at risk.
+set hold_pins {}
+foreach scene {slow fast} {
+  foreach path [find_timing_paths -path_delay min -from [get_ports scan_in*] -scenes $scene \
+                  -group_path_count 1000 -endpoint_path_count 1 -slack_max 15] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {$pin ni $hold_pins} {
+      lappend hold_pins $pin
+    }
+  }
+}
+foreach pin $hold_pins {
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell HB1xp67_ASAP7_75t_R -buffer_name eco_hold \
+    -net_name eco_hold_net
+  puts "ECO: hold cell ahead of $pin"
+}
+
+# PLACE AND ROUTE THE NEW CELLS
+puts "ECO: [follow_edits -detailed]"
+global_route -end_incremental
+report_worst_slack -min -digits 1
+report_checks -path_delay min -from [get_ports scan_in*] -digits 1 -format end
