@@ -66,10 +66,10 @@ model = ["sim/fakeram7_64x256.v"]
 # SCAN
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "gpf_bank/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the top's flops for their scan twins after the floorplan and stitches a top segment and a lockup latch ahead of each partition chain after the first placement"
+reason = "the flow swaps the top's flops for their scan twins after the floorplan and stitches a top segment and a lockup latch ahead of each partition chain after the first placement; a partition's scan inputs then come from the lockup latches in place of the top's scan inputs, and with scan_en at 0 the partition reads them nowhere"
 
 [[allow]]
 what = "latch"
