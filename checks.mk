@@ -9,7 +9,7 @@ TOP_CHECK_NETLIST  ?= $(TOP_CHECK_RESULTS)/3_3_place_gp.v
 BANK_CHECK_LEF     ?= $(BUILD)/gpf_bank/views/gpf_bank.lef
 SIGNOFF_REPORTS    ?= $(BUILD)/signoff
 
-.PHONY: checks-static check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-ir check-faults-static
+.PHONY: checks-static check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-ir check-ir-top check-faults-static
 
 checks-static: check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-ir
 
@@ -41,6 +41,15 @@ ir_reports = --top $(1)/gpf_top/report.json --partition $(1)/gpf_bank/report.jso
 check-ir:
 	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(SIGNOFF_REPORTS)),$(CHECKS_WORK)/ir/total.log)
 
+# THE TOP'S OWN NODES
+# The sign-off lumps each partition's whole current into one node at the partition's centre
+# (signoff/pending), so the worst drop of every other node of the top's run stands in for the
+# top's IR figure. The partitions' own drop is judged in their own runs.
+IR_PARTITIONS := --partition u_bank0 --partition u_bank1 --partition u_bank2 --partition u_bank3
+
+check-ir-top:
+	$(call check_run,python3 checks/ir_nodes.py $(SIGNOFF_REPORTS)/gpf_top/ir $(IR_PARTITIONS),$(CHECKS_WORK)/ir/top_nodes.log)
+
 # DAMAGED INPUTS
 # Each check must fail on its own damaged copy of a good input. The IR and power cases are
 # small reports of our own, and the ones within the limits must pass.
@@ -59,6 +68,9 @@ check-faults-static: $(BANK_CHECK_NETLIST)
 	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/over),$(FAULTS_WORK)/ir_over.log,--expect-fail)
 	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/no_figure),$(FAULTS_WORK)/ir_no_figure.log,--expect-fail)
 	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/missing),$(FAULTS_WORK)/ir_missing.log,--expect-fail)
+	$(call check_run,python3 checks/ir_nodes.py $(IR_CASES)_nodes/within --partition u_bank0,$(FAULTS_WORK)/ir_nodes_within.log)
+	$(call check_run,python3 checks/ir_nodes.py $(IR_CASES)_nodes/over --partition u_bank0,$(FAULTS_WORK)/ir_nodes_over.log,--expect-fail)
+	$(call check_run,python3 checks/ir_nodes.py $(IR_CASES)_nodes/no_partition --partition u_bank0,$(FAULTS_WORK)/ir_nodes_no_partition.log,--expect-fail)
 	$(call check_run,python3 checks/power_ratio.py $(call power_cases,idle_low),$(FAULTS_WORK)/power_idle_low.log)
 	$(call check_run,python3 checks/power_ratio.py $(call power_cases,idle_high),$(FAULTS_WORK)/power_idle_high.log,--expect-fail)
 	$(call check_run,python3 checks/power_ratio.py $(call power_cases,truncated),$(FAULTS_WORK)/power_truncated.log,--expect-fail)
