@@ -718,12 +718,29 @@ track grid. No crossbar or return wire uses it. The south channel carries the
 on M5 and M7, which give about 220 places at 60% in 10 um. The top also routes
 over the partitions on M7.
 
-With a margin of 1.08 um all round, the die is then
+With a margin of 1.08 um all round, the die was first estimated at
 (2 x 152.28 + 10 + 2.16) x (2 x 101.52 + 89.34 + 2.16) = 316.7 x 294.5 um,
-93,290 um², where the first estimate gave 286.8 x 272.6 um. The top's cells
-and three SRAMs (11,541 um² at the first synthesis) take 41% of the spine's
-28,300 um². The figures hold until the top's own
-synthesis is recorded, and the outline joins the limits at RTL freeze.
+93,290 um², where the plan gave 286.8 x 272.6 um. The top's cells and three
+SRAMs (11,541 um² at the first synthesis) take 41% of the spine's 28,300 um².
+
+At RTL freeze the floorplan script (flow/gpf_top/floorplan.tcl) rounds the core
+to whole sites and rows and keeps at least 88 um of spine, and the outline is
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - die
+     - core
+   * - ``gpf_bank``
+     - 152.28 x 101.52 um, 15,459 um²
+     - 150.12 x 100.44 um, 59.1% used when routed (52% at the floorplan)
+   * - ``gpf_top``
+     - 316.764 x 299.430 um, 94,849 um²
+     - 314.604 x 297.270 um, channel 10.04 um, spine 94.23 um
+
+The outline is not yet among the specification's locked limits.
 
 Partitions route on M1 to M6. The top routes signals up to M7, which passes over
 the partitions, and M8 and M9 carry power only.
@@ -839,6 +856,19 @@ staging metadata (9,318 registers) and the inverter that each kept register
 brings, and each bank through its four input line slots (2,892 registers), the
 line state (2,062) and the flag counters (1,104). No function was cut to reach
 a size.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6ea13c4, the last commit that changed ``rtl/``. Both
+levels were taken to GDS from it and signed off with it, and coverage runs in CI
+from then on. A later change of the RTL is made as an ECO: the frozen RTL and
+scripts stay as they are, the change is a patch in ``eco/`` that the Makefile
+applies to a copy, and it gets its own sign-off configuration with the same
+limits. The one known candidate is the exception to the six-cycle release
+under Epoch release, an acknowledgement that comes before the epoch's close has
+reached the banks, which has no fixed bound. Ranking such completions first on
+the event bus would bound it.
 
 Protocol model
 --------------
