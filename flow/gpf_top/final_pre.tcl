@@ -9,6 +9,13 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # layout before the final database is written: cells are added, placed and routed, and
 # nothing else moves.
 set block [ord::get_db_block]
+set filler_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $filler_masters} {
+    lappend filler_masters [$master getName]
+  }
+}
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 follow_edits
 
@@ -56,5 +63,13 @@ foreach pin $hold_pins {
 # PLACE AND ROUTE THE NEW CELLS
 puts "ECO: [follow_edits -detailed]"
 global_route -end_incremental
+
+# FILLERS
+# The incremental placement takes every filler out, and without them the n-wells of the
+# rows reach no tap (11,952 wells in the second full sign-off). The rows are filled again
+# with the masters that the flow had used.
+filler_placement $filler_masters
+check_placement
+puts "ECO: rows filled again with $filler_masters"
 report_worst_slack -min -digits 1
 report_checks -path_delay min -from [get_ports scan_in*] -digits 1 -format end
