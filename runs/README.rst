@@ -42,4 +42,7 @@ gpf_top/05_clock_tree, compact leaves    global rt  +35.0     0        -10.1  3,
 gpf_top/05_clock_tree, half NDR          global rt  +35.0     0        +6.9   1,810     n/a   not recorded
 gpf_top/05_clock_tree, margin -1, M6 M7  global rt  +35.0     0        +6.8   398       4     not recorded
 gpf_top/06_routed                        routed     +47.7     0        +3.5   328       0     76,509 (82%)
+gpf_bank/10_small_sram_straps            routed     +86.0     0        +13.5  0         0     8,820 (59%)
+gpf_top/07_full_signoff, dense M8 M9     routed     n/a       n/a      -3.1   243       0     not recorded
+gpf_top/07_full_signoff, ECO and fill    routed     +31.3     0        +1.2   243       0     not recorded
 ======================================== ========== ========= ======== ====== ========= ===== ===================
