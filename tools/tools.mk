@@ -49,7 +49,8 @@ endef
 # crosstalk, which no limit asks for: 21,000 buffers at the first global route, with
 # -186 ps of hold and 3,200 tracks of overflow. router_top.tcl turns its noise cures off.
 # PNR_AIM_PARTS on the flow's command line did not reach the steps.
-PNR_SETTINGS_gpf_top = PRE_MACRO_PLACE_TCL=$(abspath tools/router_top.tcl)
+# The top's final hook takes the router's own steps of its ECO from eco_top.tcl.
+PNR_SETTINGS_gpf_top = PRE_MACRO_PLACE_TCL=$(abspath tools/router_top.tcl) ECO_ROUTE_TCL=$(abspath tools/eco_top.tcl)
 
 # ROUTER SCRIPTS
 # A layout script of the project in one router session; its inputs come as variables.
