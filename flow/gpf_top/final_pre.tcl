@@ -17,7 +17,8 @@ foreach inst [$block getInsts] {
   }
 }
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-follow_edits
+source $::env(ECO_ROUTE_TCL)
+eco_open
 
 # PORT BUFFERS
 # Repair after the tree can split a port's loads so that a gate hangs on the pin itself
@@ -61,8 +62,7 @@ foreach pin $hold_pins {
 }
 
 # PLACE AND ROUTE THE NEW CELLS
-puts "ECO: [follow_edits -detailed]"
-global_route -end_incremental
+eco_route
 
 # FILLERS
 # The incremental placement takes every filler out, and without them the n-wells of the

@@ -47,7 +47,7 @@ TOP_STAGE_INPUTS = \
   3_5_place_dp.odb:flow/gpf_top/placed.tcl \
   4_1_cts.odb:flow/gpf_top/cts_pre.tcl,flow/gpf_top/cts_post.tcl,flow/gpf_top/scan_restitch.tcl \
   5_1_grt.odb:flow/gpf_top/grt_pre.tcl \
-  6_1_fill.odb:flow/gpf_top/final_pre.tcl
+  6_1_fill.odb:flow/gpf_top/final_pre.tcl,tools/eco_top.tcl
 define top_restart
 	$(foreach entry,$(TOP_STAGE_INPUTS),for input in $(subst $(comma), ,$(lastword $(subst :, ,$(entry)))); do \
 	  if [ $$input -nt $(TOP_RESULTS)/$(firstword $(subst :, ,$(entry))) ]; then \
