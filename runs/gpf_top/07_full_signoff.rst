@@ -90,10 +90,17 @@ was written:
    OPEN  ir           1 of 2 items passed, 3081 s
            fail drop/VDD: 2.3439 % (at most 1.6), 16.4 mV at u_bank3 (239.532, 52.563)
 
-Its DRC went through the die in 192 windows at about 1.3 windows a minute, which would
-have ended two hours after the session's last commit, so its DRC, mutants, clocks and level
-checks have no verdict in this record. The mutants of the same RTL and testbench passed in
-CI (26 of 30, 16 of 20).
+Its DRC went through the die in 192 windows at about 1.3 windows a minute, and the run
+was stopped after 70 minutes with 60 windows done, so that CI could run on the final commit
+within the session. Its DRC, mutants, clocks, record and level checks therefore have no
+verdict. The mutants of the same RTL and testbench passed in CI (26 of 30, 16 of 20).
+
+The 60 finished windows hold markers of these rules, most first: V5.M6.AUX.2, V7.M8.AUX.2,
+V4.M5.AUX.2, LIG.S.4-5, V6.M7.AUX.2, M4.S.5, V2.M3.AUX.2, M5.S.5, GATE.S.1, GCUT.AUX.1,
+V0.S.1, M4.S.3, M4.S.4, M4.W.5, V1.M2.EN.2, M5.W.5, LIG.LISD.S.7, M2.A.1, M3.A.1, M6.W.5,
+M3.S.2 and M3.S.6. The command judges only rules that stock blocks do not break, and its
+list of those was not read here. V7.M8.AUX.2 (40,628 markers) and V6.M7.AUX.2 come from the
+vias under the top's M7 and M8 straps, which only the top has, so they may be judged.
 
 =============================== ============ ============
 Figure                          first run    third run
