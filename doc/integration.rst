@@ -179,8 +179,11 @@ Power and bumps
 
 Bumps are on a 50 um pitch over the whole block, VDD and VSS in a checkerboard,
 and land on the block's M9 straps. M8 and M9 carry power only. At the outline
-of 316.7 x 294.5 um that the first synthesis gives, this is about 36 bumps. The bump coordinates will be
-given with the top's floorplan.
+of 316.764 x 299.430 um this is 36 bumps, the first 25 um in from the die's
+lower left corner, VDD where the column and row numbers add up to an even
+number. The block's M9 straps come in pairs every 6.25 um (VSS west, VDD east
+of a bump's column), 2 um wide, so a pad of 16 um lands on two straps of its
+net.
 
 The static IR drop of the block is held within 3% of the supply at 1.25 times
 its peak power, shared as 1.6% for the top and 0.8% for a partition at the peak
@@ -188,6 +191,9 @@ power itself, so the chip's grid above the bumps is not part of that budget.
 
 Hand-off views
 --------------
+
+``make handoff`` writes every view into ``build/handoff/gpf_top`` and
+``build/handoff/gpf_bank`` from the routed databases.
 
 .. list-table::
    :header-rows: 1
@@ -197,32 +203,30 @@ Hand-off views
      - levels
      - status
    * - GDS
-     - top with the four partitions merged
-     - planned
+     - top with the four partitions merged, and the partition
+     - routed; the top's DRC has not finished a sign-off run
    * - LEF
      - top and partition abstracts
-     - partition: preliminary, from its placed database (``make bank-views``);
-       top: planned
+     - from the routed databases
    * - Liberty
-     - top and partition, SS, FF and TT
-     - partition: preliminary, with an ideal clock and parasitics estimated
-       from placement; top: planned
+     - partition at SS, TT and FF
+     - from the routed partition, with its tree and extracted wires, one
+       session a corner
    * - netlist
      - top and partition, with scan stitched
-     - planned
+     - routed
    * - SPEF
-     - top and partition, slow and fast extraction
-     - planned
+     - top and partition
+     - from the flow's extraction; the sign-off writes its own by corner
    * - SDC
-     - top, by mode (func, shift, mbist)
-     - planned; the partition's constraints exist
+     - top and partition, by mode (func, shift, mbist)
+     - written plain against each routed layout
    * - timing and IR reports
      - every mode and corner
-     - planned
+     - from ``signoff`` under ``build/signoff/LEVEL``; the partition's run
+       passes, the top's has no DRC, mutants, clock or level verdict yet
    * - BIST and scan simulation results
-     - final netlists
-     - planned
+     - routed netlists of both levels together
+     - ``make check-mbist`` and ``make check-scan-top``, both passing
 
-The Makefile will build each view from a clean checkout. Until the block is
-signed off, every view is preliminary, and the partition's views are rebuilt
-once it has a clock tree and routing.
+The partition is signed off. The top is not, so its views are preliminary.
