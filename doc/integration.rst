@@ -204,7 +204,7 @@ Hand-off views
      - status
    * - GDS
      - top with the four partitions merged, and the partition
-     - routed; the top's DRC has not finished a sign-off run
+     - routed; the top's DRC fails on 275 markers of M4.W.3
    * - LEF
      - top and partition abstracts
      - from the routed databases

@@ -136,3 +136,19 @@ Idle standard-cell power is 2.47 mW against 62.19 mW at the peak workload, from 
 netlists with their extracted parasitics at TT. The netlist runs start from unknown
 values, and 10,649 of 219,301 nets were unknown for part of the idle window (33,535 in
 the peak window), so both figures are estimates.
+
+DRC of the top
+--------------
+
+A run of the DRC alone (``--only drc``, ten threads) then went through its 192 windows in
+49 minutes:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2927 s
+           fail rule/M4.W.3: 275 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (110.90, 83.78) in gpf_top, (111.77, 83.78) in gpf_top, (111.98, 83.78) in gpf_top and 272 more; stock blocks have none
+           note: the deck ran on 192 of the die's 960 windows; --seed draws others
+           note: 237197 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The via markers under the M7 and M8 straps fall among the rules that are not judged. The
+M4.W.3 shapes were not looked at before this record was written, so their cause is open.

@@ -21,7 +21,8 @@ testbench of commit `80dfd4b`, with the layout scripts of commit `76e3faa` (comm
 moved the router's own ECO steps into `tools/` and gives the same routed DEF). The partition is
 **signed off** (SIGNOFF PASS, run gpf_bank/10). The top is **not signed off**: its full run
 passed every check it reached but IR, which stands in `signoff/pending` as a fault of the
-command. Its run was stopped before its DRC, mutants, clock and level checks ended.
+command. Its run was stopped before its DRC, mutants, clock and level checks ended, and a run
+of the DRC alone failed on one rule (runs/gpf_top/07).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -60,9 +61,11 @@ Open:
   the partition's centre, which reads 2.34% on VDD against 1.6%. We list it as a fault of the
   command (`tool:` in `signoff/pending`), and `make check-ir-top` judges the top's other nodes
   in its place. The summed check of both levels (`make check-ir`) fails on the same figure;
-- the top's DRC, mutants, clock and level checks in a full run, and a whole `make signoff`
-  from a clean checkout. The top's DRC takes over two hours, and the markers of its vias
-  under the M7 and M8 straps (V6.M7.AUX.2, V7.M8.AUX.2) may fail it;
+- the top's DRC, which a run of its own failed on 275 markers of M4.W.3 (an M4 shape whose
+  vertical width is an even multiple of the minimum, from (110.90, 83.78)), whose cause is not
+  yet read;
+- the top's mutants, clock and level checks in a full run, and a whole `make signoff` from a
+  clean checkout;
 - the die outline, which the specification gives, is not yet among the locked limits;
 - survivors among the mutants above the bars (runs/gpf_bank/10 lists the partition's), and
   the release after an early acknowledgement, which has no fixed bound (specification, Epoch
