@@ -51,8 +51,8 @@ IR drop, VDD                    below 0.8%   0.422%
 IR drop, VSS                    0.870%       0.766%
 Gate-level runs passed          0 of 22      22 of 22
 Mutants caught                  24 of 30     24 of 30
-Power at the workload           35.4 mW     35.5 mW
-Clock skew, port skew           18.5, 10.9   16.6, 7.3 ps
+Power at the workload           35.4 mW      35.5 mW
+Clock and port skew, ps         18.5, 10.9   16.6, 7.3
 =============================== ============ ============
 
 VSS still drops nearly twice as much as VDD at the tag SRAMs' far corners, and we did not
