@@ -9,7 +9,7 @@ TOP_CHECK_NETLIST  ?= $(TOP_CHECK_RESULTS)/3_3_place_gp.v
 BANK_CHECK_LEF     ?= $(BUILD)/gpf_bank/views/gpf_bank.lef
 SIGNOFF_REPORTS    ?= $(BUILD)/signoff
 
-.PHONY: checks-static check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-ir check-ir-top check-faults-static
+.PHONY: checks-static check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-ir check-ir-top check-drc-nested check-faults-static
 
 checks-static: check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-ir
 
@@ -50,12 +50,24 @@ IR_PARTITIONS := --partition u_bank0 --partition u_bank1 --partition u_bank2 --p
 check-ir-top:
 	$(call check_run,python3 checks/ir_nodes.py $(SIGNOFF_REPORTS)/gpf_top/ir $(IR_PARTITIONS),$(CHECKS_WORK)/ir/top_nodes.log)
 
+# DRC MARKERS ON THE PARTITIONS' SRAM PINS
+# The top's deck draws a black box's LEF pins only where the top's own DEF places it, so the
+# SRAMs inside each partition's GDS are empty there (signoff/pending). Every marker of the
+# listed rule must then lie on such an SRAM's pin, where the partition's own run drew it.
+DRC_NESTED_RULE := M4.W.3
+BANK_SRAM_LEFS  := $(foreach macro,fakeram_256x128 fakeram_32x46 fakeram7_128x64,--lef $(ASAP7_DIR)/lef/$(macro).lef)
+drc_nested = python3 checks/drc_nested.py $(1) --rule $(DRC_NESTED_RULE) --top-def $(2) --partition gpf_bank=$(3) $(BANK_SRAM_LEFS)
+
+check-drc-nested:
+	$(call check_run,$(call drc_nested,$(SIGNOFF_REPORTS)/gpf_top/drc/violations.txt,$(TOP_CHECK_RESULTS)/6_final.def,$(BANK_CHECK_RESULTS)/6_final.def),$(CHECKS_WORK)/drc/nested.log)
+
 # DAMAGED INPUTS
 # Each check must fail on its own damaged copy of a good input. The IR and power cases are
 # small reports of our own, and the ones within the limits must pass.
 FAULTS_WORK := $(CHECKS_WORK)/faults
 IR_CASES    := tests/cases/checks/ir
 POWER_CASES := tests/cases/checks/power
+DRC_CASES   := tests/cases/checks/drc_nested
 power_cases = --peak $(POWER_CASES)/peak.txt --idle $(POWER_CASES)/$(1).txt
 
 check-faults-static: $(BANK_CHECK_NETLIST)
@@ -71,6 +83,10 @@ check-faults-static: $(BANK_CHECK_NETLIST)
 	$(call check_run,python3 checks/ir_nodes.py $(IR_CASES)_nodes/within --partition u_bank0,$(FAULTS_WORK)/ir_nodes_within.log)
 	$(call check_run,python3 checks/ir_nodes.py $(IR_CASES)_nodes/over --partition u_bank0,$(FAULTS_WORK)/ir_nodes_over.log,--expect-fail)
 	$(call check_run,python3 checks/ir_nodes.py $(IR_CASES)_nodes/no_partition --partition u_bank0,$(FAULTS_WORK)/ir_nodes_no_partition.log,--expect-fail)
+	$(call check_run,$(call drc_nested,$(DRC_CASES)/on_pins.txt,$(DRC_CASES)/top.def,$(DRC_CASES)/bank.def),$(FAULTS_WORK)/drc_on_pins.log)
+	$(call check_run,$(call drc_nested,$(DRC_CASES)/off_pin.txt,$(DRC_CASES)/top.def,$(DRC_CASES)/bank.def),$(FAULTS_WORK)/drc_off_pin.log,--expect-fail)
+	$(call check_run,$(call drc_nested,$(DRC_CASES)/outside.txt,$(DRC_CASES)/top.def,$(DRC_CASES)/bank.def),$(FAULTS_WORK)/drc_outside.log,--expect-fail)
+	$(call check_run,$(call drc_nested,$(DRC_CASES)/no_marker.txt,$(DRC_CASES)/top.def,$(DRC_CASES)/bank.def),$(FAULTS_WORK)/drc_no_marker.log,--expect-fail)
 	$(call check_run,python3 checks/power_ratio.py $(call power_cases,idle_low),$(FAULTS_WORK)/power_idle_low.log)
 	$(call check_run,python3 checks/power_ratio.py $(call power_cases,idle_high),$(FAULTS_WORK)/power_idle_high.log,--expect-fail)
 	$(call check_run,python3 checks/power_ratio.py $(call power_cases,truncated),$(FAULTS_WORK)/power_truncated.log,--expect-fail)
