@@ -138,3 +138,42 @@ check-faults-mbist: $(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST) $(CHECK_CELLS)
 	checks/damage.sh log_bit_stuck sim/fakeram_256x64.v $(FAULTS_WORK)/log_bit_stuck/fakeram_256x64.v
 	$(call mbist_sim,$(MBIST_NETLISTS) $(filter-out sim/fakeram_256x64.v,$(CHECK_TOP_MACROS)) $(FAULTS_WORK)/log_bit_stuck/fakeram_256x64.v,$(FAULTS_WORK)/log_bit_stuck)
 	$(call check_run,python3 checks/mbist_result.py $(FAULTS_WORK)/log_bit_stuck/sim.log,$(FAULTS_WORK)/log_bit_stuck/result.log,--expect-fail)
+
+# FLAT STATIC IR DROP OF BOTH LEVELS
+# One router session solves the top's grid and the four partition copies' own grids together,
+# fed at the top's bumps. Every cell draws the power of its own level's sign-off run, and each
+# SRAM also the figure of the sign-off configuration's macro_mw. The sign-off's run of the top
+# lumps each partition's current at one node instead. The damaged case feeds each rail at a
+# single bump point.
+IR_FLAT_WORK    ?= $(CHECKS_WORK)/ir_flat
+IR_FLAT_THREADS ?= 4
+IR_FLAT_SUPPLY  := 0.7
+IR_FLAT_CASES   := tests/cases/checks/ir_flat
+IR_FLAT_LEFS     = $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_32x46 fakeram7_128x64 fakeram_256x64 fakeram7_64x256,$(ASAP7_DIR)/lef/$(macro).lef)
+
+# Each step runs even where the one before failed, so that the verdict names what is missing.
+# $(call ir_flat,SOURCES,WORK,VERDICT_OPTIONS)
+define ir_flat
+	rm -rf $(2) && mkdir -p $(2)
+	{ python3 checks/ir_flat.py --top-def $(TOP_CHECK_RESULTS)/6_final.def --partition-def $(BANK_CHECK_RESULTS)/6_final.def \
+	    $(foreach lef,$(IR_FLAT_LEFS),--lef $(lef)) --top-power $(SIGNOFF_REPORTS)/gpf_top/power/instances.tsv \
+	    --partition-power $(SIGNOFF_REPORTS)/gpf_bank/power/instances.tsv --config signoff/gpf_top.toml \
+	    --config signoff/gpf_bank.toml --sources $(1) --supply $(IR_FLAT_SUPPLY) --out $(2); \
+	  IR_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(IR_FLAT_LEFS)' IR_WORK=$(2) IR_SUPPLY=$(IR_FLAT_SUPPLY) \
+	    PLATFORM_DIR=$(ASAP7_DIR) $(PNR_EXE) -threads $(IR_FLAT_THREADS) -exit checks/ir_flat.tcl > $(2)/router.log 2>&1 \
+	    || tail -5 $(2)/router.log; \
+	  python3 checks/ir_flat_verdict.py --power $(2)/power.tsv --voltage VDD=$(2)/VDD.voltage.csv \
+	    --voltage VSS=$(2)/VSS.voltage.csv --log $(2)/router.log --junctions $(2)/junctions.tsv \
+	    --supply $(IR_FLAT_SUPPLY); } > $(2)/ir_flat.log 2>&1; \
+	  echo "exit $$?" >> $(2)/ir_flat.log
+	python3 checks/verdict.py $(2)/ir_flat.log $(3)
+endef
+
+.PHONY: check-ir-flat check-faults-ir-flat
+
+check-ir-flat:
+	$(call ir_flat,signoff/gpf_top.toml,$(IR_FLAT_WORK),)
+
+check-faults-ir-flat:
+	$(call ir_flat,$(IR_FLAT_CASES)/one_bump.toml,$(FAULTS_WORK)/ir_flat,--expect-fail)
