@@ -81,7 +81,7 @@ ci: lint unit signoff-function-gpf_top signoff-function-gpf_bank bank-ci floorpl
 # flat timing, the hand-off views, and the project's own checks on the routed netlists.
 # Every step runs even when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_CHECKS := check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-scan-bank check-scan-top \
-  check-reset-rtl check-reset-bank check-reset-top check-mbist check-faults-mbist check-power check-ir check-ir-top check-drc-nested
+  check-reset-rtl check-reset-bank check-reset-top check-mbist check-faults-mbist check-power check-ir check-ir-top check-ir-flat check-faults-ir-flat check-drc-nested
 ROUTED_NETLISTS = BANK_CHECK_NETLIST=$(abspath $(BANK_RESULTS))/6_final.v TOP_CHECK_NETLIST=$(abspath $(TOP_RESULTS))/6_final.v \
   POWER_SPEF='u_bank0 $(abspath $(BANK_RESULTS))/6_final.spef u_bank1 $(abspath $(BANK_RESULTS))/6_final.spef u_bank2 $(abspath $(BANK_RESULTS))/6_final.spef u_bank3 $(abspath $(BANK_RESULTS))/6_final.spef - $(abspath $(TOP_RESULTS))/6_final.spef'
 
