@@ -36,6 +36,12 @@ foreach net [$block getNets] {
   }
 }
 
+# An SRAM's clock pin loads 25 fF, and the nearest leaf lies up to 58 um away, so on the
+# leaf itself it took the leaf's slew to 111 ps at TT. Each SRAM gets a buffer of its own
+# beside its pin instead, driven from the net that drives that leaf's buffer, so that it
+# stands at the leaf's level of the tree and arrives with the leaf's registers.
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set index 0
 foreach entry $::top_sram_clocks {
   lassign $entry name original
   set pin [[$block findInst $name] findITerm clk]
@@ -57,10 +63,23 @@ foreach entry $::top_sram_clocks {
   if {$best eq "NULL"} {
     error "cts_post.tcl: no leaf of $original for $name"
   }
-  $pin connect $best
-  puts [format "SRAM %s clocked from %s, %.1f um from its nearest register" $name [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clkbuf_$index]
+  set net [odb::dbNet_create $block sram_clknet_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM %s clocked by %s from %s, the parent of %s, whose nearest register is %.1f um away" \
+    $name [$buffer getName] [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  incr index
 }
+global_connect
+detailed_placement
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_restitch.tcl]
