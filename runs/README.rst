@@ -45,4 +45,6 @@ gpf_top/06_routed                        routed     +47.7     0        +3.5   32
 gpf_bank/10_small_sram_straps            routed     +86.0     0        +13.5  0         0     8,820 (59%)
 gpf_top/07_full_signoff, dense M8 M9     routed     n/a       n/a      -3.1   243       0     not recorded
 gpf_top/07_full_signoff, ECO and fill    routed     +31.3     0        +1.2   243       0     not recorded
+gpf_top/08_sram_clock_buffers, run 08    routed     +31.3     0        +1.2   243       0     not recorded
+gpf_top/08_sram_clock_buffers, run 09    routed     +60.7     0        +1.7   246       0     75,928 (81%)
 ======================================== ========== ========= ======== ====== ========= ===== ===================

@@ -19,3 +19,24 @@ gpf_bank,setup_slack_ns,0.083174
 gpf_bank,synth_cells,30850
 gpf_bank,timed_endpoints,46794
 gpf_bank,wire_length_um,285142
+gpf_top,bench_host_line_cycles,2
+gpf_top,bench_idle_end_ns,3117
+gpf_top,bench_idle_start_ns,2816
+gpf_top,bench_mbist_cycles,2625
+gpf_top,bench_power_end_ns,778
+gpf_top,bench_power_start_ns,507.5
+gpf_top,bench_workload_drain_lines_per_cycle,0.5
+gpf_top,bench_workload_host_lines_per_cycle,0.5
+gpf_top,cell_area_um2,10432.8
+gpf_top,core_area_um2,28965.6
+gpf_top,die_area_um2,94848.6
+gpf_top,excepted_endpoints,1746
+gpf_top,exceptions,22
+gpf_top,hold_slack_ns,0.001709
+gpf_top,max_delays_ns,51.176
+gpf_top,period_ns,1.176
+gpf_top,power_mw,180.594
+gpf_top,setup_slack_ns,0.060748
+gpf_top,synth_cells,40770
+gpf_top,timed_endpoints,107607
+gpf_top,wire_length_um,912081
