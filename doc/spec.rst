@@ -759,6 +759,12 @@ Static drop scales with current, so 3% at 1.25 times the workload's power is
 The drops of the two levels add along the path from a bump to a partition
 cell, so we split it 1.6% to the top and 0.8% to the partition.
 
+The sign-off takes each partition at the top as one current at its centre, so
+the sum of the two levels' figures overstates the path into a partition. We
+also solve both levels' grids together from the bumps, with every cell's own
+current (``make check-ir-flat``), and judge that figure at 1.25 times against
+the whole 3%.
+
 The power workload is the testbench's peak run, three hosts writing at line
 rate while the fourth host's drain runs, measured inside the window given under
 Peak workload. SRAM power for IR is 3.0 mW per 256x128, 2.5 mW per 64x256,
