@@ -408,23 +408,55 @@ each, with no spare. Every partition port is registered on both sides, and of
 each 1,176 ps cycle the top gets 700 ps from its flop to the partition pin and
 the partition the remaining 476 ps from the pin to its flop.
 
-The bound holds when, at the edge that samples the last acknowledgement, every
-bank already holds the epoch as its context's oldest and closed. An
-acknowledgement can come before that only for a line that a full set or a hit
-forced out while its epoch was still open. The epoch's close, or the
-completion of the epoch ahead of it, may then still be on its way to the banks,
-and the completion waits for their echo. This is the one exception to the
-six-cycle release. The pipeline model holds it to twelve cycles from the
-acknowledgement, with two contexts on the bus, and no smaller bound was
-searched. On the bus such a completion ranks with the other completions, not
-first, because the check that found it did not follow the acknowledgement. With
-sixteen contexts it can also wait for their turn, so the design gives this case
-no fixed bound.
+The bound holds for an epoch whose close was applied at the top by the edge
+that samples the acknowledgement of its last line. The close is seen at the
+host pins, because ``host_ready`` rises at the edge that applies it unless a
+reset, BIST or a link loss holds the port (see the engine interface note). An
+epoch closed after its last acknowledgement, because its barrier came later or
+waited for an earlier write of its host to enter a bank, completes from the
+check that follows the close. That completion did not follow an
+acknowledgement, so it ranks with the other completions, and its time is set by
+the barrier rather than the media.
 
-An assertion in the RTL holds cycles 4 to 6 whenever the check passes in cycle
-3 for the acknowledged context, including when other completions and closes are
-ready in the same cycle. Nothing in the RTL or the testbench measures the
-longer release of the exception.
+The completion check needs flags that every bank has echoed, so the bound also
+needs the last acknowledgement to come after the echo of any event of the
+context still in flight. Two events could be in flight then:
+
+* The epoch's own close. It is sent only while some bank flags a line of the
+  epoch, and that line may be the last one, forced out by a full set or a hit
+  while the epoch was open. Let T be the edge that registers the close at the
+  spine drivers. The check that chose the close saw the line's flag, so the
+  line had not yet been staged, and it still has to be staged and sent to the
+  media in two beats. Its acknowledgement is sampled at T+3 at the earliest
+  (the testbench sweeps the barrier over every offset and reaches it). Every
+  bank applies the close at T+2 and registers its bit with its flags at T+3, so
+  the check that follows the acknowledgement, in the cycle after T+4, reads
+  current flags with one edge to spare.
+* The completion of the epoch ahead. A line of an epoch is forced out or
+  drained only after its bank has applied that epoch as the oldest, and every
+  bank echoes that completion one edge later, long before the line can be read,
+  returned, staged, written and acknowledged.
+
+The bound therefore rests on the path of the last line being at least as long
+as an event's round trip. An assertion in the RTL holds it: an acknowledgement
+that leaves a closed epoch with no line in the staging buffer and none flagged
+must find the flags current. A change that shortens the path from a bank's
+return buffer to the media acknowledgement, or lengthens the event's round
+trip, must keep that margin or give such a completion the flags of the
+epoch's in-flight close. The pipeline model abstracts the line return and the
+media into fewer cycles than the RTL, and with those it finds the
+acknowledgement ahead of the echo (finding M2 of the design review). With the
+RTL's cycles it finds no release over six (see Protocol model).
+
+An assertion in the RTL holds the event on the spine drivers in cycle 4 whenever
+the check passes in cycle 3 for the acknowledged context, including when other
+completions and closes are ready in the same cycle. Cycles 5 and 6 are the
+partition's pin register and table update, which take every event. A further
+assertion counts each bank's unechoed events of every context from the bus and
+from the changes of its flag bit, and allows no event while one is unechoed.
+The testbench measures the release of every epoch at the pins and fails on one
+over six cycles among the epochs closed by their last acknowledgement (see
+Testbench).
 
 Reuse of an epoch number
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -866,15 +898,78 @@ a size.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6ea13c4, the last commit that changed ``rtl/``. Both
-levels were taken to GDS from it and signed off with it, and coverage runs in CI
-from then on. A later change of the RTL is made as an ECO: the frozen RTL and
-scripts stay as they are, the change is a patch in ``eco/`` that the Makefile
-applies to a copy, and it gets its own sign-off configuration with the same
-limits. The one known candidate is the exception to the six-cycle release
-under Epoch release, an acknowledgement that comes before the epoch's close has
-reached the banks, which has no fixed bound. Ranking such completions first on
-the event bus would bound it.
+The RTL was first frozen at commit 6ea13c4, and both levels were taken to GDS
+and signed off from it. The pipeline model had found that an acknowledgement
+that beats the echo of its epoch's own close leaves the release with no fixed
+bound (finding M2 of the design review). Measured in the RTL, that case cannot
+arise, because the last line's path to the media is one edge longer than the
+close's round trip (see Epoch release). The one change after the freeze adds
+assertions that hold that margin and the echo rule, and makes one assertion of
+the top no stricter than the partition's clock gate needs. It changes no logic,
+so the synthesized netlists are those of the frozen RTL. The RTL is frozen
+again at the commit that made it, named in the README. A later change of the
+RTL is made as an ECO: the frozen RTL and scripts stay as they are, the change
+is a patch in ``eco/`` that the Makefile applies to a copy, and it gets its own
+sign-off configuration with the same limits.
+
+Testbench
+---------
+
+The top-level testbench (``gpf_tb``) drives the host, media, register and TAP
+ports of ``gpf_top`` and scores every output against a transaction-level
+reference model. It sees only the pins. Each run is chosen by a plusarg
+(``+test=barriers`` and so on) and ends with BENCH PASS or BENCH FAIL.
+
+Release measurement
+~~~~~~~~~~~~~~~~~~~
+
+Every run measures the release of each epoch at the pins.
+``host_cmp_valid`` is registered at the edge at which every bank applies the
+completion event (cycle 6 of the release table), so an epoch whose last
+acknowledgement is sampled at edge k and whose completion is first seen after
+edge m took m - k + 1 cycles. We checked this against the banks' context tables
+in simulation. A plain epoch gives m = k + 5, and the four tables change at
+edge m, which is six cycles.
+
+The bound applies when the close was applied at the top by edge k. The
+testbench takes the close's edge as the first edge after the barrier at which
+that host's ``host_ready`` is registered 1, because the port raises it at the
+edge that applies the close. A run fails on any such release over six cycles.
+Other epochs are reported and not judged:
+
+* An epoch closed after its last acknowledgement, or one with no line,
+  completes from the check after its close and ranks with the other
+  completions. The specification gives it no bound. It is measured from the
+  later of the close's edge and the completion of the epoch ahead of it.
+* An epoch gives no measurement when it has no host completion (closed by a
+  link loss, completed while its host was lost, or dropped by a core reset),
+  or when a reset, BIST or a link loss held ``host_ready`` low and so hid the
+  close.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - figure
+     - meaning
+   * - ``release_cycles``
+     - worst release of the epochs held to the bound
+   * - ``release_epochs``
+     - number of epochs held to the bound
+   * - ``release_after_close_cycles``
+     - worst release of epochs closed after their last acknowledgement
+   * - ``release_unmeasured_epochs``
+     - number of epochs with no measurement
+
+``+test=barriers`` also sweeps a barrier across a forced line. Host 1 writes the
+address of a line that bank 1 holds in an open epoch of host 0, so the bank
+forces the line out. Host 0's barrier moves one cycle a step, so that in some
+steps the close reaches the banks as an event, and the media acknowledges the
+line one edge after its second beat. Hosts 0, 2 and 3 keep other completions
+and closes ready in the same cycles. In this RTL the latest close event that
+the line's flag allows is registered three edges before that acknowledgement
+is sampled, which is the edge at which the close's echo reaches the top. The
+sweep reaches that case, and every step releases in six cycles.
 
 Protocol model
 --------------

@@ -412,4 +412,44 @@ module gpf_epoch_ctrl
   live_epochs_bounded: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     close_accept |-> !context_full[accept_ctx]);
 
+  // Release of a forced line: an acknowledgement that leaves a closed epoch with no line in
+  // the staging buffer and none flagged must find the flags current, or the check of cycle 3
+  // fails and the release waits for an echo. A close event goes out only while a bank flags
+  // a line, and from the last cycle that flag is seen the line needs at least as many edges
+  // to reach the media and be acknowledged as the close needs to be echoed.
+  ack_finds_flags_current: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+    ack_done && ctx_empty[ack_done_ctx] && oldest_closed[ack_done_ctx] && !flag_any[ack_done_ctx]
+    |-> flags_current[ack_done_ctx]);
+
+  // Echo count kept apart from the selection: each bank's unechoed events of a context are
+  // counted from the bus and from the changes of its flag bit, and no event may go out while
+  // one is unechoed.
+  logic [BANKS-1:0][CONTEXTS-1:0]      seen_flag_seq;
+  logic [BANKS-1:0][CONTEXTS-1:0][1:0] unechoed;
+
+  always_ff @(posedge core_clk) begin
+    seen_flag_seq <= drain_flag_seq;
+    if (core_rst) begin
+      unechoed <= '0;
+    end else begin
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (event_select[ctx] && drain_flag_seq[bank][ctx] == seen_flag_seq[bank][ctx]) begin
+            unechoed[bank][ctx] <= unechoed[bank][ctx] + 2'd1;
+          end else if (!event_select[ctx] && drain_flag_seq[bank][ctx] != seen_flag_seq[bank][ctx] && unechoed[bank][ctx] != '0) begin
+            unechoed[bank][ctx] <= unechoed[bank][ctx] - 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar ctx = 0; ctx < CONTEXTS; ctx++) begin : g_echo_checks
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      event_after_echo: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+        event_select[ctx] |-> unechoed[bank][ctx] == '0
+                              || (unechoed[bank][ctx] == 2'd1 && drain_flag_seq[bank][ctx] != seen_flag_seq[bank][ctx]));
+    end
+  end
+
 endmodule

@@ -615,9 +615,12 @@ module gpf_top
     end
   end
 
+  // The fall of drain_valid needs no wake. The event that it ends sits in the partition's
+  // pin register, and that keeps the partition's busy flag, and so its clock, on for the
+  // edge that takes the fall.
   for (genvar b = 0; b < BANKS; b++) begin : g_wake_check
     a_wake_ahead_of_bank_inputs: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
-      ($changed(drain_valid) || $changed(drain_lost) || $changed(ret_grant[b]) || $changed(bank_bist_start_q[b])) |-> $past(bank_wake[b]));
+      ($rose(drain_valid) || $changed(drain_lost) || $changed(ret_grant[b]) || $changed(bank_bist_start_q[b])) |-> $past(bank_wake[b]));
   end
 
   a_no_host_transfer_in_bist: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) bist_engines_on |-> (host_valid & host_ready) == '0);
