@@ -40,15 +40,25 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# SHIFT HOLD AT THE SCAN INPUTS
+# HOLD AT THE SCAN INPUTS
 # A scan input's budget allows 0 ps of hold, and the flow's hold margin of -1 ps left ends
 # that miss by a few ps once the wires are extracted (5.3 ps at SS from scan_in[13] in the
 # first full sign-off). Every scan input end with less than 15 ps of hold slack in either
 # corner gets a hold cell ahead of its pin. Shift runs at 100 MHz, so setup is not at risk.
+# The same holds for a flop's scan data pin fed straight from the flop before it in its
+# chain, which is also timed in the functional mode (the media port's skid registers had
+# 1.7 ps at FF in the ninth full sign-off). Those ends get a hold cell below 15 ps too.
 set hold_pins {}
 foreach scene {slow fast} {
   foreach path [find_timing_paths -path_delay min -from [get_ports scan_in*] -scenes $scene \
                   -group_path_count 1000 -endpoint_path_count 1 -slack_max 15] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {$pin ni $hold_pins} {
+      lappend hold_pins $pin
+    }
+  }
+  foreach path [find_timing_paths -path_delay min -to [get_pins -hierarchical */SI] -scenes $scene \
+                  -group_path_count 5000 -endpoint_path_count 1 -slack_max 15] {
     set pin [get_full_name [get_property $path endpoint]]
     if {$pin ni $hold_pins} {
       lappend hold_pins $pin
@@ -73,3 +83,4 @@ check_placement
 puts "ECO: rows filled again with $filler_masters"
 report_worst_slack -min -digits 1
 report_checks -path_delay min -from [get_ports scan_in*] -digits 1 -format end
+report_checks -path_delay min -to [get_pins -hierarchical */SI] -digits 1 -format end
