@@ -76,27 +76,46 @@ CI_CHECKS := check-slvt-bank check-gating-bank check-scan-bank check-reset-rtl c
 ci: lint unit signoff-function-gpf_top signoff-function-gpf_bank bank-ci floorplan-check-bank $(CI_CHECKS) top-early-synth
 
 # SIGN-OFF OF EVERY LEVEL
-# From a clean checkout: the partition to GDS and its views, the top to GDS, the sign-off
-# command at each level (the partition first, since the top takes its power from that run),
-# flat timing, the hand-off views, and the project's own checks on the routed netlists.
-# Every step runs even when an earlier one fails, and the target fails if any of them did.
-SIGNOFF_CHECKS := check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-scan-bank check-scan-top \
-  check-reset-rtl check-reset-bank check-reset-top check-mbist check-faults-mbist check-power check-ir check-ir-top check-ir-flat check-faults-ir-flat check-drc-nested
+# From a clean checkout: the partition to GDS and its views, the top to GDS, then two chains
+# side by side. One runs the sign-off command at each level (the partition first, since the
+# top takes its power from that run), the bump check, flat timing and the checks that read
+# the command's reports. The other runs the project's own checks that need only the routed
+# netlists. The hand-off folder comes last, since it copies their reports. Every step runs
+# even when an earlier one fails, and the target fails if any of them did.
+SIGNOFF_NETLIST_CHECKS := check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-scan-bank check-scan-top \
+  check-reset-rtl check-reset-bank check-reset-top check-mbist check-faults-mbist check-power
+SIGNOFF_REPORT_CHECKS := check-ir check-ir-top check-ir-flat check-faults-ir-flat check-drc-nested
+SIGNOFF_CHECKS := $(SIGNOFF_NETLIST_CHECKS) $(SIGNOFF_REPORT_CHECKS)
 ROUTED_NETLISTS = BANK_CHECK_NETLIST=$(abspath $(BANK_RESULTS))/6_final.v TOP_CHECK_NETLIST=$(abspath $(TOP_RESULTS))/6_final.v \
   POWER_SPEF='u_bank0 $(abspath $(BANK_RESULTS))/6_final.spef u_bank1 $(abspath $(BANK_RESULTS))/6_final.spef u_bank2 $(abspath $(BANK_RESULTS))/6_final.spef u_bank3 $(abspath $(BANK_RESULTS))/6_final.spef - $(abspath $(TOP_RESULTS))/6_final.spef'
+
+.PHONY: signoff-reports signoff-netlist-checks
 
 signoff:
 	$(MAKE) bank-gds
 	$(MAKE) bank-views
 	$(MAKE) top-gds
-	$(MAKE) -k signoff-gpf_bank top-bump-check signoff-gpf_top top-flat-timing handoff $(SIGNOFF_CHECKS) $(ROUTED_NETLISTS)
+	status=0; \
+	$(MAKE) -k -j 2 signoff-reports signoff-netlist-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+signoff-reports:
+	status=0; \
+	$(MAKE) signoff-gpf_bank || status=1; \
+	$(MAKE) -k top-bump-check signoff-gpf_top || status=1; \
+	$(MAKE) -k top-flat-timing $(SIGNOFF_REPORT_CHECKS) $(ROUTED_NETLISTS) || status=1; \
+	exit $$status
+
+signoff-netlist-checks:
+	$(MAKE) -k $(SIGNOFF_NETLIST_CHECKS) $(ROUTED_NETLISTS)
 
 signoff-gpf_bank:
 	signoff run -j $(SIGNOFF_THREADS) signoff/gpf_bank.toml
 
-# The top's run takes four threads to bound its memory.
+# At eight threads the top's run peaked at about 14 GB in its ninth full run.
 signoff-gpf_top:
-	signoff run -j 4 signoff/gpf_top.toml -D bank_views=$(BANK_VIEWS)
+	signoff run -j $(SIGNOFF_THREADS) signoff/gpf_top.toml -D bank_views=$(BANK_VIEWS)
 
 model:
 	$(MAKE) -C model

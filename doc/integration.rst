@@ -2,27 +2,207 @@ Integration notes
 =================
 
 The flush engine is delivered as one hard block, ``gpf_top``, with its four
-bank partitions placed inside it. The chip connects the four host link layers
-on the west edge, the media controller on the east edge, and the register
-requester, the chip TAP and the scan controls on the south edge. The pins and
-their protocols are given in the engine interface note. These notes list what
-the chip must provide and what it gets.
+bank partitions (``gpf_bank``, instances ``u_bank0`` to ``u_bank3``) placed
+inside it. The chip connects the four host link layers on the west edge, the
+media controller on the east edge, and the register requester, the chip TAP
+and the scan controls on the south edge. The protocols at the pins are given
+in the engine interface note. These notes say what the hand-off folder holds
+and what the chip must do with it.
+
+The partition is signed off (SIGNOFF PASS). The top is not. Its last full run
+ends SIGNOFF OPEN on two faults of the sign-off command, each with a check of
+our own in its place (see Known misses), so its views are preliminary. Figures
+below come from the routed databases of the partition's run 10 and the top's
+run 09 (runs/gpf_top/08_sram_clock_buffers), unless a check is named.
+
+Hand-off folder
+---------------
+
+``make handoff`` writes ``build/handoff`` from the routed databases and the
+reports that the sign-off command and our own checks left in the build. It
+takes about three minutes. Reports are copied as their runs wrote them. The
+target fails, and names the file, when any view or report is missing, when a
+view is empty, or when a copied report is older than the layout it describes.
+``make signoff`` runs it last, after the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - file
+     - contents
+     - use at the chip
+   * - ``MANIFEST.tsv``
+     - every file with its size, SHA-256, the make target that wrote it, its
+       source and the commit (marked dirty for a tree with uncommitted
+       changes), and the sign-off inputs that changed since their run
+     - check that the folder is whole and which run it came from
+   * - ``LEVEL/LEVEL.gds``
+     - routed layout. The top's GDS holds the partition cell and its four
+       placements, checked in ``gpf_top/gds_check.txt``
+     - merge the top into the chip, and put the SRAM layouts in the empty
+       macro cells
+   * - ``LEVEL/LEVEL.v``
+     - routed netlist with scan stitched. The top instantiates ``gpf_bank``
+     - read both for chip LVS, simulation and flat timing
+   * - ``LEVEL/LEVEL.lef``
+     - abstract, with every used layer blocked over the die
+     - floorplan and routing at the chip
+   * - ``LEVEL/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing view of each corner, written from the routed layout with its
+       clock tree and wires, one corner a session
+     - time the chip with ``gpf_top`` as one cell. The partition's views time
+       the top's own netlist
+   * - ``LEVEL/LEVEL.spef``
+     - parasitics of the one RC corner that the flow extracts
+     - flat timing, with the partition's file read under each instance
+   * - ``LEVEL/LEVEL_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - constraints of each mode, written plain against the layout
+     - time the block alone in each mode
+   * - ``gpf_top/clocks_SS.txt``, ``_TT.txt``, ``_FF.txt``
+     - clock arrival at the port registers by port group
+     - balance the chip's clock tree to the block's pins
+   * - ``signoff/LEVEL/report.json``
+     - the sign-off command's verdict, figures and items
+     - reference
+   * - ``signoff/LEVEL/timing/MODE/CORNER/``
+     - worst setup and hold paths, slew, capacitance, fanout, skew, period
+       and pulse width reports, and ``ports.tsv``, the command's slack of
+       every path that starts or ends at a port
+     - check the chip's budgets against the block's
+   * - ``signoff/LEVEL/ir/``
+     - the command's static drop of each rail, by node
+     - reference for the chip's grid
+   * - ``flat/flat_SS.txt``, ``flat_FF.txt``
+     - setup at SS and hold at FF across both levels, with the insertion
+       delay of every level's registers
+     - reference
+   * - ``checks/ir_flat/``, ``checks/ir/``
+     - the flat drop of both levels fed at the bumps, the summed check and
+       the top's own nodes
+     - reference for the chip's grid
+   * - ``checks/mbist/``
+     - BIST through the TAP on the routed netlists, with each macro's result
+     - test program
+   * - ``checks/scan/LEVEL/``, ``LEVEL/scan_trace.txt``
+     - scan shift simulation, and the chains traced in the delivered
+       netlists with their lockup latches and output polarity
+     - test program
+   * - ``logs/``
+     - the router sessions that wrote the views
+     - reference
+
+ASAP7 has one set of RC rules, so the flow extracts one RC corner and every
+Liberty corner is timed with it. The sign-off command extracts again from the
+same rules. The SRAM macros have typical timing views only and take a 10%
+derate each way, so every figure on a path through an SRAM is an estimate.
+The top's Liberty leaves out path exceptions with ``-through`` or ``-to`` (the
+bounds on ``scan_out`` and on the crossings), so it can be tighter than the
+SDC there.
+
+The fanout and skew reports are empty, because neither Liberty nor the SDC
+sets those limits. The top's pulse width report is empty too, and the pulse
+width items in its ``report.json`` stand in (0.440 ns of slack at SS).
+
+Power and bumps
+---------------
+
+The block has one supply pair, VDD and VSS, at 0.7 V typical (0.63 V at SS and
+0.77 V at FF). Bumps are on a 50 um pitch over the whole block in a
+checkerboard. At the outline of 316.764 x 299.430 um there are 36 bumps, six
+columns and six rows from (25, 25) um at the die's lower left corner, and a
+bump is VDD where its column and row numbers add up to an even number. The
+block's M9 straps are 2 um wide and come in pairs every 6.25 um, VSS 3 um west
+of VDD, so a 16 um pad lands on two straps of its own net. The chip must
+connect each pad to its own net's straps only. The feed points that the
+sign-off uses are listed in ``signoff/gpf_top.toml``. M8 and M9 carry power
+only, and the LEF gives both nets as M9 pins.
+
+The block's static drop is held within 3% at 1.25 times its peak power,
+shared as 1.6% for the top and 0.8% for a partition at the peak power itself,
+so the chip's grid above the bumps is outside that budget. The figures rest on
+the specification's typical SRAM powers, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - analysis
+     - VDD
+     - VSS
+     - limit
+   * - partition, sign-off (run 10)
+     - 0.422%
+     - 0.766%
+     - 0.8%
+   * - top's own nodes (``make check-ir-top``)
+     - 0.891%
+     - 0.894%
+     - 1.6%
+   * - both levels flat, at 1.25 x (``make check-ir-flat``)
+     - 2.566%
+     - 2.249%
+     - 3%
+
+Pins
+----
+
+Every signal pin is placed by ``flow/gpf_top/pins.tcl``. Coordinates are from
+the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 14 14 30
+
+   * - ports
+     - edge
+     - pins
+     - layers
+     - span (um)
+     - notes
+   * - ``host_*``
+     - west
+     - 1,392
+     - M4 796, M6 596
+     - y 109.07 to 190.28
+     - each host takes a quarter of the span, host 0 to the north
+   * - ``media_*``
+     - east
+     - 352
+     - M4 201, M6 151
+     - y 106.64 to 145.68
+     - south half of the spine
+   * - ``cfg_*``, ``tap_*``, ``tck``, ``trst_n``, ``scan_*``,
+       ``test_mode``, ``core_clk``, ``core_rst_n``, ``reg_clk``,
+       ``reg_rst_n``
+     - south
+     - 123
+     - M3 70, M5 53
+     - x 154.38 to 162.37
+     - the channel between ``u_bank2`` and ``u_bank3``. The clocks and
+       ``tap_tdo`` are on M5
+   * - ``VDD``, ``VSS``
+     - top
+     - 2
+     - M9
+     - whole die
+     - straps under the bumps
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 18 50
+   :widths: 14 20 16 50
 
    * - clock
-     - functional
+     - functional and BIST
      - scan shift
      - notes
    * - ``core_clk``
      - 850 MHz (1.176 ns)
      - 100 MHz
-     - also clocks BIST at 850 MHz, and must run during a core reset
+     - must run during a core reset
    * - ``reg_clk``
      - 100 MHz (10 ns)
      - 100 MHz
@@ -33,86 +213,212 @@ Clocks
      - TAP flops are not scanned
 
 The three clocks have no phase or frequency relation, and every crossing is
-synchronized inside the block. In scan shift the tester drives ``core_clk`` and
-``reg_clk`` at 10 ns. The block divides no clock, and every port is timed to
-the clock at its own pin.
+synchronized inside the block. The block divides no clock, and every port is
+timed to the clock at its own pin. In scan shift the tester drives
+``core_clk`` and ``reg_clk`` at 10 ns from one source.
+
+The insertion delay below is the late arrival at the clock pins of the port
+registers, from the clock port, with the routed tree, the flow's parasitics,
+the 5% derates and a ``BUFx2_ASAP7_75t_R`` on the clock port.
+``flow/common/port_clocks.tcl`` prints it, and ``make handoff`` runs it on the
+routed top of run 09 into ``gpf_top/clocks_CORNER.txt``. Skew is the spread
+of the group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 18 18 18
+
+   * - clock
+     - port registers
+     - count
+     - SS mean (skew), ps
+     - TT mean (skew), ps
+     - FF mean (skew), ps
+   * - ``core_clk``
+     - host ports
+     - 1,392
+     - 669.9 (30.7)
+     - 459.1 (23.2)
+     - 340.2 (18.7)
+   * - ``core_clk``
+     - media port
+     - 356
+     - 660.8 (39.9)
+     - 453.0 (24.8)
+     - 335.5 (17.9)
+   * - ``core_clk``
+     - ``scan_in``
+     - 15
+     - 671.0 (18.6)
+     - 457.5 (11.3)
+     - 337.3 (9.7)
+   * - ``reg_clk``
+     - register port
+     - 56
+     - 241.7 (2.4)
+     - 164.8 (3.1)
+     - 120.2 (3.6)
+   * - ``tck``
+     - TAP
+     - 10
+     - 289.6 (1.2)
+     - 198.0 (0.7)
+     - 144.7 (1.2)
+
+The sign-off command's own extraction and timer put the same 1,748 core_clk
+port registers earlier, at a mean of 622.1 ps at SS, 425.8 ps at TT and
+315.1 ps at FF, with the farthest 21.3 ps, 15.1 ps and 13.9 ps from the mean
+against its limit of 58.8 ps. Its figures are the judged ones. Scan outputs
+are launched inside the partitions, so they have no port register at the top.
+
+Over every register of both levels (``flat/flat_SS.txt``), core_clk arrives
+from 632.8 to 740.4 ps at SS and from 327.1 to 373.5 ps at FF. The partitions'
+registers spread by 28.0 ps at SS inside 632.8 to 672.6 ps. The latest
+arrival at SS is the barrier log SRAM's clock pin, which is an estimate.
 
 Resets
 ------
 
+Each reset acts on its own clock domain only, and the three can be applied in
+any order. The cycle counts at the pins are given under Resets in the engine
+interface note.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 14 36 50
 
    * - reset
      - requirement
+     - a reset of this domain alone
    * - ``core_rst_n``
-     - Active low. It may be asserted and released at any time with respect
-       to ``core_clk``, because both edges are synchronized inside. It must be
-       held low for at least three ``core_clk`` cycles with the clock
-       running. The media controller must be quiet as given under Media
-       controller before it is released.
+     - active low, synchronized inside on both edges, held low for at least
+       three ``core_clk`` cycles with the clock running. The media controller
+       must be quiet as given below before it is released
+     - clears every buffered line, epoch, count, register and BIST result.
+       The host ports are not ready and the media port is not valid, and
+       acknowledgements are ignored. A register request waits and is answered
+       after the reset. The TAP keeps working, and no BIST run starts at the
+       end of the reset. The barrier log SRAM keeps its words
    * - ``reg_rst_n``
-     - Active low, synchronized inside on both edges, held low for at least
-       three ``reg_clk`` cycles with the clock running.
+     - active low, synchronized inside on both edges, held low for at least
+       three ``reg_clk`` cycles with the clock running
+     - clears the ``reg_clk`` side of the register port. ``cfg_ack``,
+       ``cfg_rdata`` and ``cfg_error`` are 0 and no request is taken. A write
+       in flight may take effect but is never acknowledged. The registers,
+       traffic and the TAP are unaffected
    * - ``trst_n``
-     - Active low and asynchronous on the TAP. Tie it to the chip's TRST, or
-       to a power-on reset when the chip TAP has none, so that the TAP starts
-       in Test-Logic-Reset.
+     - active low and asynchronous on the TAP. Tie it to the chip's TRST, or
+       to a power-on reset where the chip TAP has none
+     - puts the TAP in Test-Logic-Reset with IDCODE selected, ``tap_tdo`` at
+       0 and the BIST start level at 0. A BIST run in progress completes and
+       its result can be read afterwards. Traffic and the register port are
+       unaffected
 
-The three resets are independent and can be applied in any order. A reset of
-one domain leaves the others working, and the engine interface note gives what
-each port does during and after each reset.
+Port budgets
+------------
 
-Port timing budgets
--------------------
-
-Budgets are the outside's share of the cycle at each pin. Every input is
-driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
+Budgets are the outside's share of the cycle at each pin, counted from the
+mean clock arrival at the port registers. The written SDC names one such
+register with ``-reference_pin``, picked at SS. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 16 16 28
+   :widths: 28 14 20 20 18
 
    * - ports
      - clock
-     - input delay
-     - output delay
+     - func and mbist, in and out
+     - shift, in and out
      - edge
    * - ``host_*``
      - core_clk
      - 530 ps
-     - 530 ps
+     - 5 ns
      - west
    * - ``media_*``
      - core_clk
      - 470 ps
-     - 470 ps
+     - 5 ns
      - east
    * - ``cfg_*``
      - reg_clk
      - 5 ns
      - 5 ns
      - south
-   * - ``tap_*``
+   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
      - tck
      - 20 ns
      - 20 ns
      - south
    * - ``scan_in``, ``scan_out``
-     - core_clk at 10 ns in shift
-     - 5 ns
+     - core_clk
+     - at most 1.176 ns, no hold check
      - 5 ns
      - south
+   * - ``core_rst_n``
+     - core_clk
+     - at most 1.176 ns, no hold check
+     - at most 10 ns, no hold check
+     - south
+   * - ``reg_rst_n``, ``trst_n``
+     - reg_clk, tck
+     - at most 10 ns and 40 ns, no hold check
+     - the same
+     - south
 
-``scan_en`` and ``test_mode`` are held static in each mode and have no budget.
-``tap_tdo`` is launched on the falling edge of ``tck``, so the chip samples it
-on the next rising edge. Every host, media and register port input is taken
-into a flop at the pin, and every output comes from one, so no path runs
-through the block from an input pin to an output pin.
+``scan_en`` and ``test_mode`` are held by case analysis, 0 in func and mbist
+and 1 in shift, and have no budget. ``tap_tdo`` is launched on the falling
+edge of ``tck`` and its budget counts to the next falling edge, so the chip
+samples it on the rising edge. Every host, media and register port input is
+taken into a flop at the pin and every output comes from one, so no path runs
+through the block from an input to an output.
 
-Media controller
-----------------
+The worst port slack in the sign-off's ``ports.tsv`` follows. The func and
+mbist modes are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - ports
+     - func setup, SS
+     - func hold, FF
+     - shift setup, SS
+     - shift hold, FF
+   * - host inputs
+     - 71 ps
+     - 7 ps
+     - 4.425 ns
+     - 7 ps
+   * - host outputs
+     - 173 ps
+     - 61 ps
+     - 4.527 ns
+     - 61 ps
+   * - media inputs
+     - 61 ps
+     - 11 ps
+     - 4.355 ns
+     - 11 ps
+   * - media outputs
+     - 237 ps
+     - 52 ps
+     - 4.531 ns
+     - 52 ps
+   * - register port
+     - 4.652 ns
+     - 50 ps
+     - 4.652 ns
+     - 50 ps
+   * - scan
+     - 354 ps
+     - not checked
+     - 4.331 ns
+     - 15 ps
+
+Media controller and register requester
+----------------------------------------
 
 The media controller must:
 
@@ -122,111 +428,269 @@ The media controller must:
 * acknowledge only when the line is persistent, because the engine reports the
   barrier complete on it
 * before ``core_rst_n`` is released, discard a line of which only the first
-  beat arrived, and give or cancel every outstanding acknowledgement, so that
-  none of a line sent before the reset arrives after it
+  beat arrived, and give or cancel every outstanding acknowledgement
 * treat the first beat after a core reset as the start of a new line
 
-The engine drops and counts an acknowledgement for a slot that does not wait
-for one, or of the wrong generation. It cannot see a repeat that arrives after
-its slot has been given two more lines.
+The register requester uses the four-phase handshake on ``reg_clk`` that the
+engine interface note gives. A request made while the core is in reset is
+answered after the reset ends.
 
-Register port
--------------
+Test access port
+----------------
 
-The register requester uses the four-phase handshake on ``reg_clk``: raise
-``cfg_req`` with the fields stable, wait for ``cfg_ack``, lower ``cfg_req``,
-and wait for ``cfg_ack`` to fall before the next request. Read data and the
-error bit are valid while ``cfg_ack`` is 1. Each access crosses into the core
-domain and back through two-flop synchronizers. Counted from the RTL, an
-access takes about five ``reg_clk`` cycles and three core cycles, plus the time
-the core takes to answer, which is longest for a barrier log read. A request made while the core is in reset is answered after the reset
-ends.
+The block has its own IEEE 1149.1 controller with a 4-bit instruction
+register and no boundary scan, because it has no pads. It is reached as a
+second TAP on the chip's chain. ``tck`` and ``tap_tms`` come from the chip TAP
+pins or its TAP selection logic, ``tap_tdi`` from the chip's TDO path or TDI,
+and ``tap_tdo`` goes back into the chip's TDO multiplexer. Capture-IR loads
+0001, data registers shift least significant bit first, and ``tap_tdo`` is 0
+outside Shift-IR and Shift-DR. Changing the IDCODE means hardening the top
+again.
 
-Chip TAP
---------
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
 
-The block has its own IEEE 1149.1 controller with a 4-bit instruction register
-and no boundary scan, because it has no pads. Its IDCODE is 0x10475001, with the
-manufacturer field 0. The chip TAP keeps its own IDCODE and boundary-scan
-register, and the block's TAP is reached as a second TAP on the chain:
+   * - code
+     - instruction
+     - DR bits
+     - data register
+   * - 0001
+     - IDCODE
+     - 32
+     - 0x10475001, version 1, part 0x0475, manufacturer 0. Selected by
+       Test-Logic-Reset
+   * - 1000
+     - MBIST_START
+     - 1
+     - the BIST start level, captured with its current value and loaded on
+       Update-DR
+   * - 1001
+     - MBIST_STATUS
+     - 64
+     - read only. Bits 30 to 0 are done per macro, 61 to 31 fail per macro,
+       62 running, and 63 the last start was refused
+   * - 1111
+     - BYPASS
+     - 1
+     - captures 0. Every other code also selects BYPASS
 
-* ``tck`` and ``tap_tms`` come from the chip TAP pins, or from its TAP
-  selection logic where the chip switches between TAPs
-* ``tap_tdi`` comes from the chip TAP's TDO path or directly from TDI, and
-  ``tap_tdo`` goes back into the chip's TDO multiplexer, sampled on the rising
-  edge of ``tck``
-* ``trst_n`` as given under Resets
+.. list-table:: Macro numbering in MBIST_STATUS
+   :header-rows: 1
+   :widths: 20 80
 
-``tap_tdo`` is 0 outside Shift-IR and Shift-DR. Changing the block's IDCODE
-means hardening the top again with a new value.
+   * - macro m
+     - memory
+   * - 7b + 0, 7b + 1
+     - bank b, data SRAMs 0 and 1 (256x128)
+   * - 7b + 2 to 7b + 5
+     - bank b, tag SRAMs of ways 0 to 3 (32x46)
+   * - 7b + 6
+     - bank b, byte enable SRAM (128x64)
+   * - 28
+     - barrier log (256x64)
+   * - 29, 30
+     - staging buffer, even and odd slots (64x256)
+
+Memory BIST
+-----------
+
+All 31 macros run March C- at once on ``core_clk`` at speed. A run is started
+and read through the TAP:
+
+#. Keep the engine idle, with no line buffered, the host ports idle and no
+   drain pending. A start while busy is refused (bit 63) and touches no
+   memory.
+#. Load MBIST_START and update the level to 0, then to 1. The core acts on the
+   rising level only, so every new run needs both writes.
+#. Wait at least 40,000 core cycles, or poll MBIST_STATUS until bit 62 falls
+   with bit 63 clear. The host ports are not ready and the media port is not
+   valid while the run lasts.
+#. Load MBIST_STATUS and shift its 64 bits. Macro m passed when done bit m is
+   1 and fail bit 31 + m is 0.
+
+The done and fail bits stay until the next accepted start or core reset. The
+last March element leaves every word 0, so the barrier log reads as invalid
+afterwards. The top's three macros report their done bits one by one, and each
+partition reports its seven together.
+
+``make check-mbist`` runs this through the TAP on the routed netlists of both
+levels from a random start. Every macro passed, and the run took 2,625 core
+cycles from the start level to the host ports being ready again, against
+40,000. The TAP reports results, not cycles, so the testbench counts them. Its
+status reads 610 and 2,237 cycles after the start gave done bits 0x00000000
+and 0x60000000 (the two staging SRAMs). A second run with a TAP reset and a
+refused start in it also took 2,625 cycles.
 
 Scan
 ----
 
-The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Chain i
-runs through a top segment, a lockup latch and a segment of partition i / 4.
-``scan_en`` selects shift and is buffered as a tree inside the block.
-``test_mode`` is held at 1 for the whole scan test and at 0 in functional use
-and BIST. TAP flops and synchronizer flops are not on the chains.
-
-The chains are stitched by placement after the first global placement, so the
-chain lengths and the order of flops are planned. They will be given with the
-stitched netlist of each level, with the scan shift simulation that checks
-them.
-
-Power and bumps
----------------
-
-Bumps are on a 50 um pitch over the whole block, VDD and VSS in a checkerboard,
-and land on the block's M9 straps. M8 and M9 carry power only. At the outline
-of 316.764 x 299.430 um this is 36 bumps, the first 25 um in from the die's
-lower left corner, VDD where the column and row numbers add up to an even
-number. The block's M9 straps come in pairs every 6.25 um (VSS west, VDD east
-of a bump's column), 2 um wide, so a pad of 16 um lands on two straps of its
-net.
-
-The static IR drop of the block is held within 3% of the supply at 1.25 times
-its peak power, shared as 1.6% for the top and 0.8% for a partition at the peak
-power itself, so the chip's grid above the bumps is not part of that budget.
-
-Hand-off views
---------------
-
-``make handoff`` writes every view into ``build/handoff/gpf_top`` and
-``build/handoff/gpf_bank`` from the routed databases.
+There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``, with
+``scan_en`` selecting shift and ``test_mode`` at 1 for the whole scan test
+(0 in functional use and BIST). Chain i runs through a segment of the top, a
+lockup latch (DLLx1) and segment i mod 4 of partition i / 4. The scan flops
+(SDFHx1) have only an inverted output, so some chains invert from input to
+output. TAP and synchronizer flops are not scanned. The table is traced from
+the delivered netlists (``gpf_top/scan_trace.txt``), and ``make
+check-scan-top`` shifted every chain at 10 ns in 3,115 cycles with the same
+lengths.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 44
+   :widths: 10 12 14 18 16 14
 
-   * - view
-     - levels
-     - status
-   * - GDS
-     - top with the four partitions merged, and the partition
-     - routed; the top's DRC fails on 275 markers of M4.W.3
-   * - LEF
-     - top and partition abstracts
-     - from the routed databases
-   * - Liberty
-     - partition at SS, TT and FF
-     - from the routed partition, with its tree and extracted wires, one
-       session a corner
-   * - netlist
-     - top and partition, with scan stitched
-     - routed
-   * - SPEF
-     - top and partition
-     - from the flow's extraction; the sign-off writes its own by corner
-   * - SDC
-     - top and partition, by mode (func, shift, mbist)
-     - written plain against each routed layout
-   * - timing and IR reports
-     - every mode and corner
-     - from ``signoff`` under ``build/signoff/LEVEL``; the partition's run
-       passes, the top's has no DRC, mutants, clock or level verdict yet
-   * - BIST and scan simulation results
-     - routed netlists of both levels together
-     - ``make check-mbist`` and ``make check-scan-top``, both passing
+   * - chain
+     - flops
+     - top segment
+     - partition segment
+     - lockup latches
+     - scan_out
+   * - 0
+     - 2,859
+     - 1,029
+     - ``u_bank0``, 1,830
+     - 1
+     - inverted
+   * - 1
+     - 2,859
+     - 1,029
+     - ``u_bank0``, 1,830
+     - 1
+     - inverted
+   * - 2
+     - 2,858
+     - 1,029
+     - ``u_bank0``, 1,829
+     - 1
+     - true
+   * - 3
+     - 2,858
+     - 1,029
+     - ``u_bank0``, 1,829
+     - 1
+     - true
+   * - 4
+     - 2,859
+     - 1,029
+     - ``u_bank1``, 1,830
+     - 1
+     - inverted
+   * - 5
+     - 2,859
+     - 1,029
+     - ``u_bank1``, 1,830
+     - 1
+     - inverted
+   * - 6
+     - 2,858
+     - 1,029
+     - ``u_bank1``, 1,829
+     - 1
+     - true
+   * - 7
+     - 2,858
+     - 1,029
+     - ``u_bank1``, 1,829
+     - 1
+     - true
+   * - 8
+     - 2,859
+     - 1,029
+     - ``u_bank2``, 1,830
+     - 1
+     - inverted
+   * - 9
+     - 2,859
+     - 1,029
+     - ``u_bank2``, 1,830
+     - 1
+     - inverted
+   * - 10
+     - 2,857
+     - 1,028
+     - ``u_bank2``, 1,829
+     - 1
+     - inverted
+   * - 11
+     - 2,857
+     - 1,028
+     - ``u_bank2``, 1,829
+     - 1
+     - inverted
+   * - 12
+     - 2,858
+     - 1,028, the first 59 on reg_clk
+     - ``u_bank3``, 1,830
+     - 2
+     - true
+   * - 13
+     - 2,858
+     - 1,028
+     - ``u_bank3``, 1,830
+     - 1
+     - true
+   * - 14
+     - 2,857
+     - 1,028
+     - ``u_bank3``, 1,829
+     - 1
+     - inverted
+   * - 15
+     - 2,857
+     - 1,028
+     - ``u_bank3``, 1,829
+     - 1
+     - inverted
 
-The partition is signed off. The top is not, so its views are preliminary.
+The chains differ by 0.07%. Chain 12 opens with the register port's
+``reg_clk`` flops and has a second lockup latch where it passes to the
+``core_clk`` tree.
+
+Known misses
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - miss
+     - figure
+     - stand-in
+   * - top's static drop at the sign-off, which lumps each partition's
+       current into one node at its centre (a fault of the command)
+     - 2.34% on VDD against 1.6%
+     - the top's own nodes, 0.891% and 0.894% (``make check-ir-top``), and
+       the flat analysis of both levels (``make check-ir-flat``), both
+       estimates
+   * - the levels' sign-off drops summed at 1.25 times the power
+     - 3.457% on VDD against 3%, from the lumped node. VSS 2.914%
+     - the flat analysis, 2.566% and 2.249%
+   * - top's DRC, whose deck leaves the SRAMs inside the partitions' GDS
+       empty (a fault of the command)
+     - 275 markers of M4.W.3 at the partition grid's via landings on the tag
+       SRAMs' M4 supply pins
+     - ``make check-drc-nested`` finds every marker on such a pin, and the
+       partition's own run passes
+   * - SRAM layouts, which the kit gives as LEF and Liberty only
+     - the five macro cells hold no shapes in either GDS
+     - the chip must place the SRAM layouts in those cells before its DRC
+       and LVS
+   * - SRAM timing views, which are typical only
+     - a 10% derate each way in every corner
+     - figures through the SRAMs are estimates
+   * - a whole ``make signoff`` from a clean checkout
+     - not run
+     - its steps, run one by one. A fresh clone's build steps gave the same
+       netlists, routed DEF and partition views byte for byte
+   * - the die outline
+     - not among the locked limits
+     - the outline in the specification
+   * - release after an early acknowledgement
+     - no fixed bound in this RTL (specification, Epoch release)
+     - none
+   * - surviving mutants
+     - top 4 of 30, partition 2 of 30, above the bars
+     - the lists in the run records
+   * - cell count
+     - about 164,000 at synthesis, 45% over the requirements' estimate
+     - runs/sizing.rst

@@ -87,30 +87,121 @@ top-routed-picture:
 	$(call draw,flow/gpf_top/picture.tcl,$(TOP_RESULTS)/6_final.def,runs/gpf_top/routed.png,$(TOP_LEFS),600x)
 
 # HAND-OFF
-# Each level's GDS, abstract, Liberty (the partition's, at SS, TT and FF), routed netlist,
-# parasitics and the constraints of each mode written against its layout.
-HANDOFF   := $(BUILD)/handoff
-TOP_MODES := func shift mbist
+# One folder for chip integration: each level's views, the sign-off command's timing and IR
+# reports, flat timing, the clocks at the top's port registers, and the results of the own
+# checks on the routed netlists. Reports are copied as their runs wrote them, and the
+# manifest names the target that made each file. Any file that a run did not make fails
+# the target, and so does a report older than its layout.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_LEVELS  := gpf_bank gpf_top
+HANDOFF_MODES   := func shift mbist
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_TIMING  := setup hold max_slew max_capacitance max_fanout max_skew min_period min_pulse_width
+HANDOFF_GROUPS  := host host_* media media_* register cfg_* tap tap_* scan scan_in*,scan_out*
 
-# $(call handoff_level,LEVEL,DB,SPEF,SDC,LIBS,MODES[,LEF])
-define handoff_level
-	mkdir -p $(HANDOFF)/$(1)
-	$(foreach mode,$(6),HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(mode) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_SDC=$(4) \
-	  HANDOFF_LIBS='$(5)' HANDOFF_DB=$(2) HANDOFF_SPEF=$(3) $(if $(and $(7),$(filter $(firstword $(6)),$(mode))),HANDOFF_LEF=$(7)) \
-	  $(call run_script,flow/common/handoff.tcl,$(HANDOFF)/$(1)/$(mode).log);)
-endef
+handoff_results_gpf_bank = $(BANK_RESULTS)
+handoff_results_gpf_top  = $(TOP_RESULTS)
+handoff_route_gpf_bank  := bank-gds
+handoff_route_gpf_top   := top-gds
+handoff_libs_gpf_bank    = $(call asap7_libs,$(BANK_VT),$(1)) $(foreach macro,$(BANK_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+handoff_libs_gpf_top     = $(call asap7_libs,$(TOP_VT),$(1)) $(foreach macro,$(TOP_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib) \
+  $(BANK_VIEWS)/gpf_bank_$(1).lib
+handoff_sdc_gpf_bank    := $(BANK_SDC)
+handoff_sdc_gpf_top     := $(TOP_SDC)
+
+# Each item is FILE:SOURCE:TARGET:KIND:LAYOUT, with FILE in the folder and SOURCE - for a
+# file that this target writes. A view must not be empty, an excerpt keeps the rows of
+# the sign-off's path table that start or end at a port, and a copied report must be
+# newer than LAYOUT.
+handoff_item = $(strip $(1)):$(strip $(2)):$(strip $(3)):$(strip $(4)):$(strip $(5))
+
+# $(call handoff_signoff,LEVEL)
+handoff_signoff = \
+  $(call handoff_item,signoff/$(1)/report.json,$(SIGNOFF_REPORTS)/$(1)/report.json,signoff-$(1),report,$(handoff_results_$(1))/6_final.odb) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(foreach report,$(HANDOFF_TIMING),$(call handoff_item,signoff/$(1)/timing/$(mode)/$(corner)/$(report).rpt, \
+      $(SIGNOFF_REPORTS)/$(1)/timing/$(mode)/$(corner)/$(report).rpt,signoff-$(1),report,$(handoff_results_$(1))/6_final.odb)) \
+    $(call handoff_item,signoff/$(1)/timing/$(mode)/$(corner)/ports.tsv, \
+      $(SIGNOFF_REPORTS)/$(1)/timing/$(mode)/$(corner)/sta.tsv,signoff-$(1),excerpt,$(handoff_results_$(1))/6_final.odb))) \
+  $(foreach rail,VDD VSS,$(foreach file,$(rail).log $(rail).voltage.csv,$(call handoff_item,signoff/$(1)/ir/$(file), \
+    $(SIGNOFF_REPORTS)/$(1)/ir/$(file),signoff-$(1),report,$(handoff_results_$(1))/6_final.odb)))
+
+# $(call handoff_views,LEVEL)
+handoff_views = \
+  $(foreach suffix,gds v spef,$(call handoff_item,$(1)/$(1).$(suffix),$(handoff_results_$(1))/6_final.$(suffix),$(handoff_route_$(1)),view,-))
+
+HANDOFF_COPIES = \
+  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)) $(call handoff_signoff,$(level))) \
+  $(foreach view,gpf_bank.lef $(foreach corner,$(HANDOFF_CORNERS),gpf_bank_$(corner).lib), \
+    $(call handoff_item,gpf_bank/$(view),$(BANK_VIEWS)/$(view),bank-views,view,$(BANK_RESULTS)/6_final.odb)) \
+  $(foreach corner,SS FF,$(call handoff_item,flat/flat_$(corner).txt,$(TOP_FLAT)/flat_$(corner).txt,top-flat-timing,report,$(TOP_RESULTS)/6_final.odb)) \
+  $(foreach file,ir_flat.log router.log VDD.voltage.csv VSS.voltage.csv VDD.vsrc VSS.vsrc, \
+    $(call handoff_item,checks/ir_flat/$(file),$(IR_FLAT_WORK)/$(file),check-ir-flat,report,$(TOP_RESULTS)/6_final.odb)) \
+  $(call handoff_item,checks/ir/total.log,$(CHECKS_WORK)/ir/total.log,check-ir,report,$(SIGNOFF_REPORTS)/gpf_top/report.json) \
+  $(call handoff_item,checks/ir/top_nodes.log,$(CHECKS_WORK)/ir/top_nodes.log,check-ir-top,report,$(SIGNOFF_REPORTS)/gpf_top/report.json) \
+  $(foreach file,sim.log result.log,$(call handoff_item,checks/mbist/$(file),$(MBIST_WORK)/netlists/$(file),check-mbist,report,$(TOP_RESULTS)/6_final.v)) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach file,sim.log scan_dut.svh,$(call handoff_item,checks/scan/$(level)/$(file), \
+    $(CHECKS_WORK)/scan/$(level)/$(file),check-scan-$(subst gpf_,,$(level)),report,$(handoff_results_$(level))/6_final.v)))
+
+HANDOFF_MADE = \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_item,$(level)/$(level)_$(mode).sdc,-,handoff,view,-)) \
+    $(call handoff_item,$(level)/scan_trace.txt,-,handoff,report,-)) \
+  $(call handoff_item,gpf_top/gpf_top.lef,-,handoff,view,-) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_item,gpf_top/gpf_top_$(corner).lib,-,handoff,view,-) \
+    $(call handoff_item,gpf_top/clocks_$(corner).txt,-,handoff,report,-)) \
+  $(call handoff_item,gpf_top/gds_check.txt,-,handoff,report,-) \
+  $(foreach log,$(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)_,$(HANDOFF_MODES))) \
+    $(foreach corner,$(HANDOFF_CORNERS),gpf_top_view_$(corner) gpf_top_clocks_$(corner)), \
+    $(call handoff_item,logs/$(log).log,-,handoff,report,-))
+
+# $(call handoff_log,LEVEL,STEP)
+handoff_log = $(HANDOFF)/logs/$(1)_$(2).log
 
 handoff:
-	$(call handoff_level,gpf_bank,$(BANK_RESULTS)/6_final.odb,$(BANK_RESULTS)/6_final.spef,$(BANK_SDC),$(call asap7_libs,$(BANK_VT),SS) $(foreach macro,$(BANK_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib),$(TOP_MODES),)
-	cp $(BANK_RESULTS)/6_final.gds $(HANDOFF)/gpf_bank/gpf_bank.gds
-	cp $(BANK_RESULTS)/6_final.v $(HANDOFF)/gpf_bank/gpf_bank.v
-	cp $(BANK_RESULTS)/6_final.spef $(HANDOFF)/gpf_bank/gpf_bank.spef
-	cp $(BANK_VIEWS)/gpf_bank.lef $(BANK_VIEWS)/gpf_bank_SS.lib $(BANK_VIEWS)/gpf_bank_TT.lib $(BANK_VIEWS)/gpf_bank_FF.lib $(HANDOFF)/gpf_bank/
-	$(call handoff_level,gpf_top,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(call asap7_libs,$(TOP_VT),SS) $(foreach macro,$(TOP_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib) $(BANK_VIEWS)/gpf_bank_SS.lib,$(TOP_MODES),$(HANDOFF)/gpf_top/gpf_top.lef)
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/gpf_top/gpf_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/gpf_top/gpf_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/gpf_top/gpf_top.spef
-	ls -l $(HANDOFF)/gpf_bank $(HANDOFF)/gpf_top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+	@echo "python3 flow/common/handoff_files.py copy --out $(HANDOFF) ($(words $(HANDOFF_COPIES)) files)"
+	@python3 flow/common/handoff_files.py copy --out $(HANDOFF) $(HANDOFF_COPIES)
+
+# CONSTRAINTS OF EACH MODE AND THE TOP'S ABSTRACT
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+	  echo "flow/common/handoff.tcl $(level) $(mode)"; HANDOFF_LEVEL=$(level) HANDOFF_MODE=$(mode) HANDOFF_DIR=$(HANDOFF)/$(level) HANDOFF_SDC=$(handoff_sdc_$(level)) \
+	  HANDOFF_LIBS='$(call handoff_libs_$(level),SS)' HANDOFF_DB=$(handoff_results_$(level))/6_final.odb \
+	  HANDOFF_SPEF=$(handoff_results_$(level))/6_final.spef \
+	  $(if $(filter gpf_top:func,$(level):$(mode)),HANDOFF_LEF=$(HANDOFF)/gpf_top/gpf_top.lef) \
+	  $(call run_script,flow/common/handoff.tcl,$(call handoff_log,$(level),$(mode)));))
+
+# THE TOP'S TIMING VIEWS AND PORT CLOCKS, ONE CORNER A SESSION
+	@$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "flow/common/timing_view.tcl and port_clocks.tcl gpf_top $(corner)"; VIEW_LIBS='$(call handoff_libs_gpf_top,$(corner))' VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(TOP_SDC) VIEW_CORNER=$(corner) VIEW_OUT=$(HANDOFF)/gpf_top \
+	  $(call run_script,flow/common/timing_view.tcl,$(call handoff_log,gpf_top,view_$(corner))); \
+	  CLOCKS_LIBS='$(call handoff_libs_gpf_top,$(corner))' CLOCKS_DB=$(TOP_RESULTS)/6_final.odb \
+	  CLOCKS_SPEF=$(TOP_RESULTS)/6_final.spef CLOCKS_SDC=$(TOP_SDC) CLOCKS_CORNER=$(corner) \
+	  CLOCKS_GROUPS='$(HANDOFF_GROUPS)' CLOCKS_REPORT=$(HANDOFF)/gpf_top/clocks_$(corner).txt \
+	  $(call run_script,flow/common/port_clocks.tcl,$(call handoff_log,gpf_top,clocks_$(corner)));)
+
+# PARTITIONS IN THE TOP'S GDS
+	python3 flow/common/gds_check.py $(HANDOFF)/gpf_top/gpf_top.gds $(HANDOFF)/gpf_bank/gpf_bank.gds \
+	  --cell gpf_bank --instances 4 > $(HANDOFF)/gpf_top/gds_check.txt || { cat $(HANDOFF)/gpf_top/gds_check.txt; exit 1; }
+	tail -1 $(HANDOFF)/gpf_top/gds_check.txt
+
+# SCAN CHAINS OF THE DELIVERED NETLISTS
+	python3 checks/scan_chains.py $(HANDOFF)/gpf_bank/gpf_bank.v $(scan_holds) --clock core_clk \
+	  > $(HANDOFF)/gpf_bank/scan_trace.txt || { cat $(HANDOFF)/gpf_bank/scan_trace.txt; exit 1; }
+	python3 checks/scan_chains.py $(HANDOFF)/gpf_top/gpf_top.v $(scan_holds) --clock core_clk --clock reg_clk \
+	  --block gpf_bank=$(HANDOFF)/gpf_bank/gpf_bank.v --lef $(HANDOFF)/gpf_bank/gpf_bank.lef \
+	  > $(HANDOFF)/gpf_top/scan_trace.txt || { cat $(HANDOFF)/gpf_top/scan_trace.txt; exit 1; }
+	tail -1 $(HANDOFF)/gpf_top/scan_trace.txt
+
+# MANIFEST
+	@echo "python3 flow/common/handoff_files.py manifest --out $(HANDOFF) ($(words $(HANDOFF_COPIES) $(HANDOFF_MADE)) files)"
+	@python3 flow/common/handoff_files.py manifest --out $(HANDOFF) \
+	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(SIGNOFF_REPORTS)/$(level)/report.json) \
+	  --note "SPEF: the flow extracts one RC corner, since ASAP7 has one set of RC rules, and every Liberty corner is timed with it" \
+	  --note "Liberty: the fakeram SRAM views are typical only, so figures of paths through them are estimates" \
+	  --note "Empty reports: max_fanout and max_skew, since neither Liberty nor the SDC sets those limits, and the top's min_pulse_width, for which the pulse width items of report.json stand in" \
+	  --note "GDS: the fakeram SRAM cells hold no shapes, because the kit gives these macros as LEF and Liberty only" \
+	  $(HANDOFF_COPIES) $(HANDOFF_MADE)
 
 # FLAT TIMING ACROSS THE LEVELS
 # Setup at SS and hold at FF, with both levels' routed netlists and parasitics.
