@@ -415,8 +415,8 @@ module gpf_epoch_ctrl
   // Release of a forced line: an acknowledgement that leaves a closed epoch with no line in
   // the staging buffer and none flagged must find the flags current, or the check of cycle 3
   // fails and the release waits for an echo. A close event goes out only while a bank flags
-  // a line, and from the last cycle that flag is seen the line needs at least as many edges
-  // to reach the media and be acknowledged as the close needs to be echoed.
+  // a line, and from the last cycle that flag is seen the line needs five edges to be
+  // acknowledged, one more than the close needs to be chosen and echoed.
   ack_finds_flags_current: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     ack_done && ctx_empty[ack_done_ctx] && oldest_closed[ack_done_ctx] && !flag_any[ack_done_ctx]
     |-> flags_current[ack_done_ctx]);
@@ -447,8 +447,7 @@ module gpf_epoch_ctrl
   for (genvar ctx = 0; ctx < CONTEXTS; ctx++) begin : g_echo_checks
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       event_after_echo: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
-        event_select[ctx] |-> unechoed[bank][ctx] == '0
-                              || (unechoed[bank][ctx] == 2'd1 && drain_flag_seq[bank][ctx] != seen_flag_seq[bank][ctx]));
+        event_select[ctx] |-> unechoed[bank][ctx] == '0);
     end
   end
 

@@ -615,9 +615,9 @@ module gpf_top
     end
   end
 
-  // The fall of drain_valid needs no wake. The event that it ends sits in the partition's
-  // pin register, and that keeps the partition's busy flag, and so its clock, on for the
-  // edge that takes the fall.
+  // The fall of drain_valid needs no wake of its own. The wake ahead of the rise sets the
+  // partition's busy flag, which keeps its clock on for the edge that applies the event
+  // and takes the fall.
   for (genvar b = 0; b < BANKS; b++) begin : g_wake_check
     a_wake_ahead_of_bank_inputs: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
       ($rose(drain_valid) || $changed(drain_lost) || $changed(ret_grant[b]) || $changed(bank_bist_start_q[b])) |-> $past(bank_wake[b]));
