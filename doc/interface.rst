@@ -872,8 +872,12 @@ g+2, so one bank returns at most one line every six cycles.
 
 No line may be missing from both counts at once. The bank keeps the line in
 ``drain_flag`` until the edge that ends cycle g+3, so its registered flag can
-fall at the end of cycle g+4 at the earliest. The top counts the line in its
-staging count of ``ret_ctx`` from the edge that ends cycle g+3 at the latest.
+fall at the end of cycle g+4 at the earliest. It must also fall by the end of
+cycle g+5, which this bank does, because the six-cycle release of a line forced
+out of an open epoch rests on it (a flag held to the end of g+6 still meets the
+bound with no edge to spare, and one held longer breaks it). The top counts the
+line in its staging count of ``ret_ctx`` from the edge that ends cycle g+3 at
+the latest.
 
 Memory BIST (``bist_``)
 ~~~~~~~~~~~~~~~~~~~~~~~

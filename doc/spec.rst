@@ -424,14 +424,18 @@ context still in flight. Two events could be in flight then:
 
 * The epoch's own close. It is sent only while some bank flags a line of the
   epoch, and that line may be the last one, forced out by a full set or a hit
-  while the epoch was open. Let T be the edge that registers the close at the
-  spine drivers. The check that chose the close saw the line's flag, so the
-  line had not yet been staged, and it still has to be staged and sent to the
-  media in two beats. Its acknowledgement is sampled at T+3 at the earliest
-  (the testbench sweeps the barrier over every offset and reaches it). Every
-  bank applies the close at T+2 and registers its bit with its flags at T+3, so
-  the check that follows the acknowledgement, in the cycle after T+4, reads
-  current flags with one edge to spare.
+  while the epoch was open. Count the edges from g, the cycle in which the bank
+  sees ``ret_grant`` for that line. The bank drives its beats in g+2 and g+3,
+  and its registered flag reads 0 from edge g+6, so the top sees the flag for
+  the last time in cycle g+5. A close chosen then is registered at the spine
+  drivers at edge T = g+7 at the latest, and every bank applies it at T+2 and
+  registers its bit with its flags at T+3. Meanwhile the staging buffer counts
+  the line from edge g+4, reads it in g+5 and g+6, and the media port drives
+  its beats in g+7 and g+8, so the acknowledgement is sampled at edge k = g+10
+  at the earliest. The echo is registered by k, and the check that follows the
+  acknowledgement, in the cycle after k+1, reads current flags with one edge to
+  spare. The margin is therefore the last cycle in which the top sees the
+  line's flag, plus five edges, against k.
 * The completion of the epoch ahead. A line of an epoch is forced out or
   drained only after its bank has applied that epoch as the oldest, and every
   bank echoes that completion one edge later, long before the line can be read,
@@ -440,10 +444,13 @@ context still in flight. Two events could be in flight then:
 The bound therefore rests on the path of the last line being at least as long
 as an event's round trip. An assertion in the RTL holds it: an acknowledgement
 that leaves a closed epoch with no line in the staging buffer and none flagged
-must find the flags current. A change that shortens the path from a bank's
-return buffer to the media acknowledgement, or lengthens the event's round
-trip, must keep that margin or give such a completion the flags of the
-epoch's in-flight close. The pipeline model abstracts the line return and the
+must find the flags current. A change that holds a bank's flag longer after the
+grant (one more register on the count update, say), shortens the path from the
+staging buffer to the media acknowledgement, or lengthens the event's round
+trip must keep that margin or give such a completion the flags of the epoch's
+in-flight close. With the flags' sequence bits delayed by one cycle in a
+scratch copy of the RTL the barriers run still passes, and with two the
+assertion fails. The pipeline model abstracts the line return and the
 media into fewer cycles than the RTL, and with those it finds the
 acknowledgement ahead of the echo (finding M2 of the design review). With the
 RTL's cycles it finds no release over six (see Protocol model).
@@ -965,11 +972,14 @@ Other epochs are reported and not judged:
 address of a line that bank 1 holds in an open epoch of host 0, so the bank
 forces the line out. Host 0's barrier moves one cycle a step, so that in some
 steps the close reaches the banks as an event, and the media acknowledges the
-line one edge after its second beat. Hosts 0, 2 and 3 keep other completions
-and closes ready in the same cycles. In this RTL the latest close event that
-the line's flag allows is registered three edges before that acknowledgement
-is sampled, which is the edge at which the close's echo reaches the top. The
-sweep reaches that case, and every step releases in six cycles.
+line one edge after its second beat. Hosts 2 and 3 keep other completions and
+closes ready in some of the same cycles. In this RTL the latest close event
+that the line's flag allows is registered three edges before that
+acknowledgement is sampled, which is the edge at which the close's echo reaches
+the top. A close ranks last on the bus, so it reaches that latest edge only in
+the steps where no other event is ready in its cycle, and in the others it is
+dropped once the flag has gone. The sweep reaches the latest edge, and every
+step releases in six cycles.
 
 Protocol model
 --------------
