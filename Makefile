@@ -70,10 +70,44 @@ signoff-function-gpf_top:
 signoff-function-gpf_bank:
 	signoff run -j $(SIGNOFF_THREADS) signoff/gpf_bank.toml --only lock,design,bench --out $(SIGNOFF_CI)/gpf_bank
 
-CI_CHECKS := check-slvt-bank check-gating-bank check-scan-bank check-reset-rtl check-reset-bank-rtl check-reset-bank \
-  check-faults-static check-faults-sim
+# CI LANES
+# The top's function checks, whose mutants set the length of CI, run beside two lanes: the
+# bank's placement with the checks on its netlist, and the RTL checks with the bank's bench
+# and the top's early sign-off. Each lane runs its targets in turn at fixed thread counts, 14
+# in all, and goes on past a failure. Its log is kept in build/ci and printed whole when the
+# lane ends, and make ci fails when any lane failed.
+# The early sign-off times three modes at three corners and then audits the three modes, so
+# the lanes that run it get 3 threads.
+CI_LOGS  := $(BUILD)/ci
+CI_LANES := function bank rtl
 
-ci: lint unit signoff-function-gpf_top signoff-function-gpf_bank bank-ci floorplan-check-bank $(CI_CHECKS) top-early-synth
+CI_TARGETS_function  := signoff-function-gpf_top
+CI_THREADS_function  := SIGNOFF_THREADS=8
+
+CI_TARGETS_bank      := bank-ci floorplan-check-bank check-slvt-bank check-gating-bank check-scan-bank check-reset-bank \
+  check-faults-static check-faults-sim
+CI_THREADS_bank      := SYNTH_THREADS=3 FLOW_THREADS=3 CHECK_SIM_THREADS=3
+
+CI_TARGETS_rtl       := lint unit check-reset-rtl check-reset-bank-rtl signoff-function-gpf_bank top-early-synth
+CI_THREADS_rtl       := UNIT_THREADS=3 SIGNOFF_THREADS=3 SYNTH_THREADS=3 FLOW_THREADS=3 CHECK_SIM_THREADS=3
+
+.PHONY: $(addprefix ci-lane-,$(CI_LANES))
+
+ci:
+	rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@echo "CI lanes $(CI_LANES), logs in $(CI_LOGS)"
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) --output-sync=target $(addprefix ci-lane-,$(CI_LANES)); \
+	  status=$$?; cat $(addprefix $(CI_LOGS)/,$(addsuffix .result,$(CI_LANES))) 2>/dev/null; exit $$status
+
+# A lane's own make runs with -j1 and without output sync, so that it takes no job slot from
+# the other lanes and its log can be followed while it runs.
+$(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j1 --output-sync=none $(CI_THREADS_$*) $(CI_TARGETS_$*) > $(CI_LOGS)/$*.log 2>&1; status=$$?; \
+	echo "==== CI lane $*"; cat $(CI_LOGS)/$*.log; \
+	printf 'lane %-9s %-5s %5d s\n' $* $$(test $$status -eq 0 && echo pass || echo FAIL) $$(( $$(date +%s) - start )) \
+	  | tee $(CI_LOGS)/$*.result; \
+	exit $$status
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the partition to GDS and its views, the top to GDS, then two chains
