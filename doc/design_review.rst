@@ -233,9 +233,96 @@ in which each fix can be switched off to show its failure.
        completion ahead of it. The completion waits for that echo, so the
        release takes longer than six cycles.
      - medium
-     - None in the design. The specification states the exception, which
-       the pipeline model holds to twelve cycles at two contexts. The
-       completion check runs on every context, so the epoch still completes.
-     - * pipeline model (late bound, and the check on every context)
-       * ``+test=barriers`` (forced line acknowledged from before to after
-         its close), which checks the completion but not its release time
+     - None needed in the logic. The model's line return and media are
+       shorter than the RTL's. In the RTL the last line is acknowledged one
+       edge after the close's echo at the earliest, and the completion of the
+       epoch ahead is echoed long before a line of the next epoch can leave
+       its bank (specification, Epoch release). An assertion holds the margin,
+       and the interface note bounds the partition's flag fall by it.
+     - * ``ack_finds_flags_current`` in the RTL, which fails with the flags'
+         sequence bits delayed by two cycles in a scratch copy
+       * ``+test=barriers`` (barrier swept across a forced line, release
+         measured at the pins)
+       * ``release_cycles`` in every run
+       * pipeline model with the RTL's cycles
+
+Review of the release change
+----------------------------
+
+The change that answers M2 was reviewed twice, each time by a reviewer who had
+no part in it and read only the requirements, the specification and the
+change. The first form let the completion check take the flags of a context
+whose close was in flight, and skipped each bank that still owed the close's
+echo. The testbench then showed that the case cannot arise in the RTL, so that
+form was withdrawn and its findings on that logic no longer apply. The form
+kept adds assertions and states the margin, and the second review worked it
+edge by edge through the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The RTL is changed after its freeze in place, where the specification
+       made every later change an ECO, and the text still called the case
+       unbounded.
+     - high
+     - The change adds assertions only and is made as a refreeze, stated in
+       the specification's RTL freeze section. The whole top is rebuilt and
+       signed off from it.
+     - ``make signoff`` from a clean checkout, and equivalence of the routed
+       netlists to the RTL
+   * - C2
+     - The testbench claim had no testbench behind it, and read literally it
+       would fail on an epoch whose barrier comes long after its last
+       acknowledgement.
+     - medium
+     - The testbench measures at the pins and judges only epochs closed by
+       their last acknowledgement, as the specification states.
+     - ``release_cycles`` and ``release_after_close_cycles`` in every run
+   * - C3
+     - The pipeline model did not cover the change, and its text still held
+       the twelve-cycle exception.
+     - medium
+     - The model is run with the RTL's cycles and a single bound of six.
+     - ``make model``
+   * - C4
+     - The assertions tested the same expression as the check, so a fault in
+       the echo rule could pass them.
+     - low
+     - A count of each bank's unechoed events, kept from the bus and the
+       changes of its flag bit, allows no event while one is unechoed.
+     - ``event_after_echo`` in every run
+   * - C5
+     - The margin rests on when the partition's flag falls after a grant, and
+       no document bounded it. One more register on the flag's count update
+       would reopen M2.
+     - medium
+     - The interface note requires the flag to fall by the end of g+5, and the
+       specification counts the margin from it.
+     - ``ack_finds_flags_current``, and the barriers sweep, which reaches the
+       latest close
+   * - C6
+     - ``event_after_echo`` let an event through when the last echo showed in
+       the same cycle, which only a selection on stale flags would use.
+     - low
+     - The assertion requires no unechoed event.
+     - every bench run
+   * - C7
+     - The comment on the relaxed wake assertion named the wrong register as
+       what keeps the partition's clock on for the fall of ``drain_valid``.
+     - low
+     - The comment names the busy flag set by the wake ahead of the rise.
+     - ``a_wake_ahead_of_bank_inputs`` in every run
+   * - C8
+     - The barriers sweep was said to keep other events ready in the same
+       cycles as the latest close, which a close, ranked last, cannot have.
+     - low
+     - The specification says which steps reach the latest close.
+     - ``+test=barriers``
+

@@ -1024,21 +1024,33 @@ rule firing a core cycle, with the hosts' and the media's inputs chosen freely
 in every cycle. Its stages are one host port stage, the bank input register,
 lookup and allocation, the context table and the registered flags with their
 sequence bits, the return buffer with ``ret_req``, ``ret_grant`` and its two
-beats, the staging count under the counting rule, and the six cycles of the
-epoch release. The event bus has the priorities given above and the lowest
-context first among equals, and a full set with no flushable line forces out the
-line of its context's oldest epoch. No other stall or bypass is modelled. It has
-two hosts with one domain each, two banks with one set of one way, one staging
-slot and E = 2. Host 0 writes at most one line an epoch and can lose its link.
-Host 1 writes at most two lines an epoch, into bank 0 only, where it fills the
-set ahead of host 0.
+beats, the staging count under the counting rule, the staging buffer and media
+with the RTL's cycles, and the six cycles of the epoch release. Counted from the
+grant, the bank's flag reads 0 from g+6 and the media acknowledges at g+10 at
+the earliest, as under Epoch release. The event bus has the priorities given
+above and the lowest context first among equals, a close on current and clear
+flags is dropped, and a full set with no flushable line forces out the line of
+its context's oldest epoch. No other stall or bypass is modelled. It has two
+hosts with one domain each, two banks with one set of one way, one staging slot
+and E = 2. Host 0 writes at most one line an epoch and can lose its link. Host
+1 writes at most two lines an epoch, into bank 0 only, where it fills the set
+ahead of host 0.
 
 It checks the two epoch rules above, with the staging buffer in place of the
-media, and the release bound of six cycles, or twelve for the exception given
-under Epoch release.
+media, the release bound of six cycles for every epoch closed by its last
+acknowledgement, and that a closed epoch completes within twelve cycles once
+nothing of it is left, in place of a liveness pass. With the model's former
+short path from staging to acknowledgement (the switch ``RTL_CYCLES`` off) it
+finds finding M2, which the RTL's cycles rule out. No three-context run
+finished within five minutes (model/README.rst gives the sizes tried), so the
+bound at more contexts rests on the strict priority of the acknowledged
+completion, which the RTL's release assertion checks.
 
 Results
 ~~~~~~~
+
+Measured with ``make model`` on four threads of a machine shared with other
+jobs. The whole make took 15 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -1050,17 +1062,17 @@ Results
      - result
    * - message model, all fixes on
      - 25,150,481
-     - 128 s, four threads
+     - 141 s
      - no error
    * - pipeline model, all fixes on
-     - 1,879,304
-     - 189 s, one thread
+     - 4,782,416
+     - 145 s
      - no error
 
-Each fix switched off on its own gives the counterexample below, the shortest
-that a breadth-first search on one thread finds. A step is one rule firing,
-which in the pipeline model is one core cycle. Each of these runs took at most
-111 s on one thread.
+Each fix switched off on its own gives the counterexample below. Steps are the
+length of the shortest counterexample that a breadth-first search on one thread
+finds, which in the pipeline model is core cycles, and states are those of the
+four-thread run of ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -1075,106 +1087,119 @@ which in the pipeline model is one core cycle. Each of these runs took at most
    * - flags count the input register (R1)
      - pipeline
      - premature completion
-     - 11
-     - 110,677
+     - 5
+     - 327
      - ``+test=barriers``, a write stalled behind a full set of bank 0, then
        its host's barrier
    * - flags carry the sequence bit (R1)
      - pipeline
      - premature completion
      - 6
-     - 13,976
+     - 9,727
      - ``+test=host_loss``, a barrier, a write one to eight cycles later and
        the link falling after it, and ``+test=barriers``, the same with a
        barrier in place of the link loss
    * - close after the host's writes (R1)
      - pipeline
      - premature completion
-     - 11
-     - 86,041
+     - 4
+     - 442
      - ``+test=barriers``, a barrier right after a write that stalls in its
        bank behind another context's line or a full set
    * - check on every context (R1)
      - pipeline
-     - release over twelve cycles, the epoch never completes
-     - 22
-     - 331,546
+     - closed epoch stuck
+     - 13
+     - 417,854
      - ``+test=barriers``, a line of an open epoch forced out of a full set,
        with its acknowledgement let through from before to after the close
    * - counting rule of the line return
      - pipeline
      - premature completion
      - 11
-     - 94,550
+     - 67,969
      - ``+test=barriers``, as for the check on every context
    * - live epochs counted with the open one (R4)
      - pipeline
      - line staged before an older epoch is acknowledged
-     - 12
-     - 1,360,954
+     - 13
+     - 1,010,765
      - ``+test=barriers``, a context held at E live epochs with slow media,
        and a barrier that reopens the oldest epoch's number
    * - acknowledged completion first (R7)
      - pipeline
      - release over six cycles
-     - 17
-     - 487,361
+     - 22
+     - 855,160
      - ``+test=barriers``, an acknowledgement that completes an epoch beside
        the close of an empty epoch of another host, with the release
        assertion
    * - event only after the echo (S1)
      - pipeline
      - premature completion
-     - 12
-     - 185,544
+     - 8
+     - 201,160
      - ``+test=host_loss`` and ``+test=barriers`` as for the sequence bit, and
        ``+test=barriers``, a close of the next epoch swept from four cycles
        before to six after the last acknowledgement
    * - no event for a younger close (S5)
      - pipeline
-     - premature completion
-     - 10
-     - 82,362
+     - release over six cycles
+     - 21
+     - 4,136,312
      - as for the event only after the echo
+   * - close dropped on clear flags
+     - pipeline
+     - release over six cycles
+     - 21
+     - 799,687
+     - ``+test=barriers``, the barrier swept across a forced line
+   * - the RTL's cycles from staging to acknowledgement (M2)
+     - pipeline
+     - release over six cycles
+     - 16
+     - 490,470
+     - ``+test=barriers``, the barrier swept across a forced line, which
+       reaches the latest close, with ``ack_finds_flags_current``
    * - generation bit (R5)
      - message
      - an acknowledgement frees a line the media has not acknowledged
      - 11
-     - 7,045
+     - 903
      - ``+test=media_errors``, duplicate acknowledgements within one reuse of
        their slot
    * - barrier waits for the echo (M1)
      - message
      - line at the media before an older epoch is acknowledged
      - 14
-     - 89,078
+     - 198,127
      - ``+test=barriers``, the barrier that reopens the oldest epoch's number
        followed by a write to another bank
    * - stall on another context's line
      - message
      - write at the media ahead of an older write to its address
      - 13
-     - 4,918
+     - 35,076
      - ``+test=same_address``, one address written from four contexts
 
-In the close-order trace the write waits in its host port because the bank's
-input register is taken. The RTL's input buffer holds four lines, and no
-testbench case yet holds a write in its port behind four stalled lines before
-its host's barrier.
+The message model's steps are those of its earlier single-thread runs, which
+the present models leave unchanged. In the close-order trace the write waits in
+its host port because the bank's input register is taken. The RTL's input
+buffer holds four lines, and no testbench case yet holds a write in its port
+behind four stalled lines before its host's barrier.
 
 The message model finds the failure of M1 because its barrier neither waits for
 the echo nor has the timing margin given under Reuse of an epoch number. In the
 RTL that margin is four cycles, so the testbench case cannot provoke the fault,
 and it would show only a change that removes the margin. The sequence-bit
-switch also lets the check run while a close waits for the bus, and the close
-that the younger-close switch sends toggles the sequence bit in the cycle in
-which the older epoch's check passes, so the old rule breaks durability as well
-as the release bound.
+switch also lets the check run while a close waits for the bus.
 
 Left out
 ~~~~~~~~
 
-* Beats. A line is one transfer, or one message.
+* Beats on the media and the host ports. A line is one transfer, or one
+  message, and the pipeline model counts the media's two beats as cycles of
+  its staging path.
 * The crossbar arbiter (the pipeline model serves the lowest host first),
   credits beyond one input register, the SRAM slot schedule with the drain's
   slot in four, and the drain pick's batch mask and lost-host priority. The
@@ -1182,13 +1207,8 @@ Left out
 * Reset, BIST and the register port.
 * In the pipeline model, a second way, a second staging slot, a third context,
   and deadlock, because Rumur's liveness pass did not finish in time at this
-  size. Deadlock is checked in the message model only.
-* Contention of more than two contexts on the event bus. The twelve-cycle bound
-  of the exception held at two contexts and is not a searched minimum.
-* The close that needs no event. Both models send an event for every close of
-  the oldest epoch. The design drops the close when the flags are current and
-  clear, which rests on the spare edge given under Ordering rules and is not
-  model-checked.
+  size. Deadlock is checked in the message model only, and the stuck-epoch
+  check stands in for completions.
 * The pipeline model frees a way when its line enters the return buffer, earlier
   than the design, which frees it when the staging buffer accepts the line.
 * The host path. The models' host port has one stage, and the pipeline model

@@ -4,7 +4,8 @@ LIMIT ?= 300
 
 MESSAGE_FIXES := FIX_GENERATION FIX_BARRIER_ECHO FIX_HIT_STALL
 PIPELINE_FIXES := FIX_INPUT_COUNT FIX_SEQUENCE FIX_CLOSE_ORDER FIX_CHECK_ALWAYS \
-                  FIX_LIVE_EPOCHS FIX_ACK_PRIORITY FIX_ECHO FIX_YOUNG_CLOSE FIX_RETURN_COUNT
+                  FIX_LIVE_EPOCHS FIX_ACK_PRIORITY FIX_ECHO FIX_YOUNG_CLOSE FIX_RETURN_COUNT \
+                  FIX_CLOSE_DROP RTL_CYCLES
 
 CHECK = sh check.sh
 

@@ -6,7 +6,8 @@ const
   LINES : 2;              -- writes per epoch of host 1, host 0 writes one
   E : 2;                  -- live epochs per context
   RELEASE : 6;            -- cycles from the last acknowledgement to the next event in every bank
-  LATE_RELEASE : 12;      -- the same when the close had not reached the banks at that acknowledgement
+  STUCK : 12;             -- cycles after which a closed epoch with no line left counts as stuck
+  MEDIA : 5;              -- cycles a staged line waits before the media can acknowledge it, as in the RTL
 
   -- Each fix from the design review can be turned off (0) to show the failure it prevents.
   FIX_INPUT_COUNT : 1;    -- a bank flags a line from its input register
@@ -18,6 +19,8 @@ const
   FIX_ECHO : 1;           -- an event waits until every bank echoes the previous one
   FIX_YOUNG_CLOSE : 1;    -- a close of a younger epoch sends no event
   FIX_RETURN_COUNT : 1;   -- a returned line stays flagged until the edge that stages it
+  FIX_CLOSE_DROP : 1;     -- a close of the oldest on current and clear flags is dropped, not sent
+  RTL_CYCLES : 1;         -- the line's flag and the media take the RTL's cycles, not one edge each
 
 type
   Host : 0..HOSTS-1;
@@ -28,7 +31,8 @@ type
   Age : 0..E;             -- epochs after the context's oldest, kept for the checks only
   Bit : 0..1;
   Phase : 0..3;
-  Timer : 0..LATE_RELEASE;
+  Timer : 0..RELEASE;
+  Wait : 0..STUCK;
   Action : 0..4;          -- nothing, write to bank 0, write to bank 1, barrier, link loss
   Choice : 0..SLOTS;      -- no acknowledgement, or the slot acknowledged plus one
 
@@ -68,6 +72,7 @@ type
     input : Line;
     way : array [Way] of Line;
     ret : ReturnLine;
+    left : Line;          -- line staged at the last edge, still counted in its flag
     table : array [Host] of Table;
     flag : array [Host] of Flag;
   end;
@@ -78,6 +83,7 @@ type
     kind : SlotKind;
     ctx : Host;
     age : Age;
+    delay : 0..MEDIA;     -- cycles since the line was staged
   end;
 
   Event : record
@@ -106,8 +112,9 @@ type
     acked : boolean;      -- count decremented by an acknowledgement at the last edge
     closing : boolean;    -- close of the oldest waiting for the bus
     younger : boolean;    -- close of a younger epoch waiting for the bus, fix off only
+    ready : boolean;      -- close check passed in the last cycle
     timer : Timer;
-    late : boolean;
+    waiting : Wait;
   end;
 
   State : record
@@ -154,6 +161,7 @@ begin
   slot.kind := Free;
   undefine slot.ctx;
   undefine slot.age;
+  undefine slot.delay;
 end;
 
 procedure ClearEvent(var event : Event);
@@ -212,6 +220,9 @@ begin
      & (FIX_RETURN_COUNT = 1 | bank.ret.phase < 2) then
     return true;
   end;
+  if bank.left.valid & bank.left.ctx = c & Oldest(b, c, bank.left.age) then
+    return true;
+  end;
   end;
   return false;
 end;
@@ -264,14 +275,24 @@ begin
   return FIX_SEQUENCE = 0 | forall b : Bank do s.bank[b].flag[c].seq = s.ctx[c].seq end;
 end;
 
+function NoFlag(c : Host) : boolean;
+begin
+  return forall b : Bank do !s.bank[b].flag[c].flag end;
+end;
+
+function Drop(c : Host) : boolean;
+begin
+  return FIX_CLOSE_DROP = 1 & s.ctx[c].closing & Current(c) & NoFlag(c);
+end;
+
 function Complete(c : Host) : boolean;
 begin
   return s.ctx[c].open > 0
        & !s.ctx[c].done
-       & (FIX_SEQUENCE = 0 | !s.ctx[c].closing)
+       & (FIX_SEQUENCE = 0 | !s.ctx[c].closing | Drop(c))
        & Count(c) = 0
        & Current(c)
-       & (forall b : Bank do !s.bank[b].flag[c].flag end)
+       & NoFlag(c)
        & (FIX_CHECK_ALWAYS = 1 | s.ctx[c].acked);
 end;
 
@@ -284,8 +305,22 @@ begin
     end;
     return 2;
   end;
-  if (s.ctx[c].closing | s.ctx[c].younger) & (FIX_ECHO = 0 | Current(c)) then
+  if s.ctx[c].ready then
     return 1;
+  end;
+  return 0;
+end;
+
+-- The RTL registers this check and sends the close in the next cycle.
+function CloseCheck(c : Host) : boolean;
+begin
+  return ((s.ctx[c].closing & !Drop(c)) | s.ctx[c].younger) & (FIX_ECHO = 0 | Current(c));
+end;
+
+function MediaDelay() : 0..MEDIA;
+begin
+  if RTL_CYCLES = 1 then
+    return MEDIA;
   end;
   return 0;
 end;
@@ -361,7 +396,7 @@ begin
       return false;
     end;
   end;
-  return ack = 0 | s.slot[ack - 1].kind = Staged;
+  return ack = 0 | (s.slot[ack - 1].kind = Staged & s.slot[ack - 1].delay = MediaDelay());
 end;
 
 -- CLOCK
@@ -394,6 +429,9 @@ begin
     end;
     if n.bank[b].ret.valid & n.bank[b].ret.ctx = c then
       n.bank[b].ret.age := n.bank[b].ret.age - 1;
+    end;
+    if n.bank[b].left.valid & n.bank[b].left.ctx = c then
+      n.bank[b].left.age := n.bank[b].left.age - 1;
     end;
   end;
   for k : Slot do
@@ -430,18 +468,18 @@ begin
   for k : Slot do
     if s.slot[k].kind = Acked then
       ClearSlot(n.slot[k]);
+    elsif s.slot[k].kind = Staged & s.slot[k].delay < MediaDelay() then
+      n.slot[k].delay := s.slot[k].delay + 1;
     end;
   end;
   if ack > 0 then
     c := s.slot[ack - 1].ctx;
     n.slot[ack - 1].kind := Acked;
-    -- Start the release clock on the epoch's last line once its barrier is accepted.
-    if s.slot[ack - 1].age = 0 & s.ctx[c].port > 0 then
-      if !Pending(n, c, 1) then
-        n.ctx[c].timer := 1;
-        n.ctx[c].late := !(forall b : Bank do
-                             s.bank[b].table[c].tag = s.ctx[c].oldest & s.bank[b].table[c].closed end);
-      end;
+    undefine n.slot[ack - 1].delay;
+    -- The release clock starts only for an epoch whose close is applied at the top by this edge.
+    if s.slot[ack - 1].age = 0 & !Pending(n, c, 1)
+       & (s.ctx[c].open > 0 | (s.port[c].valid & s.port[c].barrier) | (FIX_CLOSE_ORDER = 0 & action[c] >= 3)) then
+      n.ctx[c].timer := 1;
     end;
   end;
 
@@ -465,7 +503,6 @@ begin
     end;
     if s.pins.advance then
       n.ctx[c].timer := 0;
-      undefine n.ctx[c].late;
     end;
   end;
 
@@ -480,6 +517,7 @@ begin
   -- RETURN PATH
   ClearGrant(n.grant);
   for b : Bank do
+    ClearLine(n.bank[b].left);
     if s.bank[b].ret.valid then
       switch s.bank[b].ret.phase
       case 0:
@@ -502,10 +540,17 @@ begin
             n.slot[k].kind := Staged;
             n.slot[k].ctx := c;
             n.slot[k].age := s.bank[b].ret.age;
+            n.slot[k].delay := 0;
           end;
         end;
         if !found then
           error "a returned line arrived without a reserved slot";
+        end;
+        -- The RTL lowers the line's count one edge after its second beat.
+        if RTL_CYCLES = 1 then
+          n.bank[b].left.valid := true;
+          n.bank[b].left.ctx := c;
+          n.bank[b].left.age := s.bank[b].ret.age;
         end;
         ClearReturn(n.bank[b].ret);
       end;
@@ -611,6 +656,14 @@ begin
     end;
   end;
 
+  -- CLOSE CHECK AND DROP
+  for d : Host do
+    n.ctx[d].ready := CloseCheck(d);
+    if Drop(d) then
+      n.ctx[d].closing := false;
+    end;
+  end;
+
   -- EVENT SELECTION
   -- Equal priorities go to the lowest-numbered context.
   best := BestPriority();
@@ -636,14 +689,22 @@ begin
       n.ctx[c].port := n.ctx[c].port - 1;
       Younger(n, c);
       event.tag := n.ctx[c].oldest;
-      event.closed := n.ctx[c].open > 0;
+      event.closed := s.ctx[c].open > 1;
       event.advance := true;
+      -- A close applied at this edge is not in the event and waits as a close of the new oldest.
+      if n.ctx[c].open > 0 & !event.closed then
+        n.ctx[c].closing := true;
+        n.ctx[c].younger := s.ctx[c].younger;
+      end;
     else
       if s.ctx[c].closing then
         n.ctx[c].closing := false;
       else
         n.ctx[c].younger := false;
       end;
+      -- A completion found in this cycle read the flags from before the close, so it is dropped.
+      n.ctx[c].done := false;
+      undefine n.ctx[c].fromack;
       event.tag := s.ctx[c].oldest;
       event.closed := true;
       event.advance := false;
@@ -651,6 +712,7 @@ begin
     n.ctx[c].seq := 1 - s.ctx[c].seq;
     event.seq := n.ctx[c].seq;
     n.spine := event;
+    n.ctx[c].ready := false;
   end;
 
   -- LINK RECOVERY
@@ -662,8 +724,23 @@ begin
 
   -- RELEASE CLOCK
   for d : Host do
-    if s.ctx[d].timer > 0 & n.ctx[d].timer > 0 & s.ctx[d].timer < LATE_RELEASE then
+    if s.ctx[d].timer > 0 & n.ctx[d].timer > 0 & s.ctx[d].timer < RELEASE then
       n.ctx[d].timer := s.ctx[d].timer + 1;
+    end;
+  end;
+
+  -- STUCK EPOCH CLOCK
+  -- It stands in for a liveness check, which does not finish at this size. It runs while the
+  -- oldest epoch is closed with every line acknowledged, until the banks apply its completion.
+  for d : Host do
+    if s.pins.valid & s.pins.advance & s.pins.ctx = d then
+      n.ctx[d].waiting := 0;
+    elsif s.ctx[d].waiting > 0 then
+      if s.ctx[d].waiting < STUCK then
+        n.ctx[d].waiting := s.ctx[d].waiting + 1;
+      end;
+    elsif n.ctx[d].open > 0 & !Pending(n, d, 1) then
+      n.ctx[d].waiting := 1;
     end;
   end;
 
@@ -686,8 +763,9 @@ begin
     s.ctx[h].acked := false;
     s.ctx[h].closing := false;
     s.ctx[h].younger := false;
+    s.ctx[h].ready := false;
     s.ctx[h].timer := 0;
-    undefine s.ctx[h].late;
+    s.ctx[h].waiting := 0;
   end;
   for b : Bank do
     ClearLine(s.bank[b].input);
@@ -695,6 +773,7 @@ begin
       ClearLine(s.bank[b].way[w]);
     end;
     ClearReturn(s.bank[b].ret);
+    ClearLine(s.bank[b].left);
     for h : Host do
       s.bank[b].table[h].tag := 0;
       s.bank[b].table[h].closed := false;
@@ -715,7 +794,10 @@ end;
 
 invariant "release within six cycles"
   forall c : Host do
-    s.ctx[c].timer = 0
-    | (!s.ctx[c].late & s.ctx[c].timer < RELEASE)
-    | (s.ctx[c].late & s.ctx[c].timer < LATE_RELEASE)
+    s.ctx[c].timer < RELEASE
+  end;
+
+invariant "closed epoch completes"
+  forall c : Host do
+    s.ctx[c].waiting < STUCK
   end;
