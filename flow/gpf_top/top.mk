@@ -83,8 +83,10 @@ top-gds: $(TOP_NETLIST)
 top-picture:
 	$(call draw,flow/common/picture.tcl,$(TOP_RESULTS)/3_place.def,runs/gpf_top/placed.png,$(TOP_LEFS))
 
+# The port groups are marked along the die edges, since their pins are far below a pixel.
 top-routed-picture:
 	$(call draw,flow/gpf_top/picture.tcl,$(TOP_RESULTS)/6_final.def,runs/gpf_top/routed.png,$(TOP_LEFS),600x)
+	python3 flow/common/port_marks.py $(TOP_RESULTS)/6_final.def runs/gpf_top/routed.png
 
 # HAND-OFF
 # One folder for chip integration: each level's views, the sign-off command's timing and IR
