@@ -1,4 +1,6 @@
 // Simulation model of the kit macro fakeram7_64x256: read-first, one word a cycle, output held while idle.
+`include "sim/gpf_sram_fault.svh"
+
 module fakeram7_64x256 (
   output reg  [255:0] rd_out,
   input       [5:0] addr_in,
@@ -9,12 +11,23 @@ module fakeram7_64x256 (
 );
 
   reg [255:0] mem [0:63];
+  int         macro;            // number in MBIST_STATUS, for fault injection
+
+  initial macro = gpf_sram_fault_pkg::macro_number($sformatf("%m"));
 
   // A write replaces the whole word. The kit's own model ORs new data into the old word.
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        // injected fault, off unless the testbench names this macro
+        if (int'(addr_in) == gpf_sram_fault_pkg::AGGRESSOR_WORD && gpf_sram_fault_pkg::faulty(macro)) begin
+          if (gpf_sram_fault_pkg::fault_kind == gpf_sram_fault_pkg::FAULT_COPY) begin
+            mem[gpf_sram_fault_pkg::VICTIM_WORD] <= wd_in;
+          end else begin
+            mem[gpf_sram_fault_pkg::VICTIM_WORD][0] <= ~mem[gpf_sram_fault_pkg::VICTIM_WORD][0];
+          end
+        end
       end
       rd_out <= mem[addr_in];
     end
