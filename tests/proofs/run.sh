@@ -1,0 +1,129 @@
+#!/bin/bash
+# Proves that a surviving mutant changes no output, or proves a lemma that such a proof takes.
+set -euo pipefail
+name=$1
+work=${2:-build/proofs}/$name
+proofs=tests/proofs
+mkdir -p "$work"
+
+# The SystemVerilog reader takes no concurrent assertions, so the copies leave them out.
+strip() {
+  awk '/assert property \(/ {skip=1} !skip {print} skip && /\);[ ]*$/ {skip=0}' "rtl/$1.sv" > "$work/$1.sv"
+}
+
+# The mutant is the stripped copy with one edit, under a module name of its own.
+mutate() {
+  sed -e "s/^module $1\$/module $1_mutant/" -e "$2" "$work/$1.sv" > "$work/$1_mutant.sv"
+  if [ "$(diff "$work/$1.sv" "$work/$1_mutant.sv" | grep -c '^>')" != 2 ]; then
+    echo "run.sh: the mutation of $1 did not apply" >&2
+    exit 2
+  fi
+}
+
+# Flat model of both copies, with every gated flop turned into an enabled one.
+flatten() {
+  local top=$1
+  shift
+  cat > "$work/flatten.ys" <<EOF
+read_verilog -lib sim/ICGx1_ASAP7_75t_R.v
+read_verilog -lib $proofs/macro_boxes.v
+read_slang --top $top $*
+hierarchy -top $top
+proc
+flatten
+opt_clean
+write_rtlil $work/flat.il
+EOF
+  yosys -q -l "$work/flatten.log" "$work/flatten.ys"
+  python3 $proofs/clock_enables.py "$work/flat.il" "$work/enabled.il"
+}
+
+# k-induction of depth 2 over the flat model.
+induct() {
+  local model
+  model=$(realpath "$work/$1")
+  cat > "$work/prove.sby" <<EOF
+[options]
+mode prove
+depth 2
+
+[engines]
+smtbmc yices
+
+[script]
+read_rtlil $1
+prep -top $2
+cutpoint -blackbox
+setundef -undriven -init -zero
+
+[files]
+$model
+EOF
+  sby -f -d "$work/prove" "$work/prove.sby" > "$work/prove.log" 2>&1 || true
+  grep -E 'summary:|DONE' "$work/prove.log"
+  grep -q 'DONE (PASS' "$work/prove.log"
+}
+
+case $name in
+
+  # Mutant: host port 0, send1 stuck at 1 in '~hold1_busy | send1' (gpf_host_port.sv:185).
+  host_hold_send)
+    strip gpf_host_port
+    mutate gpf_host_port 's/^  assign hold1_free = ~hold1_busy | send1;/  assign hold1_free = ~hold1_busy | 1'"'"'b1;/'
+    flatten host_hold_send rtl/gpf_pkg.sv rtl/gpf_addr_hash.sv rtl/gpf_clock_gate.sv \
+      "$work/gpf_host_port.sv" "$work/gpf_host_port_mutant.sv" $proofs/host_hold_send.sv
+    induct enabled.il host_hold_send
+    ;;
+
+  # Lemma of host_hold_send: the crossbar grants only a requesting port, in every state.
+  xbar_grant_request)
+    strip gpf_xbar
+    cat > "$work/prove.ys" <<EOF
+read_verilog -lib sim/ICGx1_ASAP7_75t_R.v
+read_slang --top xbar_grant_request rtl/gpf_pkg.sv rtl/gpf_clock_gate.sv $work/gpf_xbar.sv $proofs/xbar_grant_request.sv
+hierarchy -top xbar_grant_request
+proc
+flatten
+chformal -lower
+opt -fast
+sat -prove-asserts -seq 1 -verify
+EOF
+    yosys -q -l "$work/prove.log" "$work/prove.ys"
+    grep 'SAT proof finished' "$work/prove.log"
+    ;;
+
+  # Mutant: staging send-order entry 48, grant_decide stuck at 1 in its gate enable (gpf_staging.sv:335).
+  # The mutant's entry stands in the proof module beside the RTL, which is the rest of the mutant.
+  staging_entry_gate)
+    strip gpf_staging
+    flatten staging_entry_gate rtl/gpf_pkg.sv rtl/gpf_clock_gate.sv rtl/gpf_sram_64x256.sv \
+      "$work/gpf_staging.sv" $proofs/staging_entry_gate.sv
+    induct enabled.il staging_entry_gate
+    ;;
+
+  # Mutant: bank line state, 'event_valid && line_valid[line]' stuck at 1 (gpf_bank_lines.sv:178).
+  # The SMT engine stalls on the 128 lines, so the bit-level induction of the synthesis tool runs.
+  lines_event_match)
+    strip gpf_bank_lines
+    mutate gpf_bank_lines 's/if (event_valid \&\& line_valid\[line\] \&\& line_ctx\[line\] == event_ctx) begin/if (1'"'"'b1 \&\& line_ctx[line] == event_ctx) begin/'
+    cat > "$work/prove.ys" <<EOF
+read_slang --top lines_event_match rtl/gpf_pkg.sv rtl/gpf_bank_pkg.sv $work/gpf_bank_lines.sv $work/gpf_bank_lines_mutant.sv $proofs/lines_event_match.sv
+prep -top lines_event_match
+flatten
+memory_map
+chformal -lower
+async2sync
+dffunmap
+opt -fast
+sat -tempinduct -prove-asserts -set-assumes -set-init-zero -seq 1 -maxsteps 4 -timeout 3000
+EOF
+    yosys -q -l "$work/prove.log" "$work/prove.ys"
+    grep -E 'Base case for induction|Induction step|TIMEOUT|FAIL' "$work/prove.log"
+    grep -q 'Induction step proven: SUCCESS' "$work/prove.log"
+    ;;
+
+  *)
+    echo "run.sh: unknown proof $name" >&2
+    exit 2
+    ;;
+esac
