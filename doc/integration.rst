@@ -9,11 +9,12 @@ and the scan controls on the south edge. The protocols at the pins are given
 in the engine interface note. These notes say what the hand-off folder holds
 and what the chip must do with it.
 
-The partition is signed off (SIGNOFF PASS). The top is not. Its last full run
-ends SIGNOFF OPEN on two faults of the sign-off command, each with a check of
-our own in its place (see Known misses), so its views are preliminary. Figures
-below come from the routed databases of the partition's run 10 and the top's
-run 09 (runs/gpf_top/08_sram_clock_buffers), unless a check is named.
+Release 1.0 is not signed off (see Known misses), so its views are
+preliminary. Figures below come from the routed databases of the partition's
+run 10 and the top's run 09 (runs/gpf_top/08_sram_clock_buffers), unless a
+check is named. The release run (runs/gpf_top/09_release_run.rst) rebuilt both
+from a clean checkout with the same logic and placement, and its top adds hold
+cells ahead of scan data pins.
 
 Hand-off folder
 ---------------
@@ -678,16 +679,16 @@ Known misses
    * - SRAM timing views, which are typical only
      - a 10% derate each way in every corner
      - figures through the SRAMs are estimates
-   * - a whole ``make signoff`` from a clean checkout
-     - not run
-     - its steps, run one by one. A fresh clone's build steps gave the same
-       netlists, routed DEF and partition views byte for byte
-   * - the die outline
-     - not among the locked limits
-     - the outline in the specification
-   * - release after an early acknowledgement
-     - no fixed bound in this RTL (specification, Epoch release)
-     - none
+   * - sign-off of release 1.0
+     - ``make signoff`` ran whole from a clean checkout, and no level gave
+       SIGNOFF PASS: ``record`` at both levels, and four checks of the top
+       whose audit timed out on a loaded machine
+     - the partition's run 10 (SIGNOFF PASS, same layout), and the top's run
+       09, where those four checks passed
+   * - epoch release of a forced line
+     - six cycles, with one edge to spare on the line's path
+     - the RTL assertion ``ack_finds_flags_current`` and the testbench's
+       measurement (specification, Epoch release)
    * - surviving mutants
      - top 4 of 30, partition 2 of 30, above the bars
      - the lists in the run records

@@ -10,77 +10,77 @@ IEEE 1149.1 TAP.
 
 ![top, routed](runs/gpf_top/routed.png)
 
-The routed top (run 09 of runs/gpf_top/08_sram_clock_buffers): the four bank partitions in two rows either side
-of the spine, with the host ports at the west end, the crossbar and epoch controller at the
-centre, and the staging SRAMs and media port at the east end.
+The routed top of the release run: the four bank partitions (blue) in two rows either side of
+the spine, the barrier log and staging SRAMs (green) at the east end of the spine, and the
+port groups marked along the edges, host ports west (yellow), media port east (red), and the
+register port, TAP, scan and clocks south (green).
 
-## Targets
+## Release 1.0
 
-Figures come from the runs named in the table, on RTL frozen at commit `6ea13c4` and the
-testbench of commit `80dfd4b`, with the layout scripts of commit `557f202`. The partition is
-**signed off** (SIGNOFF PASS, run gpf_bank/10). The top is **not signed off**. Its full run 09
-ends SIGNOFF OPEN: 27 checks pass, and the two that do not, IR and DRC, stand in
-`signoff/pending` as faults of the command (below), each with a check of our own in its place
-(runs/gpf_top/08).
+Release 1.0 is the RTL refrozen at commit `375c676` (assertions only since `6ea13c4`, so the
+netlists are those of the frozen logic) with the layout scripts of `abbbc81`. Its figures come
+from one `make signoff` run whole from a fresh clone of `abbbc81` with an empty build folder
+(runs/gpf_top/09_release_run.rst), unless the table names another run. Later commits add
+tests, proofs and documents and change no RTL or layout script.
+
+**Nothing is signed off in this run.** The partition's 28 checks passed but `record`, which
+fails on four new testbench figures not yet written to `runs/signoff.csv`; its last SIGNOFF PASS
+is run gpf_bank/10 on the same layout. The top ends SIGNOFF FAIL: `record` and `levels` (the
+partition's report) for the same reason, four checks (`clocks`, `sdc`, `constrained`,
+`exceptions`) whose shared audit timed out after 60 minutes on the loaded machine and passed
+in run 09, and the two faults of the command, IR and DRC, that stand as `tool:` rows. Every
+miss is a row of `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | host port line interval, no bank conflict | 2.0 cycles | 2.000 | bench `+test=burst` |
+| epoch release, acknowledgement to every bank | 6 cycles | 6 in every run, worst of 652 epochs in `+test=barriers` | bench, `release_cycles` |
 | BIST on all 31 macros through the TAP, core cycles | 40,000 | 2,625, every macro passed (routed netlists) | `make check-mbist` |
-| setup at SS, bank | met | +86.0 ps, full sign-off | runs/gpf_bank/10 |
-| hold at FF, bank | met | +13.5 ps, full sign-off | runs/gpf_bank/10 |
-| setup at SS, top | met | +60.7 ps, every mode | runs/gpf_top/08, run 09 |
-| hold at FF, top | met | +1.7 ps, every mode | runs/gpf_top/08, run 09 |
-| clock slew at TT, top | 60 ps | 34.1 ps | runs/gpf_top/08, run 09 |
-| setup and hold, flat across both levels | met | +49.8 ps SS, +2.6 ps FF | runs/gpf_top/08, run 09 |
-| SLVT cells | at most 25% | 0.00% of 204,623 (routed, both levels) | `make check-slvt-top` |
-| flops behind clock gates | at least 92% | bank 99.97%, top 94.25% (routed) | `make check-gating-*` |
-| scan chains | 16, lengths within 3% | 2,857 to 2,859 flops, 0.07%, one lockup latch each (routed) | `make check-scan-top` |
-| static IR drop, bank, at the workload | 0.8% (share of 3% at 1.25 x) | VDD 0.422%, VSS 0.766% | runs/gpf_bank/10 |
-| static IR drop, top | 1.6% (share) | 2.34% on VDD at the command's lumped partition nodes; the top's own nodes 0.89% on each rail | runs/gpf_top/08, run 09 |
-| static IR drop, both levels in one flat analysis, 1.25 x | 3% | 2.566% VDD, 2.249% VSS | `make check-ir-flat` |
-| static IR drop, sign-off figures of the levels summed, 1.25 x | 3% | 3.457% VDD (lumped node), 2.914% VSS | `make check-ir`, in `signoff/pending` |
-| DRC, top | no rule beyond a stock block's | 275 markers of M4.W.3, all on the partitions' SRAM supply pins | `make check-drc-nested` |
-| idle standard-cell power | at most 15% of peak | 4.04% (2.49 of 61.70 mW, routed netlists, estimate) | `make check-power` |
-| mutants, all and control, top | 85% and 70% | 86.7% (26 of 30) and 80% (16 of 20) | runs/gpf_top/08, run 09 |
-| mutants, all and control, bank | 85% and 70% | 93.3% (28 of 30) and 85% (17 of 20) | runs/gpf_bank/10 |
+| setup at SS, bank | met | +86.0 ps | release run |
+| hold at FF, bank | met | +13.5 ps | release run |
+| setup at SS, top | met | +58.6 ps, every mode | release run |
+| hold at FF, top | met | +6.7 ps, every mode | release run |
+| clock slew at TT, top | 60 ps | 34.1 ps (run 09; timed out in the release run) | gpf_top/08, run 09 |
+| setup and hold, flat across both levels | met | no violated path at SS or FF | release run, `make top-flat-timing` |
+| SLVT cells | at most 25% | 0.00% of 207,159 (routed, both levels) | release run |
+| flops behind clock gates | at least 92% | bank 99.97%, top 94.25% (routed) | release run |
+| scan chains | 16, lengths within 3% | 2,857 to 2,859 flops, 0.07% | release run |
+| static IR drop, bank, at the workload | 0.8% (share of 3% at 1.25 x) | VDD 0.42%, VSS 0.77% | release run |
+| static IR drop, top | 1.6% (share) | 2.34% at the command's lumped partition node; 1.09% VDD and 1.17% VSS at the top grid's landings | release run, `tool:` row |
+| static IR drop, both levels in one flat analysis, 1.25 x | 3% | 2.56% VDD, 2.25% VSS | `make check-ir-flat` |
+| static IR drop, sign-off figures summed, 1.25 x | 3% | 3.457% VDD (lumped node), 2.914% VSS | `make check-ir`, in `signoff/pending` |
+| DRC, top | no rule beyond a stock block's | 275 markers of M4.W.3, all on the partitions' SRAM supply pins; none in a second draw (`--seed 2`) | `make check-drc-nested`, `tool:` row |
+| idle standard-cell power | at most 15% of peak | 4.04% (estimate) | release run, `make check-power` |
+| mutants, all and control, top | 85% and 70% | 26 of 30, 16 of 20 (release run); 29 of 30, 17 of 20 with the later tests (worktree run) | runs/mutants.rst |
+| mutants, all and control, bank | 85% and 70% | 28 of 30, 18 of 20 with the later tests (worktree run) | runs/mutants.rst |
+| outline | 94,850 um2 top, 15,460 um2 bank (locked) | 94,849 and 15,459 um2 | release run |
 | cells | about 113,000 | about 164,000 at synthesis (D = 4) | runs/sizing.rst |
 
-The IR and power figures rest on the specification's typical SRAM powers and are estimates.
+The IR and power figures rest on the specification's typical SRAM powers, and timing through
+the SRAMs on their typical-only views, so they are estimates.
 
-## What is closed and what is open
+## What is open
 
-Closed: the specification and interface, the Murphi models, the RTL of every unit at four flush
-domains per host (frozen), the self-checking testbench with its reference model, coverage and
-mutants, the constraints of every mode, both levels routed to GDS, the partition's full
-sign-off (SIGNOFF PASS), the top's full sign-off in every mode and corner with its figures in
-`runs/signoff.csv` (SIGNOFF OPEN on the two faults of the command below), flat timing across
-the levels, the hand-off views, the CI flow of the
-bank through global placement with equivalence, and the project's own checks listed in
-`checks/`.
-
-Open:
-
-- the top's static IR drop. The sign-off lumps each partition's whole current into one node at
-  the partition's centre, which reads 2.34% on VDD against 1.6%. We list it as a fault of the
-  command (`tool:` in `signoff/pending`). In its place, `make check-ir-top` judges the top's
-  other nodes, and `make check-ir-flat` solves the top's grid and the four partitions' grids
-  together from the bumps, with every cell's own current: 2.566% on VDD and 2.249% on VSS at
-  1.25 times the power. The summed check of the levels' sign-off figures (`make check-ir`)
-  fails on the lumped figure;
-- the top's DRC. The deck draws a black box as its LEF pins only where the top's own DEF places
-  it, so the SRAMs inside the partitions' GDS are empty at the top, and the partition grid's
-  via landings on the tag SRAMs' M4 supply bars read as M4.W.3 (275 markers). The partition's
-  own run, which draws those pins, passes. We list it as a fault of the command, and
-  `make check-drc-nested` finds every marker on an SRAM pin;
-- a whole `make signoff` from a clean checkout. Its build steps, run in a fresh clone, gave the
-  same netlists, routed DEF and partition views byte for byte (the GDS files differ only in
-  their dates), and its sign-off runs and checks were run one by one on the working build;
-- the die outline, which the specification gives, is not yet among the locked limits;
-- survivors among the mutants above the bars (runs/gpf_bank/10 lists the partition's), and
-  the release after an early acknowledgement, which has no fixed bound (specification, Epoch
-  release);
-- the cell count, which is about 45% above the requirements' estimate (runs/sizing.rst).
+- Sign-off. No level gave SIGNOFF PASS in the release run, for the reasons above. The next
+  steps are a `--record` run of each level, committing `runs/signoff.csv`, and a full run of
+  the top on an unloaded machine.
+- `gpf_top:ir` (`tool:`). The command feeds each partition's whole current into its M6 pin
+  straps at one column through the partition's centre, and half of the reported drop lies in
+  the partition's own strap there. The top's grid reads 1.09% and 1.17% at its landings, and
+  `make check-ir-flat` stands in. `make check-ir` sums the lumped figure and fails.
+- `gpf_top:drc:rule/M4.W.3` (`tool:`). The deck leaves the SRAMs inside the partitions' GDS
+  empty at the top, so the partition grid's via landings on the tag SRAMs' M4 pins read as
+  M4.W.3. `make check-drc-nested` finds all 275 on those pins, and the partition's own run
+  passes.
+- Surviving mutants: at the partition the data SRAM's functional address bit (believed
+  equivalent, not proved), the busy flag and the status busy term (they shift pin timing by a
+  cycle, which no stated figure fixes), and at the top the close pick bit and the BIST fail copy
+  of bank 3 (runs/mutants.rst).
+- The epoch release holds six cycles with one edge to spare on the path of a forced line
+  (specification, Epoch release). A change to the partition's flag, the staging buffer or the
+  media port must keep that margin, and an assertion checks it. Epochs closed after their
+  last acknowledgement rank with other completions and have no stated bound.
+- The cell count is about 45% above the requirements' estimate (runs/sizing.rst).
 
 ## Building and testing
 
@@ -88,26 +88,30 @@ The test command, which CI runs from a clean clone, is
 
     make ci
 
-It runs the RTL lint, the unit testbenches, `signoff run --only lock,design,bench,coverage,mutants`
-on the top and `--only lock,design,bench` on the partition, synthesis and the flow of the partition
-through global placement with its layout checks and an equivalence proof against the RTL, the
-floorplan and scan targets, the project's own checks with the damaged inputs each must fail on, and
-`signoff run --early` on the partition's placed DEF and the top's synthesized netlist. On a clean
-clone with 15 cores it took 26 minutes on an idle machine and 34 to 42 minutes beside a sign-off run of
-the top, over the 20 minutes aimed at. The mutants take 14 to 20 of them.
+It runs three lanes side by side at fixed threads (14 in all): `signoff run --only
+lock,design,bench,coverage,mutants` on the top; the partition's flow through global placement
+with its layout checks, an equivalence proof and `signoff run --early`, and the project's own
+checks on its netlist with the damaged inputs each must fail on; and the RTL lint, the unit
+testbenches, the RTL reset checks, the partition's testbench and the top's early sign-off on its
+synthesized netlist. On a clean clone of `1eab41e` it passed in 1,540 s (25.7 minutes) beside
+the release run and other jobs, over the 20 minutes aimed at. On a clean build folder beside
+less work it took 18.6 minutes. The top's mutants set the length.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on the partition and then
-on the top, flat timing, the hand-off views and the project's own checks on the routed netlists
-(SLVT share, clock gating, scan shift, reset from an unknown start, BIST through the TAP with its
-damaged case, idle power, summed IR, the top's own IR nodes, the flat IR analysis with its
-damaged case, and the placing of the top's DRC markers on the SRAM pins). It runs for about
-three hours and has not yet been run whole from a clean checkout: its steps were run one by one
-for the figures above.
+on the top, the bump check, flat timing and the checks that read the command's reports, and
+beside them the project's own checks on the routed netlists (SLVT share, clock gating, scan
+shift, reset from an unknown start, BIST through the TAP with its damaged case, idle power,
+summed IR, the top's own IR nodes, the flat IR analysis with its damaged case, and the placing
+of the top's DRC markers on the SRAM pins), and last the hand-off folder. It ran whole in
+2 h 56 min for release 1.0.
 
-`make handoff` writes each level's GDS, abstract, Liberty by corner, routed netlist, SPEF and
-the SDC of each mode into `build/handoff/`. Other targets: `make bench` (the testbench in
-Verilator), `make unit`, `make model` (the Murphi models, outside CI), `make bank-gds`,
-`make top-gds`, `make top-flat-timing`, `make check-mbist`, `make check-power`.
+`make handoff` writes `build/handoff/` with each level's GDS (the top's with its four
+partitions), routed netlist, abstract, Liberty at SS, TT and FF, SPEF and mode SDCs, the timing
+and IR reports of both levels, flat timing and flat IR, the BIST and scan results and a
+manifest; doc/integration.rst describes each file. Other targets: `make bench`, `make unit`,
+`make model` (the Murphi models, outside CI), `make bank-gds`, `make top-gds`,
+`make top-flat-timing`, `make check-mbist`, `make check-power`, and `tests/proofs/run.sh NAME`
+for the mutant proofs.
 
 ## Tools
 
