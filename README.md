@@ -93,9 +93,9 @@ lock,design,bench,coverage,mutants` on the top; the partition's flow through glo
 with its layout checks, an equivalence proof and `signoff run --early`, and the project's own
 checks on its netlist with the damaged inputs each must fail on; and the RTL lint, the unit
 testbenches, the RTL reset checks, the partition's testbench and the top's early sign-off on its
-synthesized netlist. On a clean clone of `1eab41e` it passed in 1,540 s (25.7 minutes) beside
-the release run and other jobs, over the 20 minutes aimed at. On a clean build folder beside
-less work it took 18.6 minutes. The top's mutants set the length.
+synthesized netlist. On a clean clone of `89b97a4`, the last commit that changes code, it
+passed in 834 s (13.9 minutes) on a lightly loaded machine. On a clean clone of `1eab41e`
+beside the release run it took 1,540 s (25.7 minutes). The top's mutants set the length.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on the partition and then
 on the top, the bump check, flat timing and the checks that read the command's reports, and
