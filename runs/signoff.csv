@@ -5,6 +5,10 @@ gpf_bank,bench_idle_start_ns,2816
 gpf_bank,bench_mbist_cycles,2625
 gpf_bank,bench_power_end_ns,778
 gpf_bank,bench_power_start_ns,507.5
+gpf_bank,bench_release_after_close_cycles,0
+gpf_bank,bench_release_cycles,6
+gpf_bank,bench_release_epochs,12
+gpf_bank,bench_release_unmeasured_epochs,4
 gpf_bank,bench_workload_drain_lines_per_cycle,0.5
 gpf_bank,bench_workload_host_lines_per_cycle,0.5
 gpf_bank,cell_area_um2,5361.72
@@ -25,6 +29,10 @@ gpf_top,bench_idle_start_ns,2816
 gpf_top,bench_mbist_cycles,2625
 gpf_top,bench_power_end_ns,778
 gpf_top,bench_power_start_ns,507.5
+gpf_top,bench_release_after_close_cycles,0
+gpf_top,bench_release_cycles,6
+gpf_top,bench_release_epochs,12
+gpf_top,bench_release_unmeasured_epochs,4
 gpf_top,bench_workload_drain_lines_per_cycle,0.5
 gpf_top,bench_workload_host_lines_per_cycle,0.5
 gpf_top,cell_area_um2,10432.8

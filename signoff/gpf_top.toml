@@ -1,6 +1,10 @@
 include = "signoff/gpf_top.limits.toml"
 design = "design.json"
 
+# Every time-out of the command is doubled. The audit of the functional mode at SS ran past
+# its 60 minutes when the partition's run shared the machine.
+patience = 2
+
 # The partition's views come from the partition's own flow. Another folder can be named
 # with -D bank_views=FOLDER.
 [vars]
