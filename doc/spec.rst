@@ -369,6 +369,15 @@ When several events are ready in one cycle, the order is:
 #. other completions
 #. closes
 
+Other completions and closes are each served round robin by context number,
+``{host, domain}``. Each group keeps a pointer to the last context it served,
+and both pointers are 0 after a core reset. The group serves the lowest-numbered
+ready context above its pointer, or the lowest-numbered ready context when none
+is above it. A completion that follows an acknowledgement leaves the pointer of
+the other completions where it is. For example, with the close pointer at
+context 5 and the closes of contexts 1 and 9 ready, the close of 9 is sent
+before that of 1.
+
 Epoch release
 -------------
 

@@ -1,5 +1,5 @@
-Mutant survivors: faulty SRAM models, a pick order case and four proofs
-=======================================================================
+Mutant survivors: faulty SRAM models, two order cases and five proofs
+=====================================================================
 
 The mutant check of both levels passed its bars, but left survivors that the testbench could
 not reach. Four were BIST engines or a BIST multiplexer, which show only with a macro that
@@ -51,7 +51,41 @@ allocated, and checks that each bank sends them from set 0 up. A set bit that th
 the bank inverts reverses at least one pair. The interface note leaves this order free, so
 the case tests the specification's pick rule and not a port rule.
 
-All five fall in the mbist run:
+Close order
+-----------
+
+The close pick mutant drops context 9 from the test for a ready context above the pointer,
+so it serves a lower context first when 9 is the only close above it. The specification's
+Drain event bus section now states the rule that the RTL follows: other completions and
+closes each go round robin by context number, after the last context that their group
+served, with both pointers 0 after a core reset.
+
+No run had two closes ready in one cycle. Closes are taken one a cycle and each can go to
+the banks two edges later, so they only pile up behind completions. The mbist run now holds
+the acknowledgements of nine closed lines (domains 2 and 3 of every host, then context 5,
+whose close goes out last) while lines of contexts 1 and 9 wait in every bank, context 1
+in the lower set. It then lets the acknowledgements go, one an edge, and closes contexts 1
+and 9. A completion record blocks new closes, so both closes must be taken in the two edges
+before the first record. The barriers are swept from two cycles before to three cycles
+after the release. A close applied at edge a reaches the host pins as a completion would at
+a + 4, so a step counts only when a + 4 of both closes falls inside the unbroken run of
+completions at the host pins. Three of the six steps build the case. In each of those, the
+line of context 9 must leave every bank before the line of context 1. The interface leaves
+the order between contexts free, so this too checks the specification's rule and not a port
+rule.
+
+With the mutation made by hand in a copy of the RTL, each of the three steps fails in all
+four banks:
+
+.. code-block:: text
+
+   close order: barriers 0 cycles after the acknowledgements, closes of contexts 1 and 9 at edges 40638 and 40637, completions at edges 40640 to 40648, ready together
+   BENCH ERROR 47902000: close order: bank 0 sent the line of context 1 before that of context 9, with the last close served to context 5 (barriers 0 cycles after the acknowledgements)
+
+The mbist run grew from 95 to 97 us of simulated time, and from 7.4 to 8.1 s on this
+machine with the two binaries run one after the other.
+
+All six fall in the mbist run:
 
 ======================================================================== ===== ===============
 Mutant                                                                   Level Caught by
@@ -61,6 +95,7 @@ gpf_mbist.sv:43, constant bit in 'element >= 3'd2', u_bank2 byte enables top   c
 gpf_sram_128x64.sv:22, bist_we stuck at 1, u_bank1 byte enables          top   flip fault run
 gpf_mbist.sv:50, 'issuing' inverted, u_bank2 tag engine of way 0         top   copy fault runs
 gpf_xbar.sv:191, set_q[2] of bank 2 inverted                             top   pick order case
+gpf_drain_pick.sv:20, close pick upper_request[9] stuck at 0             top   close order case
 ======================================================================== ===== ===============
 
 Proofs
@@ -82,6 +117,11 @@ grant_decide stuck at 1
 gpf_bank_lines.sv:178, event ``lines_event_match``  event fields change only with   induction passed, 852 s
 match without its valid term                        an event and are 0 in reset,
                                                     and one set is viewed at a time
+gpf_bist_top.sv:207, bank 3  ``bist_fail_write``    tck edges at least 24 core      k-induction passed, 2 s
+finished flag inverted in                           cycles apart (34 at the stated
+the fail write                                      clocks), and bank 3 keeps its
+                                                    fail bits at the edge that
+                                                    raises its done
 ============================ ====================== =============================== ========================
 
 - The host port holds its second-beat register busy until its beat is sent. The next line's
@@ -92,6 +132,20 @@ match without its valid term                        an event and are 0 in reset,
   queue reads an entry only under its read pointer and never while the queue is empty, so
   that entry is not read until it has been written alike. The mutant's entry is kept beside
   the RTL in the proof module, since the mutation reaches nothing else.
+- The BIST mutant copies bank 3's fail bits in every cycle of a run until the bank
+  finishes, where the RTL writes them once. The proof module holds the TAP, the result
+  collection and the mutant's seven fail bits beside it, with tck made from the core clock
+  through a clock gate, so the synchronizers sample on core edges. It proves that what
+  Capture-DR loads under MBIST_STATUS is the same in both. The bits differ only while
+  bank 3's done is low, and done is seen through two tck flops, so a stale done can show a
+  difference for at most two tck edges after a start. The start pulse comes 19 core cycles
+  after the tck edge that raised the start level, before the next tck edge, and the TAP
+  needs an IR scan after that edge before it can capture MBIST_STATUS. Ghost counters of
+  core cycles and tck edges since the rise carry this through the induction. To see that
+  the proof can fail, a bounded check of 110 steps with tck allowed on every core edge and
+  the top's engines cut to four words finds a differing capture at step 99, and a cover run
+  with tck edges three cycles apart reaches a capture while the bits differ. No TAP access
+  at the stated clocks sees the mutant, so the interface note gains no rule for it.
 - The line-state mutant repeats the last event in every cycle, on every line of its context,
   valid or not. Between events the event register holds the table's entry for its context,
   so valid lines keep their flags. Empty lines change, but the lookup reads view_oldest and
@@ -126,17 +180,6 @@ stuck at 1                          cycles of a slot fall one cycle apart after 
                                     gate, but it runs on netlists and was not run on them. The
                                     record of the partition's fifth sign-off took both for
                                     changes of power alone.
-gpf_drain_pick.sv:20, close pick    Not equivalent. It serves a lower context before context 9
-upper_request[9] stuck at 0         when 9 is the only close candidate above the pointer. No run
-                                    produced two close candidates in one cycle around the
-                                    pointer, and no case was built for it.
-gpf_bist_top.sv:207, bank 3's       The copy of a bank's fail bits follows the bank until it
-finished flag inverted in the fail  finishes, which gives the same final bits because a bank's
-write                               fail bits settle a cycle before its done. For up to two tck
-                                    cycles after a start the internal status differs, but the
-                                    TAP cannot capture it then, because the IR scan from
-                                    MBIST_START to MBIST_STATUS takes about 11 tck. We did not
-                                    prove it.
 =================================== =============================================================
 
 Figures
@@ -173,6 +216,55 @@ figures come from runs on the second version, with the top's bench on a quieter 
 top's bench took 12.0 s in all, its mbist run included. The gate-level runs took 329 s for
 the bank and 417 s for the top.
 
+With the close order case and the BIST proof in place, we ran
+``--only lock,design,bench,mutants`` on the top twice at four threads. The first run:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 86 s
+   PASS  mutants      2 of 2 items passed, 858 s
+         note: survivors were not tried for differences that no output uses: yosys exited with -9
+   gpf_top    96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+              80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+Its search for differences that no output uses was killed, and the kernel log shows two
+synthesis processes killed for lack of memory at that time, with other jobs filling the
+machine. The two mutants that the search finds equivalent, gpf_reg_port.sv:134
+(core_wdata[8] inverted) and gpf_host_port.sv:394 (the kept_leaves term stuck at 1), were
+therefore counted as survivors, where otherwise each is replaced by a fresh draw. The second
+run, whose search finished, gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 87 s
+   PASS  mutants      2 of 2 items passed, 1105 s
+         note: survivor 90 (control): rtl/gpf_bist_top.sv:207: u_bist_top.bank_finished[3] inverted ...
+         note: survivor 94 (control): rtl/gpf_host_port.sv:185: g_host[0].u_host_port.send1 stuck at 1 ...
+         note: survivor 104 (control): rtl/gpf_staging.sv:335: u_drain_path.u_staging.grant_decide stuck at 1 ...
+   gpf_top    100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+              85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+The close pick mutant falls in the mbist run in both. The three control survivors are the
+ones proved above, and the BIST mutant survives the check, as it must when no test can see
+it.
+
+================================== ================= =================
+Figure                             after (above)     close case
+================================== ================= =================
+Top mutants caught, all            29 of 30          30 of 30
+Top mutants caught, control        17 of 20          17 of 20
+Top survivors with no proof        2                 0
+Survivors proved equivalent here   3                 4
+Bench runs, sum of run times, top  12.0 s            12.4 s
+mbist run, top                     3.8 s             4.0 s
+Mutant check at four threads, top  1,176 s           1,105 s
+================================== ================= =================
+
+The close case column gives the second run's mutants and the first run's bench times. In the
+second run the bench took 15.9 s in all and its mbist run 4.4 s. The partition's bench, which
+is the same testbench around the top's RTL, passed 14 of 14 items under
+``--only lock,design,bench`` in 85 s.
+
 Not checked
 -----------
 
@@ -184,3 +276,9 @@ Not checked
 - The proofs take the environment above. The crossbar lemma is proved, and the event fields
   are loaded only together with drain_valid in ``gpf_epoch_ctrl.sv``, but the reset and
   one-set conditions were read from the RTL, not proved.
+- The BIST proof's rule for bank 3's pins was read from ``gpf_bank.sv`` and
+  ``gpf_mbist.sv``, not proved. It takes tck edges on core edges, which stands for a
+  synchronizer that samples just before or just after a core edge, and it starts every flop
+  without a reset at 0, as the other proofs do.
+- The close order case ran on RTL only. The gate-level runs were not repeated with it, and
+  the partition's mutant check was not run again, since its RTL did not change.

@@ -122,6 +122,17 @@ EOF
     grep -q 'Induction step proven: SUCCESS' "$work/prove.log"
     ;;
 
+  # Mutant: bank 3's finished flag inverted in the fail write (gpf_bist_top.sv:207), read through the TAP.
+  # The mutant's fail bits stand in the proof module beside the RTL, which is the rest of the mutant.
+  bist_fail_write)
+    strip gpf_tap
+    strip gpf_bist_top
+    strip gpf_mbist
+    flatten bist_fail_write rtl/gpf_pkg.sv rtl/gpf_clock_gate.sv rtl/gpf_sync.sv "$work/gpf_mbist.sv" \
+      "$work/gpf_tap.sv" "$work/gpf_bist_top.sv" $proofs/bist_fail_write.sv
+    induct enabled.il bist_fail_write
+    ;;
+
   *)
     echo "run.sh: unknown proof $name" >&2
     exit 2
