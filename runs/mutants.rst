@@ -1,5 +1,5 @@
-Mutant survivors: faulty SRAM models, two order cases and five proofs
-=====================================================================
+Mutant survivors: faulty SRAM models, two order cases and seven proofs
+=======================================================================
 
 The mutant check of both levels passed its bars, but left survivors that the testbench could
 not reach. Four were BIST engines or a BIST multiplexer, which show only with a macro that
@@ -101,10 +101,10 @@ gpf_drain_pick.sv:20, close pick upper_request[9] stuck at 0             top   c
 Proofs
 ------
 
-Each proof compares the RTL with a copy that carries the mutation, from a reset, for every
-input the stated environment allows. ``tests/proofs/run.sh NAME`` makes the copies, turns every
-flop behind a clock gate into a flop with an enable (``clock_enables.py``) and proves the
-outputs equal by induction.
+Each proof compares the RTL with a copy that carries the mutation, or proves a lemma that such
+a comparison takes, from a reset, for every input the stated environment allows.
+``tests/proofs/run.sh NAME`` makes the copies, turns every flop behind a clock gate into a flop
+with an enable (``clock_enables.py``) and proves the outputs equal by induction.
 
 ============================ ====================== =============================== ========================
 Mutant                       Proof                  Environment                     Result
@@ -122,6 +122,16 @@ finished flag inverted in                           cycles apart (34 at the stat
 the fail write                                      clocks), and bank 3 keeps its
                                                     fail bits at the edge that
                                                     raises its done
+gpf_sram_256x128.sv:23,      ``bank_data_reads``    reset first, the wake rule, a   k-induction passed, 99 s
+functional address bit 1                            grant only of a waiting line
+inverted, bank data SRAM 0                          and never twice running, BIST
+                                                    started only on an idle bank
+                                                    out of reset and outside a run,
+                                                    no line beat from the cycle
+                                                    before a start until bist_done
+                                                    rises after it
+(second part of the above)   ``sram_address_swap``  the reads that                  k-induction passed, 1 s
+                                                    ``bank_data_reads`` proves
 ============================ ====================== =============================== ========================
 
 - The host port holds its second-beat register busy until its beat is sent. The next line's
@@ -151,6 +161,38 @@ the fail write                                      clocks), and bank 3 keeps it
   so valid lines keep their flags. Empty lines change, but the lookup reads view_oldest and
   view_leaving only for valid ways and the return buffer reads read_early only for a picked
   line, so the proof compares those outputs under the same masks.
+- The data SRAM mutant stores functional word a of data SRAM 0 at a xor 2, while BIST keeps
+  the true address. No legal input shows it. The write slot writes both beats of a line as
+  whole words (the macro has no write mask, and the byte enables have their own SRAM), a line
+  is valid only from its write slot, and only a picked valid line is read. BIST leaves every
+  word 0, which no permutation changes, and it starts only on an idle bank, so no line
+  outlives it. A reset clears every line.
+- That proof has two parts, because a pair of banks with their 32 kbit memories would not
+  finish. ``bank_data_reads`` takes one bank with every macro as a free box and a watched word
+  of data SRAM 0. It proves that a functional read of the word comes after a functional write
+  of it with no reset or BIST cycle between, that a BIST read comes after a BIST write in the
+  same run, and that the macro output holds a read whenever ret_data is loaded for a valid
+  beat and whenever the March engine samples it. ``sram_address_swap`` drives the wrapper
+  and its mutant, with the SRAM model, from the same inputs under exactly those reads, and
+  proves that both give the same word after every read.
+- The bank part turns its gated flops into enabled ones like the other proofs, and counts a
+  macro access only in a cycle in which the root gate's enable is 1. Its induction needed the slot, return buffer and March engine
+  rules of the design's own assertions, the rule that any activity keeps the busy flag set,
+  and the rule that a BIST run finds the bank quiet and keeps it so. With the second data
+  write of a slot removed from a scratch copy of ``gpf_bank_slots.sv``, a bounded run of the
+  same model failed at step 8, where the slot read the beat that it had not written.
+  Building its flat model takes about three minutes, so ``run.sh bank_data_reads`` took
+  4.5 minutes in all and the cover run 5.3.
+- A fanout query on the flattened bank (``data_sram_fanout``, 6 s) finds that the macro
+  output reaches three registers and no port: ret_data, the beat 1 buffer second_data and the March engine's group_bad. So
+  ret_data with ret_valid and bist_fail are equal in the RTL and the mutant. ret_data can
+  differ while ret_valid is 0, because the return buffer loads the macro output in reset, and
+  the staging buffer writes only returned beats into its SRAM.
+
+Two changes to the proof scripts came with it. Every proof's flat model now maps memories to
+flops, which the bank's context tables need, and ``clock_enables.py`` declares the wires of a
+flop behind two gates at the start of the module, since the RTLIL reader rejected them at the
+end. ``host_hold_send`` and ``staging_entry_gate`` passed again in 9 s and 2 s.
 
 On a first form of the line-state invariant, which read the context table for every line,
 SymbiYosys with yices gave no answer in 30 minutes, ABC's pdr none in 40 and the bit-level
@@ -163,13 +205,6 @@ Still open
 =================================== =============================================================
 Mutant                              Finding
 =================================== =============================================================
-gpf_sram_256x128.sv:23, functional  Every functional access to data SRAM 0 goes through the same
-address bit 1 inverted              inversion and BIST through the other path. The printed
-                                    results of four runs, cycle numbers included, did not
-                                    change. We believe it is equivalent, since the bank reads a
-                                    data word only after writing it for the same line, but a
-                                    proof needs the whole bank with its memories and was not
-                                    tried.
 gpf_bank.sv:468 busy flag and       Not equivalent. The slot phase flop stops with the root clock
 gpf_bank.sv:459 status busy term    gate, and both mutants keep the gate open, so the A and B
 stuck at 1                          cycles of a slot fall one cycle apart after an odd idle time.
@@ -209,12 +244,13 @@ Mutant check at four threads, bank not timed 480 s
 Gate-level runs, bank and top      22 and 22 22 and 22
 ================================== ========= =========
 
-The bank's before figures are those of its fifth sign-off, on the same partition RTL. The top's
-come from a run of ``--only lock,design,bench,mutants`` on the first version of the epoch
-controller change, which listed the same eight survivors as the ninth sign-off. The after
+The data SRAM proof came after these runs, so the figures still count that mutant as a
+survivor. The bank's before figures are those of its fifth sign-off, on the same partition RTL.
+The top's come from a run of ``--only lock,design,bench,mutants`` on the first version of the
+epoch controller change, which listed the same eight survivors as the ninth sign-off. The after
 figures come from runs on the second version, with the top's bench on a quieter machine. The
-top's bench took 12.0 s in all, its mbist run included. The gate-level runs took 329 s for
-the bank and 417 s for the top.
+top's bench took 12.0 s in all, its mbist run included. The gate-level runs took 329 s for the
+bank and 417 s for the top.
 
 With the close order case and the BIST proof in place, we ran
 ``--only lock,design,bench,mutants`` on the top twice at four threads. The first run:
@@ -282,3 +318,10 @@ Not checked
   without a reset at 0, as the other proofs do.
 - The close order case ran on RTL only. The gate-level runs were not repeated with it, and
   the partition's mutant check was not run again, since its RTL did not change.
+- The environment of ``bank_data_reads`` was read from the interface note and from
+  ``gpf_bist_top``, which holds the host ports from an accepted start until every bank
+  reports done, and is not proved at the top. ``run.sh bank_data_reads_cover`` reaches a
+  functional read at step 11 and a returned second beat at step 17, so the environment leaves
+  traffic possible. The join of the two parts rests on the fanout query, not on a proof of a
+  pair of banks.
+- The mutant check was not rerun after the data SRAM proof.

@@ -55,6 +55,7 @@ def main():
         gates[clock] = (root, terms)
 
     added = []
+    added_wires = []
     replaced = {}
     count = 0
     for first, last, kind, name, ports, parameters in cells:
@@ -75,7 +76,7 @@ def main():
         enable = terms[0]
         for term_index, term in enumerate(terms[1:]):
             wire = f"$clock_enable${count}${term_index}"
-            added.append(f"  wire {wire}")
+            added_wires.append(f"  wire {wire}")
             added.append(f"  cell $and $clock_enable_and${count}${term_index}")
             added.append("    parameter \\A_SIGNED 0")
             added.append("    parameter \\B_SIGNED 0")
@@ -104,9 +105,12 @@ def main():
         body.append("  end")
         replaced[first] = (last, body)
 
-    # new cells go at the end of the module that holds the first rewritten flop
+    # new cells go at the end of the module that holds the first rewritten flop, and their
+    # wires at its start, because the RTLIL reader needs a wire declared before its first use
+    module_start = None
     module_end = None
     if replaced:
+        module_start = max(index for index in range(min(replaced)) if lines[index].startswith("module "))
         module_end = next(index for index in range(min(replaced), len(lines)) if lines[index] == "end")
 
     output = []
@@ -120,6 +124,8 @@ def main():
         if index == module_end:
             output.extend(added)
         output.append(lines[index])
+        if index == module_start:
+            output.extend(added_wires)
         index += 1
 
     with open(target, "w") as handle:

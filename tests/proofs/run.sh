@@ -31,6 +31,7 @@ read_slang --top $top $*
 hierarchy -top $top
 proc
 flatten
+memory_map
 opt_clean
 write_rtlil $work/flat.il
 EOF
@@ -38,14 +39,19 @@ EOF
   python3 $proofs/clock_enables.py "$work/flat.il" "$work/enabled.il"
 }
 
-# k-induction of depth 2 over the flat model.
+# k-induction over the flat model, of depth 2 unless given. A fourth argument "free" leaves
+# the initial state and undriven signals free instead of zero.
 induct() {
   local model
+  local undef="-undriven -init -zero"
   model=$(realpath "$work/$1")
+  if [ "${4:-}" = free ]; then
+    undef="-undriven -anyseq"
+  fi
   cat > "$work/prove.sby" <<EOF
 [options]
 mode prove
-depth 2
+depth ${3:-2}
 
 [engines]
 smtbmc yices
@@ -54,7 +60,7 @@ smtbmc yices
 read_rtlil $1
 prep -top $2
 cutpoint -blackbox
-setundef -undriven -init -zero
+setundef $undef
 
 [files]
 $model
@@ -131,6 +137,99 @@ EOF
     flatten bist_fail_write rtl/gpf_pkg.sv rtl/gpf_clock_gate.sv rtl/gpf_sync.sv "$work/gpf_mbist.sv" \
       "$work/gpf_tap.sv" "$work/gpf_bist_top.sv" $proofs/bist_fail_write.sv
     induct enabled.il bist_fail_write
+    ;;
+
+  # Mutant: data SRAM 0 of a bank, functional address bit 1 inverted (gpf_sram_256x128.sv:23).
+  # Part one: the bank reads data SRAM 0 only where it has written since reset and BIST, and
+  # the macro output reaches ret_data and the March compare only while it holds a read.
+  # The cover run shows that its environment still lets a line be read and returned.
+  bank_data_reads | bank_data_reads_cover)
+    for unit in gpf_bank gpf_bank_input gpf_bank_lookup gpf_bank_slots gpf_bank_lines gpf_bank_pick \
+      gpf_bank_return gpf_bank_flags gpf_bank_memories gpf_mbist gpf_sram_256x128 gpf_sram_32x46 gpf_sram_128x64; do
+      strip $unit
+    done
+    flatten bank_data_reads rtl/gpf_pkg.sv rtl/gpf_bank_pkg.sv rtl/gpf_clock_gate.sv \
+      "$work"/gpf_bank*.sv "$work/gpf_mbist.sv" "$work"/gpf_sram_*.sv $proofs/bank_data_reads.sv
+    if [ "$name" = bank_data_reads ]; then
+      induct enabled.il bank_data_reads 3 free
+    else
+      cat > "$work/prove.sby" <<EOF
+[options]
+mode cover
+depth 20
+
+[engines]
+smtbmc yices
+
+[script]
+read_rtlil enabled.il
+prep -top bank_data_reads
+cutpoint -blackbox
+setundef -undriven -anyseq
+
+[files]
+$(realpath "$work/enabled.il")
+EOF
+      sby -f -d "$work/prove" "$work/prove.sby" > "$work/prove.log" 2>&1 || true
+      grep -E 'reached cover|unreached|DONE' "$work/prove.log"
+      grep -q 'DONE (PASS' "$work/prove.log"
+    fi
+    ;;
+
+  # Part two: under the reads of part one, the wrapper and its mutant give the same output.
+  # The SRAM model is taken without its fault hooks, which only the testbench switches on.
+  sram_address_swap)
+    strip gpf_sram_256x128
+    # The wrapper's header carries its port list, so the rename is part of the edit.
+    mutate gpf_sram_256x128 's/^module gpf_sram_256x128 (/module gpf_sram_256x128_mutant (/; s/^  assign macro_addr = bist_sel ? bist_addr : addr;/  assign macro_addr = bist_sel ? bist_addr : {addr[7:2], ~addr[1], addr[0]};/'
+    sed -e '/`include/d' -e '/int  *macro;/d' -e '/initial macro/d' -e '/injected fault/,/^        end$/d' \
+      sim/fakeram_256x128.v > "$work/fakeram_256x128.v"
+    cat > "$work/prove.sby" <<EOF
+[options]
+mode prove
+depth 2
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang --top sram_address_swap fakeram_256x128.v gpf_sram_256x128.sv gpf_sram_256x128_mutant.sv sram_address_swap.sv
+prep -top sram_address_swap
+
+[files]
+$(realpath "$work/fakeram_256x128.v")
+$(realpath "$work/gpf_sram_256x128.sv")
+$(realpath "$work/gpf_sram_256x128_mutant.sv")
+$(realpath $proofs/sram_address_swap.sv)
+EOF
+    sby -f -d "$work/prove" "$work/prove.sby" > "$work/prove.log" 2>&1 || true
+    grep -E 'summary:|DONE' "$work/prove.log"
+    grep -q 'DONE (PASS' "$work/prove.log"
+    ;;
+
+  # Join of the two parts: data SRAM 0's output reaches these three registers and no port.
+  data_sram_fanout)
+    for unit in gpf_bank gpf_bank_input gpf_bank_lookup gpf_bank_slots gpf_bank_lines gpf_bank_pick \
+      gpf_bank_return gpf_bank_flags gpf_bank_memories gpf_mbist gpf_sram_256x128 gpf_sram_32x46 gpf_sram_128x64; do
+      strip $unit
+    done
+    cat > "$work/fanout.ys" <<EOF
+read_verilog -lib sim/ICGx1_ASAP7_75t_R.v
+read_verilog -lib $proofs/macro_boxes.v
+read_slang --top gpf_bank rtl/gpf_pkg.sv rtl/gpf_bank_pkg.sv rtl/gpf_clock_gate.sv $(ls "$work"/gpf_*.sv | tr '\n' ' ')
+hierarchy -top gpf_bank
+proc
+flatten
+memory_map
+opt_clean
+select -set cone c:*g_data*0*u_sram.u_macro %co*:-\$dff
+tee -q -o $work/registers.txt select -list @cone %co1 t:\$dff %i
+tee -q -o $work/ports.txt select -list @cone x:* %i
+EOF
+    yosys -q -l "$work/fanout.log" "$work/fanout.ys"
+    sort "$work/registers.txt" | tee /dev/stderr | sed 's/^gpf_bank\/\$driver\$//' | tr '\n' ' ' > "$work/found.txt"
+    [ "$(cat "$work/found.txt")" = "u_memories.g_data[0].u_bist.group_bad u_return.ret_data u_return.second_data " ]
+    [ ! -s "$work/ports.txt" ]
     ;;
 
   *)
