@@ -819,6 +819,17 @@ of its root clock gate. The gate is open while the registered wake, the bank's
 busy flag, the reset or a BIST run is 1, and ``scan_en`` opens it for test.
 During a bank reset every output is 0.
 
+We call a cycle active at the bank's pins when ``wake``, ``xbar_valid``,
+``drain_valid``, ``ret_grant`` or ``bist_start`` is 1, ``core_rst_n`` is 0, or
+``drain_lost`` or any output differs from the cycle before. Let t be the last
+active cycle. If ``bist_idle`` is 1 and no BIST run is in progress (from
+``bist_start`` until ``bist_done`` rises), the gate's enable is 0 from cycle
+t+3 on, and with ``scan_en`` at 0 the gate stays closed until the cycle after
+the next ``wake`` or reset. The gate therefore passes at most the two edges
+that end cycles t+1 and t+2. A ``wake`` with nothing behind it uses both,
+because the registered wake holds the gate open in t+1 and the busy flag in
+t+2.
+
 Line input (``xbar_``)
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -824,9 +824,14 @@ Clock gates sit at the root of each partition's tree and ahead of every
 register group with an enable, so that at least 92% of flops are gated. The
 root gate is open while ``wake``, the partition's busy flag, the core reset or a
 BIST run is active, and its test enable is ``scan_en``. The top raises ``wake``
-one cycle before any transfer or event into the partition. Idle standard-cell
-power (links up, buffers empty, no traffic) must stay within 15% of the peak
-workload's, and at most 25% of cells are SLVT.
+one cycle before any transfer or event into the partition. Apart from the terms
+for lines that the bank holds, each term of the busy flag follows an input by
+one cycle or marks an output that changes at the next edge or has just changed,
+and the flag itself is registered. A partition that holds no line and runs no
+BIST therefore closes its root gate in the third cycle after the last activity
+at its pins, as given under Wake and reset in the engine interface note. Idle
+standard-cell power (links up, buffers empty, no traffic) must stay within 15%
+of the peak workload's, and at most 25% of cells are SLVT.
 
 Test
 ----
@@ -933,7 +938,8 @@ Testbench
 
 The top-level testbench (``gpf_tb``) drives the host, media, register and TAP
 ports of ``gpf_top`` and scores every output against a transaction-level
-reference model. It sees only the pins. Each run is chosen by a plusarg
+reference model. It sees only the pins, apart from the SRAM models' hooks
+given under Root clock gates. Each run is chosen by a plusarg
 (``+test=barriers`` and so on) and ends with BENCH PASS or BENCH FAIL.
 
 Release measurement
@@ -989,6 +995,31 @@ the top. A close ranks last on the bus, so it reaches that latest edge only in
 the steps where no other event is ready in its cycle, and in the others it is
 dropped once the flag has gone. The sweep reaches the latest edge, and every
 step releases in six cycles.
+
+Root clock gates
+~~~~~~~~~~~~~~~~
+
+Every macro of a bank is clocked by its partition's root gate. Each bank SRAM
+model counts the rising edges at its clock pin in a package that the testbench
+reads, beside the one through which the testbench injects faults. The testbench
+cannot see a partition's pins, so it judges the gates only while the whole
+engine is quiet. A core cycle is quiet when:
+
+* no reset pin is asserted, no BIST run is expected and the TAP driver is idle,
+* ``cfg_req`` and ``cfg_ack`` are 0,
+* no host or media beat, acknowledgement or host completion is on the pins, and
+  ``host_ready`` and ``host_link_up`` are unchanged,
+* no host is lost, from its loss until its port is ready again, because a lost
+  host's epochs complete without a host completion,
+* the testbench has no host write queued and the reference model has no line,
+  barrier or acknowledgement waiting.
+
+From the seventh quiet cycle in a row on, no bank macro may see a clock edge.
+The release of ``core_rst_n`` sets that count. It reaches a partition's pin
+three cycles after the engine's, and the partition's reset register, busy flag
+and status registers keep the gate open for three cycles more. A run also fails
+when the macros of a bank see no edge at all, or when the engine is never quiet
+for seven cycles.
 
 Protocol model
 --------------

@@ -1,11 +1,12 @@
-Mutant survivors: faulty SRAM models, two order cases and seven proofs
-=======================================================================
+Mutant survivors: faulty SRAM models, two order cases, a root gate check and seven proofs
+=========================================================================================
 
 The mutant check of both levels passed its bars, but left survivors that the testbench could
 not reach. Four were BIST engines or a BIST multiplexer, which show only with a macro that
 fails, and the SRAM models never failed. One was a set bit of the crossbar, which only
-reorders lines in a bank. The rest change no output, change only cycle timing, or need a
-case that no run builds.
+reorders lines in a bank. Two kept the partition's root clock gate open while the engine was
+idle, which only the idle power showed. The rest change no output, change only cycle timing,
+or need a case that no run builds.
 
 Faults in the SRAM models
 -------------------------
@@ -97,6 +98,76 @@ gpf_mbist.sv:50, 'issuing' inverted, u_bank2 tag engine of way 0         top   c
 gpf_xbar.sv:191, set_q[2] of bank 2 inverted                             top   pick order case
 gpf_drain_pick.sv:20, close pick upper_request[9] stuck at 0             top   close order case
 ======================================================================== ===== ===============
+
+Idle root clock gate
+--------------------
+
+Both survivors in ``gpf_bank.sv`` hold the partition's busy flag at 1, the first from the end of
+reset on and the second until a BIST run has finished. The root clock gate then stays open,
+and at the pins this showed only as the slot phase moving by one cycle after an odd idle time.
+The idle power target rests on the gate closing, so the testbench now checks the gate.
+
+From the RTL, a partition that holds no line and runs no BIST has its root gate enable at 0
+from the third cycle after the last activity at its pins, and the engine interface note now
+says so under Wake and reset. A lone ``wake`` keeps it open longest, since ``wake_q`` holds the
+gate open in the first cycle after it and the busy flag in the second. Apart from the terms for
+held lines, every other busy term follows an input by one cycle or marks an output that changes.
+
+The testbench may not name anything inside the design, and the sign-off's design check
+enforces that. Every macro of a bank is clocked by its partition's root gate, in RTL and in
+both netlists. In the routed partition ``u_root_gate.u_icg`` drives the macros through the
+clock tree and the ``clkbuf_sram_*`` buffers, and in the synthesized one its output is the macro
+clock net. The three bank SRAM models now count the edges at their clock pins in
+``sim/gpf_sram_clock.svh``, and the testbench reads the counts. It sees only the engine's pins,
+so it fails on any edge at a bank macro from the seventh quiet cycle of the whole engine on.
+After a core reset the gate stays open for six quiet cycles, three while the reset travels
+from the engine's pin to the partition's and three for the partition's reset register, busy
+flag and status registers. A host loss counts as activity until the host's port is ready
+again, because a lost host's epochs complete without a host completion at the pins. The top
+has no root gate.
+
+We put each mutant by hand into a copy of ``rtl/`` and ran all eleven runs against it. All
+eleven failed, each first with:
+
+.. code-block:: text
+
+   BENCH ERROR 64000: bank 0 root clock gate open at edge 54, 7 cycles into a quiet engine
+
+================================================================================== ===== ===============
+Mutant                                                                             Level Caught by
+================================================================================== ===== ===============
+gpf_bank.sv:468, 'wake_q || input_busy || lookup_busy' stuck at 1 in the busy flag bank  root gate check
+gpf_bank.sv:459, bist_done stuck at 1 in status_busy                               bank  root gate check
+================================================================================== ===== ===============
+
+The sign-off's mutant check caught both in the media_errors run, with the same line.
+To see that the check reads the netlist's own gate, we made the gated clock of
+``u_root_gate.u_icg`` equal to ``core_clk`` in the flattened routed partition of the gate-level
+run and ran the burst and workload runs on it, which failed with the same line. With the true
+RTL and netlists every run passes:
+
+.. code-block:: text
+
+   gpf_bank   96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+              95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+   PASS  gatesim      22 of 22 items passed, 337 s      (gpf_bank)
+   PASS  gatesim      22 of 22 items passed, 412 s      (gpf_top)
+
+================================== ========= =========
+Figure                             before    after
+================================== ========= =========
+Bank mutants caught, all           28 of 30  29 of 30
+Bank mutants caught, control       18 of 20  19 of 20
+Bench runs, sum of run times, bank 16.1 s    13.5 s
+Mutant check at four threads, bank 480 s     385 s
+Gate-level runs, bank and top      22 and 22 22 and 22
+================================== ========= =========
+
+The before column is the after column of the Figures section below. The run times move with
+the load on the machine. Run back to back, the eleven runs took 28.3 s with the earlier bench
+and 23.9 s with this one. Each run prints how many quiet cycles it checked, from 55 in the
+same address run to 2,826 in the mbist run, and every gate-level start of both levels printed
+the same counts as RTL.
 
 Proofs
 ------
@@ -202,20 +273,10 @@ induction finished in 14 minutes.
 Still open
 ----------
 
-=================================== =============================================================
-Mutant                              Finding
-=================================== =============================================================
-gpf_bank.sv:468 busy flag and       Not equivalent. The slot phase flop stops with the root clock
-gpf_bank.sv:459 status busy term    gate, and both mutants keep the gate open, so the A and B
-stuck at 1                          cycles of a slot fall one cycle apart after an odd idle time.
-                                    The workload window starts at edge 431 against 432, and in
-                                    the barriers run a bank-3 barrier completes at edge 10,303
-                                    against 10,280. No stated figure fixes those cycles, so no
-                                    test was written. The idle power check would see the open
-                                    gate, but it runs on netlists and was not run on them. The
-                                    record of the partition's fifth sign-off took both for
-                                    changes of power alone.
-=================================== =============================================================
+Every survivor that a run of either level listed now has a test that catches it or a proof
+that ends. The command's mutant check still lists the proved ones as survivors, since it
+cannot read the proofs, and its own search for unused differences proves a few more when it
+has the memory to run.
 
 Figures
 -------
@@ -309,6 +370,20 @@ Not checked
 - The four-state simulator ran the reset check on RTL with the new models, but neither the
   bench's mbist run nor the mbist checks on the netlists, and the unit benches were not
   rebuilt. The mbist checks read the first report of each macro, which is still the clean run.
+- The top's mutant check and the coverage check were not run with the root gate check.
+- The four-state simulator ran the workload and mbist runs on RTL with the root gate check, and
+  both passed, with 373 and 1,117 quiet cycles checked. Its mbist run loads the start level at
+  edge 13,357 against 13,969 in Verilator, so it reaches fewer quiet cycles. Its mbist run on
+  the routed netlists of both levels together, as the project's mbist check runs it, passed with
+  1,102. Its power runs on the netlists were not repeated.
+- The seven-cycle bound rests on the core reset path and on a lost host being counted as
+  activity. A sequence in which the top sends events to the partitions with no activity at the
+  engine's pins for longer would make the check fail on a correct design. None of the eleven
+  runs made one, and the largest quiet count at which a gate was still open was five.
+- The three-cycle rule at the partition's pins was measured, not proved. A scratch copy of the
+  bench read each partition's pins and gate enable by name in all eleven runs, and the enable
+  was 1 at most two cycles after the last active cycle. The committed bench sees it only
+  through the engine's pins and the seven-cycle bound.
 - The proofs take the environment above. The crossbar lemma is proved, and the event fields
   are loaded only together with drain_valid in ``gpf_epoch_ctrl.sv``, but the reset and
   one-set conditions were read from the RTL, not proved.

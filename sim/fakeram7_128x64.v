@@ -1,5 +1,6 @@
 // Simulation model of the kit macro fakeram7_128x64: read-first, one word a cycle, output held while idle.
 `include "sim/gpf_sram_fault.svh"
+`include "sim/gpf_sram_clock.svh"
 
 module fakeram7_128x64 (
   output reg  [63:0] rd_out,
@@ -11,7 +12,7 @@ module fakeram7_128x64 (
 );
 
   reg [63:0] mem [0:127];
-  int         macro;            // number in MBIST_STATUS, for fault injection
+  int         macro;            // number in MBIST_STATUS, for fault injection and the edge count
 
   initial macro = gpf_sram_fault_pkg::macro_number($sformatf("%m"));
 
@@ -31,6 +32,11 @@ module fakeram7_128x64 (
       end
       rd_out <= mem[addr_in];
     end
+  end
+
+  // root gate edges
+  always @(posedge clk) begin
+    if (macro >= 0) gpf_sram_clock_pkg::edges[macro] <= gpf_sram_clock_pkg::edges[macro] + 1;
   end
 
 endmodule
