@@ -9,12 +9,12 @@ and the scan controls on the south edge. The protocols at the pins are given
 in the engine interface note. These notes say what the hand-off folder holds
 and what the chip must do with it.
 
-Release 1.0 is not signed off (see Known misses), so its views are
-preliminary. Figures below come from the routed databases of the partition's
-run 10 and the top's run 09 (runs/gpf_top/08_sram_clock_buffers), unless a
-check is named. The release run (runs/gpf_top/09_release_run.rst) rebuilt both
-from a clean checkout with the same logic and placement, and its top adds hold
-cells ahead of scan data pins.
+Release 1.0 is commit ``fea7dc8``. Its ``make signoff`` run from a clean
+checkout (runs/gpf_top/10_release_signoff.rst) gave SIGNOFF PASS for the
+partition and SIGNOFF OPEN for the top, whose two open rows are faults of the
+sign-off command with stand-ins of our own (see Known misses). The top is
+therefore not signed off, and its views should be taken as preliminary. Figures
+below come from that run unless a check is named.
 
 Hand-off folder
 ---------------
@@ -132,7 +132,7 @@ the specification's typical SRAM powers, so they are estimates.
      - VDD
      - VSS
      - limit
-   * - partition, sign-off (run 10)
+   * - partition, sign-off (release run)
      - 0.422%
      - 0.766%
      - 0.8%
@@ -222,7 +222,7 @@ The insertion delay below is the late arrival at the clock pins of the port
 registers, from the clock port, with the routed tree, the flow's parasitics,
 the 5% derates and a ``BUFx2_ASAP7_75t_R`` on the clock port.
 ``flow/common/port_clocks.tcl`` prints it, and ``make handoff`` runs it on the
-routed top of run 09 into ``gpf_top/clocks_CORNER.txt``. Skew is the spread
+routed top of the release run into ``gpf_top/clocks_CORNER.txt``. Skew is the spread
 of the group.
 
 .. list-table::
@@ -238,21 +238,21 @@ of the group.
    * - ``core_clk``
      - host ports
      - 1,392
-     - 669.9 (30.7)
-     - 459.1 (23.2)
-     - 340.2 (18.7)
+     - 669.8 (30.7)
+     - 459.0 (23.1)
+     - 340.1 (18.7)
    * - ``core_clk``
      - media port
      - 356
      - 660.8 (39.9)
-     - 453.0 (24.8)
-     - 335.5 (17.9)
+     - 452.9 (24.8)
+     - 335.4 (17.9)
    * - ``core_clk``
      - ``scan_in``
      - 15
-     - 671.0 (18.6)
+     - 670.9 (18.2)
      - 457.5 (11.3)
-     - 337.3 (9.7)
+     - 337.2 (9.7)
    * - ``reg_clk``
      - register port
      - 56
@@ -267,14 +267,14 @@ of the group.
      - 144.7 (1.2)
 
 The sign-off command's own extraction and timer put the same 1,748 core_clk
-port registers earlier, at a mean of 622.1 ps at SS, 425.8 ps at TT and
-315.1 ps at FF, with the farthest 21.3 ps, 15.1 ps and 13.9 ps from the mean
+port registers earlier, at a mean of 622.1 ps at SS, 425.7 ps at TT and
+315.0 ps at FF, with the farthest 21.3 ps, 15.1 ps and 13.9 ps from the mean
 against its limit of 58.8 ps. Its figures are the judged ones. Scan outputs
 are launched inside the partitions, so they have no port register at the top.
 
 Over every register of both levels (``flat/flat_SS.txt``), core_clk arrives
-from 632.8 to 740.4 ps at SS and from 327.1 to 373.5 ps at FF. The partitions'
-registers spread by 28.0 ps at SS inside 632.8 to 672.6 ps. The latest
+from 632.7 to 740.4 ps at SS and from 327.1 to 373.4 ps at FF. The partitions'
+registers spread by 28.0 ps at SS inside 632.7 to 672.5 ps. The latest
 arrival at SS is the barrier log SRAM's clock pin, which is an estimate.
 
 Resets
@@ -679,19 +679,19 @@ Known misses
    * - SRAM timing views, which are typical only
      - a 10% derate each way in every corner
      - figures through the SRAMs are estimates
-   * - sign-off of release 1.0
-     - ``make signoff`` ran whole from a clean checkout, and no level gave
-       SIGNOFF PASS: ``record`` at both levels, and four checks of the top
-       whose audit timed out on a loaded machine
-     - the partition's run 10 (SIGNOFF PASS, same layout), and the top's run
-       09, where those four checks passed
+   * - sign-off of the top
+     - SIGNOFF OPEN on the two rows above, every other check passed
+     - the stand-ins above; the partition has SIGNOFF PASS
    * - epoch release of a forced line
      - six cycles, with one edge to spare on the line's path
      - the RTL assertion ``ack_finds_flags_current`` and the testbench's
        measurement (specification, Epoch release)
+   * - epoch closed after its last acknowledgement
+     - no stated bound, at most 8 cycles in the testbench's runs
+     - ``release_after_close_cycles`` of each run
    * - surviving mutants
-     - top 4 of 30, partition 2 of 30, above the bars
-     - the lists in the run records
+     - none without a test or a proof, above the bars at both levels
+     - runs/mutants.rst, whose proofs rest on stated environments
    * - cell count
      - about 164,000 at synthesis, 45% over the requirements' estimate
      - runs/sizing.rst

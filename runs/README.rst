@@ -50,4 +50,6 @@ gpf_top/08_sram_clock_buffers, run 09    routed     +60.7     0        +1.7   24
 gpf_top/09_release_run, trial 1         routed     +39.5     0        +6.0   n/a       0     not recorded
 gpf_top/09_release_run, trial 2         routed     +74.8     0        +7.6   1,254     0     76,432 (82%)
 gpf_top/09_release_run, release         routed     +58.6     0        +6.7   246       0     not recorded
+gpf_top/10_release_signoff, bank, run B  routed     +86.0     0        +13.5  0         0     not recorded
+gpf_top/10_release_signoff, top, run B   routed     +58.6     0        +6.7   246       0     not recorded
 ======================================== ========== ========= ======== ====== ========= ===== ===================

@@ -362,15 +362,31 @@ second run the bench took 15.9 s in all and its mbist run 4.4 s. The partition's
 is the same testbench around the top's RTL, passed 14 of 14 items under
 ``--only lock,design,bench`` in 85 s.
 
+Release run
+-----------
+
+Run B of runs/gpf_top/10_release_signoff.rst, a ``make signoff`` from a clean clone of
+``fea7dc8`` with every test and proof above, gave:
+
+.. code-block:: text
+
+   gpf_bank  96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+             95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+             survivors gpf_sram_256x128.sv:23, gpf_bank_lines.sv:178
+   gpf_top   100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+             85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+             survivors gpf_bist_top.sv:207, gpf_host_port.sv:185, gpf_staging.sv:335
+
+Each survivor is one of the proofs above. The same run passed gatesim with 22 of 22 items at
+each level, so the close order case and the root gate check ran on the synthesized and routed
+netlists too, and the macros check built every SRAM model with both packages.
+
 Not checked
 -----------
 
-- The full sign-off did not run. The macros check builds each SRAM model on its own, which
-  now includes the package, and was not run.
-- The four-state simulator ran the reset check on RTL with the new models, but neither the
-  bench's mbist run nor the mbist checks on the netlists, and the unit benches were not
-  rebuilt. The mbist checks read the first report of each macro, which is still the clean run.
-- The top's mutant check and the coverage check were not run with the root gate check.
+- The project's mbist checks on the netlists, which the release run passed with the new models,
+  read the first report of each macro, which is the clean run. The fault runs are judged by the
+  testbench alone.
 - The four-state simulator ran the workload and mbist runs on RTL with the root gate check, and
   both passed, with 373 and 1,117 quiet cycles checked. Its mbist run loads the start level at
   edge 13,357 against 13,969 in Verilator, so it reaches fewer quiet cycles. Its mbist run on
@@ -391,12 +407,9 @@ Not checked
   ``gpf_mbist.sv``, not proved. It takes tck edges on core edges, which stands for a
   synchronizer that samples just before or just after a core edge, and it starts every flop
   without a reset at 0, as the other proofs do.
-- The close order case ran on RTL only. The gate-level runs were not repeated with it, and
-  the partition's mutant check was not run again, since its RTL did not change.
 - The environment of ``bank_data_reads`` was read from the interface note and from
   ``gpf_bist_top``, which holds the host ports from an accepted start until every bank
   reports done, and is not proved at the top. ``run.sh bank_data_reads_cover`` reaches a
   functional read at step 11 and a returned second beat at step 17, so the environment leaves
   traffic possible. The join of the two parts rests on the fanout query, not on a proof of a
   pair of banks.
-- The mutant check was not rerun after the data SRAM proof.
