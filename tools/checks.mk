@@ -177,3 +177,15 @@ check-ir-flat:
 
 check-faults-ir-flat:
 	$(call ir_flat,$(IR_FLAT_CASES)/one_bump.toml,$(FAULTS_WORK)/ir_flat,--expect-fail)
+
+# REGISTER FATES
+# The synthesis step's record check must pass a good record and fail one with a joined
+# register or a line it cannot read.
+FATE_CASES := tests/cases/checks/register_fates
+
+.PHONY: check-faults-synth
+check-faults-synth:
+	$(call check_run,python3 tools/register_fates.py $(FATE_CASES)/good.tsv $(FATE_CASES)/good_stored.tsv,$(FAULTS_WORK)/fates_good.log)
+	$(call check_run,python3 tools/register_fates.py $(FATE_CASES)/merged.tsv $(FATE_CASES)/good_stored.tsv,$(FAULTS_WORK)/fates_merged.log,--expect-fail)
+	! python3 tools/register_fates.py $(FATE_CASES)/unread.tsv $(FATE_CASES)/good_stored.tsv > $(FAULTS_WORK)/fates_unread.log 2>&1
+	grep 'unread line' $(FAULTS_WORK)/fates_unread.log

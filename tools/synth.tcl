@@ -1,7 +1,7 @@
 # WORDS
 # extra_libs are read after the macros (a partition's view), allow takes cells off the list
-# of barred cells.
-array set option {blackbox {} include {} extra_libs {} allow {} threads 1}
+# of barred cells, and keep_polarity names the registers that store the RTL's own value.
+array set option {blackbox {} include {} extra_libs {} allow {} keep_polarity {} threads 1}
 array set option $argv
 foreach key {top files sdc out libdir lefdir vt macros} {
   if {![info exists option($key)]} { error "synth.tcl: no value for $key" }
@@ -51,11 +51,13 @@ foreach folder $option(include) {
 read_rtl -top $option(top) $option(files)
 
 # REGISTERS AND CLOCK GATES
-# Registers keep their names and polarity, so that the sign-off's RTL check and the
-# equivalence checker pair them one to one.
-set_design_rules -same_polarity
-set_register_policy keep
-set_keep_registers
+# A register may store the complement of its RTL value, so that its QN pin gives the true
+# value and the inversion joins the logic ahead of its D pin. The kit's flops have QN only,
+# and a register that stores its own value needs an inverter for each reader of the true
+# value. Under this policy the synthesis also joins equal registers. Every register that
+# keep_polarity names is held with set_dont_touch, which keeps it apart and stores its own
+# value: the synchronizer stages, and each register that would otherwise be joined.
+set_register_policy free
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 link_design $option(top)
@@ -63,10 +65,22 @@ set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
   set_dont_touch $gates
 }
+set held {}
+foreach pattern $option(keep_polarity) {
+  set matched [get_cells -hierarchical -filter "ref_name == register" $pattern]
+  if {![llength $matched]} {
+    error "synth.tcl: keep_polarity $pattern matches no register"
+  }
+  lappend held {*}$matched
+}
+if {[llength $held]} {
+  set_dont_touch $held
+}
+puts "Registers that keep their polarity: [llength $held]"
 
 # CONSTRAINTS AND BUILD
 read_sdc -read_dir /opt/signoff $option(sdc)
-synthesize -stages $option(out)/stages
+synthesize -effort high -stages $option(out)/stages
 
 # RESULTS
 write_netlist $option(out)/$option(top).v
@@ -75,3 +89,4 @@ report_cell_usage > $option(out)/cells.txt
 report_estimate -path_count 4 > $option(out)/estimate.txt
 report_checks -path_count 20 > $option(out)/paths.txt
 write_register_record $option(out)/registers.tsv
+write_register_record -stored $option(out)/stored.tsv

@@ -14,14 +14,17 @@ ASAP7_DIR     ?= $(FLOW_HOME)/platforms/asap7
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # SYNTHESIS
-# $(call synthesize,TOP,FILES,SDC,OUT,VT,MACROS,BLACKBOXES,EXTRA_LIBS,ALLOWED_CELLS)
+# The register record names each register's fate. A register that synthesis joined with
+# another ends the step, since the sign-off's RTL check and the scan chains need every one.
+# $(call synthesize,TOP,FILES,SDC,OUT,VT,MACROS,BLACKBOXES,EXTRA_LIBS,ALLOWED_CELLS,KEEP_POLARITY)
 define synthesize
 	mkdir -p $(4)
 	$(SYNTH_EXE) tools/synth.tcl top $(1) files '$(2)' sdc $(3) out $(4) \
 	  libdir $(ASAP7_DIR)/lib/NLDM lefdir $(ASAP7_DIR)/lef vt '$(5)' macros '$(6)' \
-	  blackbox '$(7)' extra_libs '$(8)' allow '$(9)' threads $(SYNTH_THREADS) \
+	  blackbox '$(7)' extra_libs '$(8)' allow '$(9)' keep_polarity '$(10)' threads $(SYNTH_THREADS) \
 	  > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001' $(4)/synth.log
+	grep -E 'FLOW-040|PROOF-001|keep their polarity' $(4)/synth.log
+	python3 tools/register_fates.py $(4)/registers.tsv $(4)/stored.tsv
 endef
 
 # PLACE AND ROUTE
