@@ -85,7 +85,7 @@ CI_TARGETS_function  := signoff-function-gpf_top
 CI_THREADS_function  := SIGNOFF_THREADS=8
 
 CI_TARGETS_bank      := bank-ci floorplan-check-bank check-slvt-bank check-gating-bank check-scan-bank check-reset-bank \
-  check-faults-static check-faults-sim
+  check-faults-static check-faults-sim check-faults-synth
 CI_THREADS_bank      := SYNTH_THREADS=3 FLOW_THREADS=3 CHECK_SIM_THREADS=3
 
 CI_TARGETS_rtl       := lint unit check-reset-rtl check-reset-bank-rtl signoff-function-gpf_bank top-early-synth

@@ -111,3 +111,19 @@ $(POWER_WORK)/%_report.log: $(POWER_WORK)/%.saif
 	LIBS='$(POWER_LIBS)' NETLISTS='$(BANK_CHECK_NETLIST) $(TOP_CHECK_NETLIST)' TOP=gpf_top \
 	  CLOCKS='core_clk 1.176 reg_clk 10 tck 40' ACTIVITY=$(POWER_WORK)/$*_activity.tcl SPEF='$(POWER_SPEF)' \
 	  $(TIMER_EXE) -no_init -exit checks/power.tcl > $@ 2>&1 || { tail -5 $@; exit 1; }
+
+# CELLS, REGISTERS AND INVERTERS
+# Counts of each level's netlist at synthesis, after placement and when routed, with the
+# inverters by what drives them (runs/sizing.rst). A report, not a check.
+SIZING_WORK := $(CHECKS_WORK)/sizing
+sizing_keep  = $(foreach pattern,$(1),--keep '$(pattern)')
+
+.PHONY: report-inverters
+report-inverters:
+	mkdir -p $(SIZING_WORK)
+	set -e; for stage in synth/gpf_bank.v flow/results/asap7/gpf_bank/base/3_place.def flow/results/asap7/gpf_bank/base/6_final.v; do \
+	  echo "== gpf_bank $$stage"; python3 checks/inverters.py $(BUILD)/gpf_bank/$$stage $(call sizing_keep,$(BANK_KEEP_POLARITY)); \
+	done | tee $(SIZING_WORK)/gpf_bank.txt
+	set -e; for stage in synth/gpf_top.v flow/results/asap7/gpf_top/base/3_place.def flow/results/asap7/gpf_top/base/6_final.v; do \
+	  echo "== gpf_top $$stage"; python3 checks/inverters.py $(BUILD)/gpf_top/$$stage $(call sizing_keep,$(TOP_KEEP_POLARITY)) --lef $(BANK_CHECK_LEF); \
+	done | tee $(SIZING_WORK)/gpf_top.txt

@@ -326,3 +326,84 @@ edge by edge through the RTL.
      - The specification says which steps reach the latest close.
      - ``+test=barriers``
 
+
+Review of the release 1.1 outline
+---------------------------------
+
+Release 1.1 lets synthesis store a register's complement and derives the
+partition outline again at 52% from the smaller cell area, and the top's die
+from it. One reviewer who had no part in the change read the requirements, the
+specification's floorplan, power, test and synthesis sections, the change and
+the floorplan scripts, and recomputed the core area and grid rounding, the 3:2
+ratio, the SRAM fit, the pin regions, the top's die, the spine fill, the
+channels, the bump grid and the scan balance. Those figures held. The findings
+below were worked through and fixed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The Spine section still put the barrier log under one staging SRAM, for
+       an 89.34 um spine with the host pins at 85% of their places, while the
+       floorplan script stacks the two staging SRAMs (94.23 um, 81%). The
+       reviewer also found room for the pair side by side east of the pin
+       bunches (74.92 um against 66.5 um).
+     - medium
+     - The Spine section now gives the stack and its reason: with their pin
+       channels the two SRAMs need 85.5 um side by side, against about 74 um.
+     - run gpf_top/02_stacked_staging, whose floorplan stopped on the pair
+       side by side
+   * - O2
+     - The sign-off's RTL check lists every register as moved, so the points of
+       registers that keep their own value also rest on random runs.
+     - medium
+     - Tried: a list of the 2,145 complemented register words alone. The check
+       then failed 3,286 of 3,395 paired registers, whose next states read the
+       complemented ones, so the list stays whole. The equivalence job proves
+       every netlist with the polarity free, and the mutants are judged by the
+       testbench as before.
+     - run gpf_bank/11_complement_registers
+   * - O3
+     - The specification and the floorplan targets said 763 pins where the
+       partition has 761 signal pins, so the pin bunch is 75.6 um (50.2% of the
+       edge), and the pin script's comment that the pins fit in the east half
+       no longer holds.
+     - low
+     - Figures and comments corrected. The 763 that the floorplan check prints
+       count the two supply pins too.
+     - ``make floorplan-check-bank``, pin span target
+   * - O4
+     - The specification said the tag and byte enable block loses 1.8 um of
+       width, while the SRAM pair stays at 0.42 of the core width, so the east
+       region loses 1.03 um and the west 0.75 um.
+     - low
+     - Sentence corrected.
+     - partition global route in CI, routed partition with no router
+       violation (run gpf_bank/11_complement_registers)
+   * - O5
+     - The rule that partition pins and lockup latches carry the RTL value
+       contradicts the scan path, where each flop's QN goes to the next scan
+       input as it is.
+     - low
+     - The rule is stated for functional mode, with the scan path as the
+       exception.
+     - ``make check-scan-bank`` and ``make check-scan-top``, which trace the
+       parity of every chain
+   * - O6
+     - The logic column's comment counted 44 um of rows at 55%, but the SRAMs'
+       2 um halos leave 40 um, so 2,000 um² needs about 60%. This predates
+       the change.
+     - low
+     - Comment corrected.
+     - partition placement with no router violation
+
+The reviewer also asked whether mirrored partitions still land their M5 pins
+on the top's tracks once the top's core width changed. The top's macro script
+moves each partition onto its tracks when it places it, and the routed top had
+no router violation.

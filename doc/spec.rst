@@ -675,22 +675,26 @@ enable SRAMs sit along the spine-facing edge, next to the lookup stage.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The first estimate gave the outline before any RTL existed. The first
-synthesis of the bank at D = 8 (31,314 cells, 7,367 of them flops) replaced its
-cell area, and the outline now follows from it.
+The partition's core holds its cells, taps and macros at 52% utilization, as
+a 3:2 rectangle. A 3:2 core of A um² is √(A / 1.5) high and 1.5 times that
+wide. The first estimate gave the outline before any RTL existed, the first
+synthesis replaced it, and release 1.1 derives it again from the cell area of
+the netlist whose registers may store their complement (see Synthesis).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 10 15 15
+   :widths: 34 18 8 13 13 14
 
    * - item
      - size (um)
      - count
      - estimate (um²)
-     - synthesis (um²)
+     - release 1.0 (um²)
+     - release 1.1 (um²)
    * - data SRAM, 256x128
      - 16.72 x 84.0
      - 2
+     - 2,808.96
      - 2,808.96
      - 2,808.96
    * - tag SRAM, 32x46
@@ -698,9 +702,11 @@ cell area, and the outline now follows from it.
      - 4
      - 272.38
      - 272.38
+     - 272.38
    * - byte enable SRAM, 128x64
      - 16.72 x 21.6
      - 1
+     - 361.15
      - 361.15
      - 361.15
    * - standard cells
@@ -708,25 +714,42 @@ cell area, and the outline now follows from it.
      -
      - 3,200
      - 4,317
+     - 4,123
    * - tap cells
      -
      -
      -
+     - 76
      - 76
    * - core at 52% utilization
      -
      -
      - 12,774
      - 15,068
+     - 14,695
 
-The estimate took 24,000 cells at a mean of 0.133 um². A 3:2 core of A um² is
-√(A / 1.5) high and 1.5 times that wide, so the estimate gave 138.4 x 92.3 um
-and the synthesis gives 150.3 x 100.2 um. On the row and site grid the core is
-150.12 x 100.44 um (15,078 um²), inside a partition of 152.28 x 101.52 um that
-leaves 1.08 um at the sides and 0.54 um at the top and bottom. The data SRAMs
-(84.0 um) leave 16.4 um of the core height for their halos and the rows above
-and below them. At D = 4 the cells take 4,256 um², which is 51.6% in the same
-outline. Scan flops add about 540 um² of cells after the swap.
+The estimate took 24,000 cells at a mean of 0.133 um² and gave 138.4 x 92.3 um.
+Release 1.0 took the first synthesis at D = 8 (31,314 cells) and gave a core of
+150.12 x 100.44 um on the grid. Release 1.1 takes 4,123 um² of cells, the LEF
+area of the synthesized netlist at D = 4, against 4,343 um² for the same RTL
+in release 1.0. The core of 14,695 um² is then 99.0 um high and 148.5 um wide.
+On the row and site grid the core is 148.338 x 99.09 um (2,747 sites by 367
+rows, 14,699 um², ratio 1.497), inside a partition of 150.498 x 100.17 um that
+leaves 1.08 um at the sides and 0.54 um at the top and bottom.
+
+The data SRAMs (84.0 um) leave 15.1 um of the core height for their halos and
+the rows above and below them. The logic column between them stays 44 um.
+Because the SRAM pair is centred at 0.42 of the core width, the region east of
+it, which holds the tag and byte enable block, loses 1.03 um of width and the
+west region 0.75 um. The scan
+flops, the placement's buffers and repair take the cells from 4,123 um² at
+synthesis to 4,870 um² after placement and 5,266 um² when routed, where cells
+and macros fill 60% of the core (run gpf_bank/11_complement_registers).
+
+The partition's pins fill the east end of its spine-facing edge, 761 pins at
+0.098 um from 1 um inside the corner, which is 75.6 um, or 50.2% of the edge
+(49.6% in release 1.0), so the bunch now starts 0.33 um west of the edge's
+midpoint.
 
 Spine
 ~~~~~
@@ -749,12 +772,14 @@ The spine's height is set by its wires, not by its cells.
   wire corridor.
 
 We take 88 um, which is the pin need plus 12 um for the M6 power straps and the
-corners of the pin edge, unless the macros need more. At the east end the
-barrier log (42.0 um) stands under the even staging SRAM (46.8 um), because
-there is no room to set all three side by side east of the partitions' pin
-bundles, and with two cell rows that stack needs 89.34 um. The spine is
-therefore 89.34 um, rounded to the row grid, and the pins fill 85% of their
-places.
+corners of the pin edge, unless the macros need more. East of the partitions'
+pin bunches the spine keeps about 74 um of width, where the two staging SRAMs
+side by side need 5 + 33.25 + 14 + 33.25 = 85.5 um with their pin channels
+(run gpf_top/02_stacked_staging). The two staging SRAMs therefore stand one
+above the other, the even one on the north edge and the odd one on the south
+edge, with the barrier log east of them. With two cell rows that stack needs
+2 x 46.8 + 0.54 = 94.14 um, so the spine is 94.23 um on the row grid and the
+host pins fill 81% of their places.
 
 Channels and die
 ~~~~~~~~~~~~~~~~
@@ -771,24 +796,41 @@ With a margin of 1.08 um all round, the die was first estimated at
 93,290 um², where the plan gave 286.8 x 272.6 um. The top's cells and three
 SRAMs (11,541 um² at the first synthesis) take 41% of the spine's 28,300 um².
 
-At RTL freeze the floorplan script (flow/gpf_top/floorplan.tcl) rounds the core
-to whole sites and rows and keeps at least 88 um of spine, and the outline is
+The floorplan script (flow/gpf_top/floorplan.tcl) reads the partition's
+outline from its abstract, rounds the core to whole sites and rows, and keeps a
+10 um channel and at least 88 um of spine. The spine is 94.23 um in both
+releases, because the two staging SRAMs stacked at its east end need 2 x 46.8
+um and two rows, so only the partitions' rows and columns shrink the die. In
+release 1.1 the top's cells and three SRAMs (11,033 um² at synthesis) take
+37.6% of the spine's 29,309 um², as 11,146 um² took of 29,645 um² in release
+1.0. The
+channel and the south-edge signals are as above.
 
-.. list-table:: Outline at RTL freeze
+.. list-table:: Outline by release
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 20 40 40
 
    * - level
-     - die
-     - core
-   * - ``gpf_bank``
+     - release 1.0 (RTL freeze)
+     - release 1.1
+   * - ``gpf_bank`` die
      - 152.28 x 101.52 um, 15,459 um²
-     - 150.12 x 100.44 um, 59.1% used when routed (52% at the floorplan)
-   * - ``gpf_top``
+     - 150.498 x 100.17 um, 15,075 um²
+   * - ``gpf_bank`` core
+     - 150.12 x 100.44 um, 59.1% used when routed
+     - 148.338 x 99.09 um, 60% used when routed
+   * - ``gpf_top`` die
      - 316.764 x 299.430 um, 94,849 um²
-     - 314.604 x 297.270 um, channel 10.04 um, spine 94.23 um
+     - 313.200 x 296.730 um, 92,936 um²
+   * - ``gpf_top`` core
+     - 314.604 x 297.270 um, channel 10.044 um, spine 94.23 um
+     - 311.040 x 294.570 um, channel 10.044 um, spine 94.23 um
 
-The outline is not yet among the specification's locked limits.
+The bump grid stays at a 50 um pitch over the whole die, 6 x 6 bumps in both
+releases, and the pin sides are unchanged.
+
+The specification's limits cap the die at 94,850 um² for the top and 15,460 um²
+for the partition.
 
 Partitions route on M1 to M6. The top routes signals up to M7, which passes over
 the partitions, and M8 and M9 carry power only.
@@ -911,10 +953,88 @@ The engine comes to about 170,000 cells at D = 8, and D moves little of it,
 because E doubles when D halves and the flag counters per context and epoch
 keep their size. We set D = 4, the smallest accepted value, which comes
 nearest the planned total. The top exceeds its share mostly through the
-staging metadata (9,318 registers) and the inverter that each kept register
-brings, and each bank through its four input line slots (2,892 registers), the
-line state (2,062) and the flag counters (1,104). No function was cut to reach
-a size.
+staging metadata (9,318 registers), and each bank through its four input line
+slots (2,892 registers), the line state (2,062) and the flag counters (1,104).
+Until release 1.0 every register also stored its RTL value and drove an
+inverter for its readers (see Synthesis). No function was cut to reach a size.
+
+Synthesis
+---------
+
+The kit's flops, DFFHQN and its scan twin SDFH, have an inverted output only.
+Release 1.0 kept the RTL value in every register, so each register whose
+readers take the true value drove an inverter, and every path from a register
+carried one more gate. From release 1.1 synthesis may store the complement of
+a register's value. Its QN pin then gives the true value, and the inversion
+moves into the logic ahead of its D pin (an AOI32 in place of an AO32, say).
+Synthesis picks the polarity register by register.
+
+These registers keep the RTL value:
+
+* the stages of every synchronizer (``gpf_sync`` and ``gpf_reset_sync``),
+  because the crossing check takes a synchronizer as a chain of plain flops
+  with nothing between the stages;
+* the registers that synthesis would otherwise join with an equal register:
+  the per-partition copies of the core reset and of the BIST start, which stand
+  at each partition's pins, the top's macro done flags, each BIST engine's read
+  flag, the barrier log's record and index registers, the staging buffer's read
+  parity and the bank's crossbar credit;
+* the upper bits of the completion domain, which are 0 from the reset on at
+  four domains, so that no top output becomes a constant.
+
+Every register of the RTL stays a register of its own, and the synthesis step
+fails if one is joined with another. In functional mode, partition pins, top
+ports, macro pins and clock gate enables always carry the RTL value. It comes
+straight from the QN pin of a register that stores the complement, or through
+an inverter where the register's other readers need its own value. The scan
+path is the exception: the chains and their lockup latches are added after
+synthesis and take each flop's QN as it is, so a chain inverts at every flop
+whatever the stored polarity, and the scan shift check traces the parity along
+each chain.
+
+The equivalence job proves each netlist equal to the RTL with the register
+polarity free. The sign-off's RTL check pairs registers by their stored value
+and cannot follow a complemented register, so its configuration lists every
+register as moved. Its compare points behind complemented registers then rest
+on its random runs.
+
+.. list-table:: Synthesis, release 1.0 against 1.1 (per level)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - ``gpf_bank`` 1.0
+     - ``gpf_bank`` 1.1
+     - ``gpf_top`` 1.0
+     - ``gpf_top`` 1.1
+   * - cells
+     - 30,850
+     - 26,600
+     - 40,770
+     - 38,891
+   * - registers
+     - 7,318
+     - 7,318
+     - 16,614
+     - 16,614
+   * - registers that store the complement
+     - 0
+     - 3,897
+     - 0
+     - 4,490
+   * - INVx1
+     - 7,075
+     - 5,341
+     - 7,273
+     - 5,416
+   * - cell area (um²)
+     - 4,343.2
+     - 4,122.8
+     - 7,331.2
+     - 7,219.1
+
+The placed and routed figures and the inverters that remain, by cause, are
+in runs/sizing.rst.
 
 RTL freeze
 ----------

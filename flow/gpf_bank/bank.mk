@@ -21,8 +21,13 @@ ASAP7_LEFS    = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 # SYNTHESIS
 bank-synth: $(BANK_NETLIST)
 
-$(BANK_NETLIST): $(BANK_FILES) $(BANK_SDC) tools/synth.tcl
-	$(call synthesize,gpf_bank,$(BANK_FILES),$(BANK_SDC),$(BANK_SYNTH),$(BANK_VT),$(BANK_MACROS))
+# Registers may store their complement (tools/synth.tcl). These would otherwise be joined
+# with an equal register, the crossbar credit with the slot allocation and each BIST
+# engine's read flag with its pattern bit, so they keep their own value.
+BANK_KEEP_POLARITY := u_input.xbar_credit* *.expect_issued*
+
+$(BANK_NETLIST): $(BANK_FILES) $(BANK_SDC) tools/synth.tcl tools/register_fates.py flow/gpf_bank/bank.mk
+	$(call synthesize,gpf_bank,$(BANK_FILES),$(BANK_SDC),$(BANK_SYNTH),$(BANK_VT),$(BANK_MACROS),,,,$(BANK_KEEP_POLARITY))
 
 # PLACEMENT
 bank-global: $(BANK_NETLIST)
@@ -36,7 +41,7 @@ bank-place: $(BANK_NETLIST)
 # CLOCK TREE, ROUTING AND GDS
 # The flow does not follow its hooks, so a stage's database goes when one of its hooks is
 # newer, and that stage and the ones after it run again.
-BANK_HOOKS = 2_1_floorplan.odb:scan_swap.tcl 2_2_floorplan_macro.odb:macros.tcl \
+BANK_HOOKS = 2_1_floorplan.odb:scan_swap.tcl,config.mk 2_2_floorplan_macro.odb:macros.tcl \
   2_4_floorplan_pdn.odb:pdn.tcl 3_1_place_gp_skip_io.odb:scan_stitch.tcl 3_2_place_iop.odb:pins.tcl \
   3_3_place_gp.odb:write_global.tcl 3_5_place_dp.odb:write_placed.tcl \
   4_1_cts.odb:cts_pre.tcl,cts_post.tcl,scan_restitch.tcl 5_1_grt.odb:grt_pre.tcl

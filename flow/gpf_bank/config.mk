@@ -27,12 +27,12 @@ export ADDITIONAL_LEFS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(ma
 export ADDITIONAL_LIBS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # FLOORPLAN
-# The first synthesis gave 4,317 um2 of cells, the seven SRAMs take 3,442.5 um2 and the taps
-# about 76 um2. At 52% that is 15,068 um2 of core, so a 3:2 core of about 150 x 100 um.
-# The die is 152.28 x 101.52 um (2,820 sites by 376 rows). The core keeps 1.08 um at the
-# sides and 0.54 um (two rows) at the north and south edges: 150.12 x 100.44 um, 15,078 um2.
-export DIE_AREA  = 0 0 152.28 101.52
-export CORE_AREA = 1.08 0.54 151.20 100.98
+# Synthesis gives 4,123 um2 of cells, the seven SRAMs take 3,442.5 um2 and the taps about
+# 76 um2. At 52% that is 14,695 um2 of core, so a 3:2 core of about 148.5 x 99.0 um. On the
+# site and row grid the core is 148.338 x 99.09 um (2,747 sites by 367 rows), and the die
+# keeps 1.08 um at the sides and 0.54 um (two rows) at the north and south edges.
+export DIE_AREA  = 0 0 150.498 100.17
+export CORE_AREA = 1.08 0.54 149.418 99.63
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
@@ -61,8 +61,10 @@ export SKIP_REPORT_METRICS           = 1
 # bounded at 25 ps because sign-off holds the port registers to 30 ps of the mean arrival.
 # Repair waits for the hook after the tree, which reads the constraints again with the port
 # budgets counted from the mean arrival. Flat timing at the top reads hold inside the
-# partition 4 to 6 ps worse, and sign-off read hold 3 to 6 ps worse than the flow, so the
-# flow keeps 16 ps.
+# partition 4 to 6 ps worse than the partition's own run, so the flow keeps 16 ps. With
+# registers that store their complement, sign-off reads the crossbar inputs' hold at +6.0
+# ps at FF. A margin of 24 ps raised that, but its hold buffers took the routed bank from
+# 33,194 to 36,423 cells (run 11).
 export PRE_CTS_TCL            = $(BANK_FLOW_DIR)/cts_pre.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -36,8 +36,9 @@ proc height_of {master} {
 set data [macros_of fakeram_256x128]
 set data_width [width_of fakeram_256x128]
 set data_height [height_of fakeram_256x128]
-# The column is 44 um wide: 84 um of it at 55% holds about 2,000 um2 of cells, which is the
-# line state (2,062 flops), the pick and the SRAMs' write and read paths.
+# The column is 44 um wide, of which the SRAMs' 2 um halos leave 40 um of rows: 84 um of
+# it at 60% holds about 2,000 um2 of cells, which is the line state (2,062 flops), the pick
+# and the SRAMs' write and read paths.
 set logic_column 44.0
 set middle [expr {$core_west + 0.42 * ($core_east - $core_west)}]
 # M4 tracks run every 0.048 um, and the kit's pins sit on them only from a multiple of that.

@@ -21,8 +21,8 @@ set beats_out [port_names ret_* $control]
 # PIN REGIONS
 # All pins are on M5 only. Mirrored copies of the bank must land on the top's track grid, and
 # pins on two layers with different pitches can't both do so. Pins keep one free track
-# between them (0.096 um), and the regions give each pin 0.098 um, so the 761 pins fit into
-# the east half of the edge.
+# between them (0.096 um), and the regions give each pin 0.098 um, so the 761 pins take the
+# east 75.6 um of the edge, about half of it.
 set pitch 0.098
 set corner_gap 1.0
 set die [[ord::get_db_block] getDieArea]

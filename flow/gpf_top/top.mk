@@ -29,8 +29,20 @@ TOP_TAP_CELLS = DFFASRHQNx1_ASAP7_75t_R DFFLQNx1_ASAP7_75t_R
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_FILES) $(TOP_SDC) tools/synth.tcl
-	$(call synthesize,gpf_top,$(TOP_FILES),$(TOP_SDC),$(TOP_SYNTH),$(TOP_VT),$(TOP_MACROS),gpf_bank,$(TOP_BANK_LIB),$(TOP_TAP_CELLS))
+# Registers may store their complement (tools/synth.tcl), but the stages of every
+# synchronizer keep their own value, since the crossing check traces a chain of plain flops.
+# So do the registers that would otherwise be joined with an equal one: the per-partition
+# copies of the core reset and the BIST start, which stand at each partition's pins, the
+# macro done flags, each BIST engine's read flag, the barrier log's record and index
+# registers, and the staging buffer's read parity. The completion domain's upper bits are
+# 0 from the reset on at four domains, and they stay registers so that no output of the
+# top is a constant.
+TOP_KEEP_POLARITY := *.stage1* *.stage2* bank_rst_n* core_rst$$* bank_bist_start_q* u_bist_top.macro_done* \
+  *.expect_issued* *.barrier_record_q* *.completion_record_q* *.barrier_index_q* *.completion_index_q* \
+  u_drain_path.u_staging.read_parity* *.host_cmp_domain*
+
+$(TOP_NETLIST): $(TOP_FILES) $(TOP_SDC) tools/synth.tcl tools/register_fates.py flow/gpf_top/top.mk
+	$(call synthesize,gpf_top,$(TOP_FILES),$(TOP_SDC),$(TOP_SYNTH),$(TOP_VT),$(TOP_MACROS),gpf_bank,$(TOP_BANK_LIB),$(TOP_TAP_CELLS),$(TOP_KEEP_POLARITY))
 
 # STAGES AND THEIR INPUTS
 # The flow follows its databases, not its hooks or the partition's views, so a stage's
