@@ -11,18 +11,18 @@ gpf_bank,bench_release_epochs,12
 gpf_bank,bench_release_unmeasured_epochs,4
 gpf_bank,bench_workload_drain_lines_per_cycle,0.5
 gpf_bank,bench_workload_host_lines_per_cycle,0.5
-gpf_bank,cell_area_um2,5361.72
-gpf_bank,core_area_um2,15078.1
-gpf_bank,die_area_um2,15459.5
+gpf_bank,cell_area_um2,5265.52
+gpf_bank,core_area_um2,14698.8
+gpf_bank,die_area_um2,15075.4
 gpf_bank,excepted_endpoints,0
 gpf_bank,exceptions,4
-gpf_bank,hold_slack_ns,0.014694
+gpf_bank,hold_slack_ns,0.00596
 gpf_bank,period_ns,1.176
-gpf_bank,power_mw,35.4035
-gpf_bank,setup_slack_ns,0.083174
-gpf_bank,synth_cells,30850
+gpf_bank,power_mw,35.5284
+gpf_bank,setup_slack_ns,0.089273
+gpf_bank,synth_cells,26600
 gpf_bank,timed_endpoints,46794
-gpf_bank,wire_length_um,285142
+gpf_bank,wire_length_um,284390
 gpf_top,bench_host_line_cycles,2
 gpf_top,bench_idle_end_ns,3117
 gpf_top,bench_idle_start_ns,2816
