@@ -35,16 +35,16 @@ gpf_top,bench_release_epochs,12
 gpf_top,bench_release_unmeasured_epochs,4
 gpf_top,bench_workload_drain_lines_per_cycle,0.5
 gpf_top,bench_workload_host_lines_per_cycle,0.5
-gpf_top,cell_area_um2,10432.8
-gpf_top,core_area_um2,28965.6
-gpf_top,die_area_um2,94848.6
-gpf_top,excepted_endpoints,1746
+gpf_top,cell_area_um2,10624.1
+gpf_top,core_area_um2,28637.5
+gpf_top,die_area_um2,92935.8
+gpf_top,excepted_endpoints,1748
 gpf_top,exceptions,22
-gpf_top,hold_slack_ns,0.001709
+gpf_top,hold_slack_ns,0.003373
 gpf_top,max_delays_ns,51.176
 gpf_top,period_ns,1.176
-gpf_top,power_mw,180.594
-gpf_top,setup_slack_ns,0.060748
-gpf_top,synth_cells,40770
+gpf_top,power_mw,181.531
+gpf_top,setup_slack_ns,0.071725
+gpf_top,synth_cells,38891
 gpf_top,timed_endpoints,107607
-gpf_top,wire_length_um,912081
+gpf_top,wire_length_um,944534
