@@ -65,6 +65,22 @@ foreach scene {slow fast} {
     }
   }
 }
+
+# HOLD AT THE HOST AND MEDIA INPUTS
+# Their budgets allow 0 ps of hold too. With registers that store their complement the host
+# data inputs came out at +6.6 ps at FF here, +3.4 ps in the sign-off and -5.1 ps in flat
+# timing of both levels (run 11 of the top). Every register data pin behind these inputs
+# with less than 15 ps of hold slack at FF gets a hold cell as well, unless its setup slack
+# at SS is under 60 ps, which a hold cell of about 25 ps at SS could use up.
+foreach path [find_timing_paths -path_delay min -from [get_ports {host_* media_*}] -scenes fast \
+                -group_path_count 5000 -endpoint_path_count 1 -slack_max 25] {
+  set pin [get_full_name [get_property $path endpoint]]
+  if {![string match */D $pin] || $pin in $hold_pins} continue
+  set setup [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $pin] -scenes slow] 0] slack]
+  if {$setup ne "" && $setup < 60} continue
+  lappend hold_pins $pin
+}
+
 foreach pin $hold_pins {
   insert_buffer -load_pins [get_pins $pin] -buffer_cell HB1xp67_ASAP7_75t_R -buffer_name eco_hold \
     -net_name eco_hold_net
