@@ -9,12 +9,19 @@ and the scan controls on the south edge. The protocols at the pins are given
 in the engine interface note. These notes say what the hand-off folder holds
 and what the chip must do with it.
 
-Release 1.0 is commit ``fea7dc8``. Its ``make signoff`` run from a clean
-checkout (runs/gpf_top/10_release_signoff.rst) gave SIGNOFF PASS for the
+Release 1.1 is commit ``df6ac6f``. Its ``make signoff`` run from a clean
+checkout (runs/gpf_top/12_release_1_1.rst) gave SIGNOFF PASS for the
 partition and SIGNOFF OPEN for the top, whose two open rows are faults of the
 sign-off command with stand-ins of our own (see Known misses). The top is
 therefore not signed off, and its views should be taken as preliminary. Figures
-below come from that run unless a check is named.
+below come from that run unless a check is named. Release 1.0 was commit
+``fea7dc8``, and ``make signoff`` on a checkout of it still rebuilds it.
+
+Release 1.1 keeps the RTL of release 1.0 and changes synthesis and the
+outline. Synthesis may now store a register's complement, so that a flop's QN
+gives the value its readers take, while the partitions' scan chains still
+invert at every flop. Note that a register in the delivered netlists can
+therefore hold the inverse of its RTL value.
 
 Hand-off folder
 ---------------
@@ -103,14 +110,14 @@ SDC there.
 
 The fanout and skew reports are empty, because neither Liberty nor the SDC
 sets those limits. The top's pulse width report is empty too, and the pulse
-width items in its ``report.json`` stand in (0.440 ns of slack at SS).
+width items in its ``report.json`` stand in (0.432 ns of slack at SS).
 
 Power and bumps
 ---------------
 
 The block has one supply pair, VDD and VSS, at 0.7 V typical (0.63 V at SS and
 0.77 V at FF). Bumps are on a 50 um pitch over the whole block in a
-checkerboard. At the outline of 316.764 x 299.430 um there are 36 bumps, six
+checkerboard. At the outline of 313.200 x 296.730 um there are 36 bumps, six
 columns and six rows from (25, 25) um at the die's lower left corner, and a
 bump is VDD where its column and row numbers add up to an even number. The
 block's M9 straps are 2 um wide and come in pairs every 6.25 um, VSS 3 um west
@@ -133,16 +140,16 @@ the specification's typical SRAM powers, so they are estimates.
      - VSS
      - limit
    * - partition, sign-off (release run)
-     - 0.422%
-     - 0.766%
+     - 0.429%
+     - 0.799%
      - 0.8%
    * - top's own nodes (``make check-ir-top``)
-     - 0.891%
-     - 0.894%
+     - 0.928%
+     - 0.925%
      - 1.6%
    * - both levels flat, at 1.25 x (``make check-ir-flat``)
-     - 2.566%
-     - 2.249%
+     - 2.658%
+     - 2.195%
      - 3%
 
 Pins
@@ -164,24 +171,24 @@ the die's lower left corner.
    * - ``host_*``
      - west
      - 1,392
-     - M4 796, M6 596
-     - y 109.07 to 190.28
+     - M4 794, M6 598
+     - y 107.72 to 188.94
      - each host takes a quarter of the span, host 0 to the north
    * - ``media_*``
      - east
      - 352
-     - M4 201, M6 151
-     - y 106.64 to 145.68
+     - M4 206, M6 146
+     - y 110.70 to 144.30
      - south half of the spine
    * - ``cfg_*``, ``tap_*``, ``tck``, ``trst_n``, ``scan_*``,
        ``test_mode``, ``core_clk``, ``core_rst_n``, ``reg_clk``,
        ``reg_rst_n``
      - south
      - 123
-     - M3 70, M5 53
-     - x 154.38 to 162.37
-     - the channel between ``u_bank2`` and ``u_bank3``. The clocks and
-       ``tap_tdo`` are on M5
+     - M3 71, M5 52
+     - x 152.65 to 160.57
+     - the channel between ``u_bank2`` and ``u_bank3``. ``core_clk`` and
+       ``reg_clk`` are on M5
    * - ``VDD``, ``VSS``
      - top
      - 2
@@ -238,44 +245,45 @@ of the group.
    * - ``core_clk``
      - host ports
      - 1,392
-     - 669.8 (30.7)
-     - 459.0 (23.1)
-     - 340.1 (18.7)
+     - 624.8 (32.6)
+     - 433.0 (23.2)
+     - 325.6 (23.4)
    * - ``core_clk``
      - media port
      - 356
-     - 660.8 (39.9)
-     - 452.9 (24.8)
-     - 335.4 (17.9)
+     - 610.4 (18.1)
+     - 423.2 (15.3)
+     - 317.7 (15.3)
    * - ``core_clk``
      - ``scan_in``
      - 15
-     - 670.9 (18.2)
-     - 457.5 (11.3)
-     - 337.2 (9.7)
+     - 622.7 (28.2)
+     - 429.0 (19.3)
+     - 320.5 (18.6)
    * - ``reg_clk``
      - register port
      - 56
-     - 241.7 (2.4)
-     - 164.8 (3.1)
-     - 120.2 (3.6)
+     - 285.3 (1.5)
+     - 195.6 (2.0)
+     - 143.9 (2.8)
    * - ``tck``
      - TAP
      - 10
-     - 289.6 (1.2)
-     - 198.0 (0.7)
-     - 144.7 (1.2)
+     - 317.1 (1.3)
+     - 217.7 (1.3)
+     - 160.3 (2.8)
 
 The sign-off command's own extraction and timer put the same 1,748 core_clk
-port registers earlier, at a mean of 622.1 ps at SS, 425.7 ps at TT and
-315.0 ps at FF, with the farthest 21.3 ps, 15.1 ps and 13.9 ps from the mean
+port registers earlier, at a mean of 583.6 ps at SS, 402.7 ps at TT and
+301.1 ps at FF, with the farthest 16.8 ps, 13.7 ps and 14.5 ps from the mean
 against its limit of 58.8 ps. Its figures are the judged ones. Scan outputs
 are launched inside the partitions, so they have no port register at the top.
 
 Over every register of both levels (``flat/flat_SS.txt``), core_clk arrives
-from 632.7 to 740.4 ps at SS and from 327.1 to 373.4 ps at FF. The partitions'
-registers spread by 28.0 ps at SS inside 632.7 to 672.5 ps. The latest
-arrival at SS is the barrier log SRAM's clock pin, which is an estimate.
+from 593.0 to 652.0 ps at SS and from 303.0 to 338.3 ps at FF. The partitions'
+registers spread by 39.0 ps at SS inside 593.0 to 634.2 ps. The latest
+arrival at SS is the clock pin of the staging SRAM ``g_sram[0]``, which is an
+estimate.
 
 Resets
 ------
@@ -389,33 +397,33 @@ mbist modes are the same.
      - shift hold, FF
    * - host inputs
      - 71 ps
-     - 7 ps
+     - 21 ps
      - 4.425 ns
-     - 7 ps
+     - 21 ps
    * - host outputs
      - 173 ps
-     - 61 ps
+     - 106 ps
      - 4.527 ns
-     - 61 ps
+     - 106 ps
    * - media inputs
-     - 61 ps
-     - 11 ps
-     - 4.355 ns
-     - 11 ps
+     - 108 ps
+     - 21 ps
+     - 4.402 ns
+     - 21 ps
    * - media outputs
-     - 237 ps
-     - 52 ps
-     - 4.531 ns
-     - 52 ps
+     - 260 ps
+     - 59 ps
+     - 4.554 ns
+     - 59 ps
    * - register port
-     - 4.652 ns
-     - 50 ps
-     - 4.652 ns
-     - 50 ps
+     - 4.605 ns
+     - 36 ps
+     - 4.605 ns
+     - 36 ps
    * - scan
-     - 354 ps
+     - 403 ps
      - not checked
-     - 4.331 ns
+     - 4.149 ns
      - 15 ps
 
 Media controller and register requester
@@ -659,16 +667,16 @@ Known misses
      - stand-in
    * - top's static drop at the sign-off, which lumps each partition's
        current into one node at its centre (a fault of the command)
-     - 2.34% on VDD against 1.6%
-     - the top's own nodes, 0.891% and 0.894% (``make check-ir-top``), and
+     - 1.985% on VDD and 2.132% on VSS against 1.6%
+     - the top's own nodes, 0.928% and 0.925% (``make check-ir-top``), and
        the flat analysis of both levels (``make check-ir-flat``), both
        estimates
    * - the levels' sign-off drops summed at 1.25 times the power
-     - 3.457% on VDD against 3%, from the lumped node. VSS 2.914%
-     - the flat analysis, 2.566% and 2.249%
+     - 3.017% on VDD and 3.664% on VSS against 3%, from the lumped node
+     - the flat analysis, 2.658% and 2.195%
    * - top's DRC, whose deck leaves the SRAMs inside the partitions' GDS
        empty (a fault of the command)
-     - 275 markers of M4.W.3 at the partition grid's via landings on the tag
+     - 220 markers of M4.W.3 at the partition grid's via landings on the tag
        SRAMs' M4 supply pins
      - ``make check-drc-nested`` finds every marker on such a pin, and the
        partition's own run passes
@@ -693,5 +701,5 @@ Known misses
      - none without a test or a proof, above the bars at both levels
      - runs/mutants.rst, whose proofs rest on stated environments
    * - cell count
-     - about 164,000 at synthesis, 45% over the requirements' estimate
+     - about 145,000 at synthesis, 29% over the requirements' estimate
      - runs/sizing.rst

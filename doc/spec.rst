@@ -801,7 +801,7 @@ outline from its abstract, rounds the core to whole sites and rows, and keeps a
 10 um channel and at least 88 um of spine. The spine is 94.23 um in both
 releases, because the two staging SRAMs stacked at its east end need 2 x 46.8
 um and two rows, so only the partitions' rows and columns shrink the die. In
-release 1.1 the top's cells and three SRAMs (11,033 um² at synthesis) take
+release 1.1 the top's cells and three SRAMs (11,034 um² at synthesis) take
 37.6% of the spine's 29,309 um², as 11,146 um² took of 29,645 um² in release
 1.0. The
 channel and the south-edge signals are as above.
@@ -1011,7 +1011,7 @@ on its random runs.
      - 30,850
      - 26,600
      - 40,770
-     - 38,891
+     - 38,903
    * - registers
      - 7,318
      - 7,318
@@ -1021,17 +1021,17 @@ on its random runs.
      - 0
      - 3,897
      - 0
-     - 4,490
+     - 4,565
    * - INVx1
      - 7,075
      - 5,341
      - 7,273
-     - 5,416
+     - 5,438
    * - cell area (um²)
      - 4,343.2
      - 4,122.8
      - 7,331.2
-     - 7,219.1
+     - 7,219.7
 
 The placed and routed figures and the inverters that remain, by cause, are
 in runs/sizing.rst.

@@ -47,9 +47,13 @@ gpf_top/07_full_signoff, dense M8 M9     routed     n/a       n/a      -3.1   24
 gpf_top/07_full_signoff, ECO and fill    routed     +31.3     0        +1.2   243       0     not recorded
 gpf_top/08_sram_clock_buffers, run 08    routed     +31.3     0        +1.2   243       0     not recorded
 gpf_top/08_sram_clock_buffers, run 09    routed     +60.7     0        +1.7   246       0     75,928 (81%)
-gpf_top/09_release_run, trial 1         routed     +39.5     0        +6.0   n/a       0     not recorded
-gpf_top/09_release_run, trial 2         routed     +74.8     0        +7.6   1,254     0     76,432 (82%)
-gpf_top/09_release_run, release         routed     +58.6     0        +6.7   246       0     not recorded
+gpf_top/09_release_run, trial 1          routed     +39.5     0        +6.0   n/a       0     not recorded
+gpf_top/09_release_run, trial 2          routed     +74.8     0        +7.6   1,254     0     76,432 (82%)
+gpf_top/09_release_run, release          routed     +58.6     0        +6.7   246       0     not recorded
 gpf_top/10_release_signoff, bank, run B  routed     +86.0     0        +13.5  0         0     not recorded
 gpf_top/10_release_signoff, top, run B   routed     +58.6     0        +6.7   246       0     not recorded
+gpf_bank/11_complement_registers, first  placement  n/a       n/a      n/a    n/a       n/a   not recorded
+gpf_bank/11_complement_registers, 16 ps  routed     +89.3     0        +6.0   26        0     8,708 (59.8%)
+gpf_bank/11_complement_registers, 24 ps  routed     n/a       n/a      n/a    37        0     9,026 (61%)
+gpf_top/11_recovered_area, first run     routed     +71.7     0        +3.4   122       0     74,702 (82%)
 ======================================== ========== ========= ======== ====== ========= ===== ===================

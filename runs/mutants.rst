@@ -381,6 +381,24 @@ Each survivor is one of the proofs above. The same run passed gatesim with 22 of
 each level, so the close order case and the root gate check ran on the synthesized and routed
 netlists too, and the macros check built every SRAM model with both packages.
 
+Release 1.1
+-----------
+
+Release 1.1 changes synthesis and layout only, so the mutants, tests and proofs are those of
+release 1.0. The mutants check draws its mutants in the RTL and runs the testbench on RTL, so
+the complemented registers do not reach it. Its release run (runs/gpf_top/12_release_1_1.rst)
+gave:
+
+.. code-block:: text
+
+   gpf_bank  96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+             95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+   gpf_top   100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+             85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+The survivors are the same five, each one of the proofs above. The proofs were not run again,
+since neither the RTL nor the testbench changed.
+
 Not checked
 -----------
 

@@ -65,46 +65,47 @@ cells without taps, fill and macros, area from the kit's LEF), release 1.0 on a 
 =================== ========== ========== ========== ========== ========== ==========
 Figure              bank 1.0   bank 1.1   top 1.0    top 1.1    all 1.0    all 1.1
 =================== ========== ========== ========== ========== ========== ==========
-Cells, synthesis    30,850     26,600     40,770     38,891     164,170    145,291
-Cells, placed       33,026     29,186     47,580     45,988     179,684    162,732
-Cells, routed       35,923     33,194     63,467     64,018     207,159    196,794
-INVx1, synthesis    7,075      5,341      7,273      5,416      35,573     26,780
-INVx1, placed       6,983      5,710      3,552      871        31,484     23,711
-INVx1, routed       6,906      5,586      3,654      1,036      31,278     23,380
-Inverters, routed   7,505      6,043      9,015      5,711      39,035     29,883
-Area, synthesis     4,343.2    4,122.8    7,331.2    7,219.1    24,704.0   23,710.3
-Area, routed        5,377.8    5,265.5    10,580.7   10,624.1   32,091.9   31,686.1
+Cells, synthesis    30,850     26,600     40,770     38,903     164,170    145,303
+Cells, placed       33,026     29,186     47,580     46,005     179,684    162,749
+Cells, routed       35,923     33,194     63,467     62,284     207,159    195,060
+INVx1, synthesis    7,075      5,341      7,273      5,438      35,573     26,802
+INVx1, placed       6,983      5,710      3,552      1,036      31,484     23,876
+INVx1, routed       6,906      5,586      3,654      1,198      31,278     23,542
+Inverters, routed   7,505      6,043      9,015      6,316      39,035     30,488
+Area, synthesis     4,343.2    4,122.8    7,331.2    7,219.7    24,704.0   23,710.9
+Area, routed        5,377.8    5,265.5    10,580.7   10,494.8   32,091.9   31,556.8
 =================== ========== ========== ========== ========== ========== ==========
 
 Areas are in um². "All" counts four partitions and the top. The registers are the same in
 both releases (7,318 in each bank, 16,614 at the top, and 17 lockup latches at the top once
-placed), and 20,078 of the 45,886 store the complement. At the top, repair sizes most
-INVx1 up once placed, so the top's INVx1 figure after placement says little, and the count
-of all inverters is the one to compare.
+placed), and 20,153 of the 45,886 store the complement in release 1.1. At the top, repair
+sizes most INVx1 up once placed, so the top's INVx1 figure after placement says little, and
+the count of all inverters is the one to compare. The release 1.1 figures are those of its
+release run (runs/gpf_top/12_release_1_1.rst).
 
-The aim was to remove most of the inverters. At synthesis 8,793 of 35,573 INVx1 went (25%),
-and once routed 9,152 of 39,035 inverters (23%). The engine comes to 196,794 routed cells,
-against the 113,000 planned and 207,159 in release 1.0, and 145,291 at synthesis.
+The aim was to remove most of the inverters. At synthesis 8,771 of 35,573 INVx1 went (25%),
+and once routed 8,547 of 39,035 inverters (22%). The engine comes to 195,060 routed cells,
+against the 113,000 planned and 207,159 in release 1.0, and 145,303 at synthesis.
 
 What remains, by what drives each inverter in the routed netlists:
 
 ================================================= ======== ========
 Inverters, routed, release 1.1                    bank     top
 ================================================= ======== ========
-register, read by its own next-state logic        3,236    1,503
-register, read in both polarities                 441      1,335
-register that keeps its polarity                  1        72
-register, read only through inverters             1        10
-inside logic, driven by a gate                    1,726    2,223
-behind another inverter                           509      515
-behind a macro, a partition or a port             129      53
+register, read by its own next-state logic        3,236    1,025
+register, read in both polarities                 441      1,545
+register that keeps its polarity                  1        102
+register, read only through inverters             1        7
+inside logic, driven by a gate                    1,726    2,910
+behind another inverter                           509      658
+behind a macro, a partition or a port             129      69
 ================================================= ======== ========
 
 Synthesis picks the polarity register by register against all of its readers, and more
 than half of the bank's remaining inverters sit between a register and its own next-state
 logic (the flag counters, the line state and its set order). Whether a
 different choice could remove them was not tried. At the top, the inverters went down by
-3,304 once routed, while the buffers went up by 3,289 (18,414 to 21,703) and the hold
-buffers by 599: registers that now drive the crossbar's and host ports' long wires from
-QN get a buffer where the inverter used to drive them, so the top's routed area is 43 um²
-larger than in release 1.0. The partition's routed cell area fell by 112 um² (2.1%).
+2,699 once routed, while the buffers went up by 1,599 (18,414 to 20,013): registers that now
+drive the crossbar's and host ports' long wires from QN get a buffer where the inverter used
+to drive them. The top's routed cell area fell by 86 um² (0.8%) and the partition's by
+112 um² (2.1%).

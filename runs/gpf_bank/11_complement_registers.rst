@@ -34,8 +34,8 @@ and at its own value, so those registers and every synchronizer stage are named 
 level's ``KEEP_POLARITY`` list. The synthesis step now fails on any register that is not
 kept one to one, which its damaged record shows (``make check-faults-synth``).
 
-At the top the same rule leaves 16,614 registers, as in release 1.0, with 4,490 that store
-the complement, and 38,891 cells against 40,770.
+At the top the same rule leaves 16,614 registers, as in release 1.0, with 4,565 that store
+the complement in the release run, and 38,903 cells against 40,770.
 
 Equivalence
 -----------
