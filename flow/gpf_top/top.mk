@@ -41,15 +41,29 @@ TOP_KEEP_POLARITY := *.stage1* *.stage2* bank_rst_n* core_rst$$* bank_bist_start
   *.expect_issued* *.barrier_record_q* *.completion_record_q* *.barrier_index_q* *.completion_index_q* \
   u_drain_path.u_staging.read_parity* *.host_cmp_domain*
 
-$(TOP_NETLIST): $(TOP_FILES) $(TOP_SDC) tools/synth.tcl tools/register_fates.py flow/gpf_top/top.mk
+# The top reads the partition's abstract and its timing views. Their digests stand in a file
+# that is written again only when a view's content changes, so a new view rebuilds the top
+# from synthesis on, and views that were written again unchanged rebuild nothing.
+TOP_BANK_DIGEST    := $(TOP_BUILD)/bank_views.sha256
+TOP_BANK_VIEW_FILES = $(BANK_VIEWS)/gpf_bank.lef $(foreach corner,SS TT FF,$(BANK_VIEWS)/gpf_bank_$(corner).lib)
+
+.PHONY: top-bank-digest-always
+$(TOP_BANK_DIGEST): top-bank-digest-always
+	mkdir -p $(dir $@)
+	for view in $(TOP_BANK_VIEW_FILES); do \
+	  if [ -f $$view ]; then echo "$$(sha256sum < $$view | cut -d' ' -f1) $$(basename $$view)"; \
+	  else echo "absent $$(basename $$view)"; fi; done > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "partition views changed"; cat $@; fi
+
+$(TOP_NETLIST): $(TOP_FILES) $(TOP_SDC) tools/synth.tcl tools/register_fates.py flow/gpf_top/top.mk $(TOP_BANK_DIGEST)
 	$(call synthesize,gpf_top,$(TOP_FILES),$(TOP_SDC),$(TOP_SYNTH),$(TOP_VT),$(TOP_MACROS),gpf_bank,$(TOP_BANK_LIB),$(TOP_TAP_CELLS),$(TOP_KEEP_POLARITY))
 
 # STAGES AND THEIR INPUTS
 # The flow follows its databases, not its hooks or the partition's views, so a stage's
 # database goes when one of its inputs is newer, and that stage and the ones after it run
-# again.
+# again. The partition's views enter through their digest file.
 TOP_STAGE_INPUTS = \
-  2_1_floorplan.odb:flow/gpf_top/config.mk,flow/gpf_top/floorplan.tcl,flow/gpf_top/scan_swap.tcl,$(BANK_VIEWS)/gpf_bank.lef,$(BANK_VIEWS)/gpf_bank_SS.lib,$(BANK_VIEWS)/gpf_bank_FF.lib \
+  2_1_floorplan.odb:flow/gpf_top/config.mk,flow/gpf_top/floorplan.tcl,flow/gpf_top/scan_swap.tcl,$(TOP_BANK_DIGEST) \
   2_2_floorplan_macro.odb:flow/gpf_top/macros.tcl,tools/router_top.tcl \
   2_3_floorplan_tapcell.odb:flow/gpf_top/tapcell.tcl \
   2_4_floorplan_pdn.odb:flow/gpf_top/pdn.tcl \
