@@ -118,15 +118,19 @@ endef
 
 # PARTITION VIEWS
 # The kit's Liberty of one corner, and the views of a placed or routed partition, one router
-# session a corner.
+# session a corner. The views are written to a side folder, and each replaces the one in
+# use only when its content differs, since the top's flow follows their dates.
 # $(call asap7_libs,VT,CORNER)
 asap7_dates = AO:211120 INVBUF:220122 OA:211120 SEQ:220123 SIMPLE:211120
 asap7_libs = $(foreach vt,$(1),$(foreach pair,$(asap7_dates),$(wildcard \
   $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(word 1,$(subst :, ,$(pair)))_$(vt)_$(2)_nldm_$(word 2,$(subst :, ,$(pair))).lib*)))
 # $(call write_views,SCRIPT,DB,SDC,VT,MACROS,OUT)
 define write_views
-	mkdir -p $(6)
+	rm -rf $(6)/written && mkdir -p $(6)/written
 	$(foreach corner,SS TT FF,LIBS='$(call asap7_libs,$(4),$(corner)) $(foreach macro,$(5),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)' \
-	  DB=$(2) SDC=$(3) OUT=$(6) VIEW_CORNER=$(corner) ABSTRACT=$(if $(filter SS,$(corner)),1,0) PLATFORM_DIR=$(ASAP7_DIR) \
+	  DB=$(2) SDC=$(3) OUT=$(6)/written VIEW_CORNER=$(corner) ABSTRACT=$(if $(filter SS,$(corner)),1,0) PLATFORM_DIR=$(ASAP7_DIR) \
 	  $(PNR_EXE) -exit $(1) > $(6)/views_$(corner).log 2>&1 || { tail -5 $(6)/views_$(corner).log; exit 1; };)
+	for view in $(6)/written/*; do \
+	  if cmp -s $$view $(6)/$$(basename $$view); then echo "unchanged $$(basename $$view)"; \
+	  else mv $$view $(6)/; echo "changed $$(basename $$view)"; fi; done
 endef
