@@ -113,10 +113,10 @@ $(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
 # From a clean checkout: the partition to GDS and its views, the top to GDS, then two chains
 # side by side. One runs the sign-off command at each level (the partition first, since the
 # top takes its power from that run), the bump check, flat timing and the checks that read
-# the command's reports. The other runs the project's own checks that need only the routed
-# netlists. The hand-off folder comes last, since it copies their reports. Every step runs
+# the command's reports. The other proves the routed netlists equal to the RTL and runs the
+# project's own checks that need only those netlists. The hand-off folder comes last, since it copies their reports. Every step runs
 # even when an earlier one fails, and the target fails if any of them did.
-SIGNOFF_NETLIST_CHECKS := check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-scan-bank check-scan-top \
+SIGNOFF_NETLIST_CHECKS := bank-equiv-routed check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-scan-bank check-scan-top \
   check-reset-rtl check-reset-bank check-reset-top check-mbist check-faults-mbist check-power
 SIGNOFF_REPORT_CHECKS := check-ir check-ir-top check-ir-flat check-faults-ir-flat check-drc-nested
 SIGNOFF_CHECKS := $(SIGNOFF_NETLIST_CHECKS) $(SIGNOFF_REPORT_CHECKS)

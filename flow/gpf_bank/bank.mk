@@ -15,7 +15,7 @@ ASAP7_LEFS    = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(BANK_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(BANK_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
 
-.PHONY: bank-synth bank-place bank-global bank-cts bank-route bank-gds bank-check bank-equiv bank-early bank-ci \
+.PHONY: bank-synth bank-place bank-global bank-cts bank-route bank-gds bank-check bank-equiv bank-equiv-routed bank-early bank-ci \
   bank-picture bank-routed-picture bank-views bank-signoff
 
 # SYNTHESIS
@@ -92,3 +92,8 @@ bank-early: bank-global
 	signoff run -j $(FLOW_THREADS) signoff/gpf_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff_early/gpf_bank
 
 bank-ci: bank-check bank-equiv bank-early
+
+# SIGN-OFF: EQUIVALENCE OF THE ROUTED NETLIST
+# The sign-off proves the routed netlist as CI proves the placed one, from the same hints.
+bank-equiv-routed:
+	$(call prove,gpf_bank,$(BANK_FILES),$(BANK_RESULTS)/6_final.v,$(BANK_SYNTH)/stages,$(BANK_BUILD)/equiv_routed,$(BANK_VT),$(BANK_MACROS),core_clk)
