@@ -24,6 +24,13 @@ def read_record(path):
     return rows
 
 
+def stores_complement(row):
+    # The polarity is that of the named output pin against the RTL value. A flop whose QN
+    # gives the RTL value ("same") stores the complement, and so does one whose Q inverts.
+    pin, polarity = row[3], row[4]
+    return (polarity == "same") == pin.upper().endswith("QN")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("record", help="the register record by source value")
@@ -32,11 +39,12 @@ def main():
 
     fates = collections.Counter(row[1] for row in read_record(arguments.record))
     stored = read_record(arguments.stored)
-    polarity = collections.Counter(row[4] for row in stored if row[1] in ("kept", "alike"))
+    kept = [row for row in stored if row[1] in ("kept", "alike")]
+    complemented = sum(1 for row in kept if stores_complement(row))
     print("registers: " + ", ".join(f"{count} {fate}" for fate, count in sorted(fates.items())))
     print(f"FIGURE registers_kept {fates['kept']}")
-    print(f"FIGURE registers_complemented {polarity['inverted']}")
-    print(f"stored values: {polarity['same']} as in the RTL, {polarity['inverted']} complemented")
+    print(f"FIGURE registers_complemented {complemented}")
+    print(f"stored values: {len(kept) - complemented} as in the RTL, {complemented} complemented")
 
     joined = [row for row in read_record(arguments.record) if row[1] not in ALLOWED]
     for row in joined[:20]:

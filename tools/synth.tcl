@@ -1,10 +1,17 @@
 # WORDS
 # extra_libs are read after the macros (a partition's view), allow takes cells off the list
-# of barred cells, and keep_polarity names the registers that store the RTL's own value.
-array set option {blackbox {} include {} extra_libs {} allow {} keep_polarity {} threads 1}
+# of barred cells, policy is free or keep, and keep_polarity names the registers that store
+# the RTL's own value under free.
+array set option {blackbox {} include {} extra_libs {} allow {} policy free keep_polarity {} threads 1}
 array set option $argv
 foreach key {top files sdc out libdir lefdir vt macros} {
   if {![info exists option($key)]} { error "synth.tcl: no value for $key" }
+}
+if {$option(policy) ni {free keep}} {
+  error "synth.tcl: policy $option(policy) is neither free nor keep"
+}
+if {$option(policy) eq "keep" && [llength $option(keep_polarity)]} {
+  error "synth.tcl: keep_polarity serves the free policy only"
 }
 file mkdir $option(out)
 set_thread_count $option(threads)
@@ -51,13 +58,21 @@ foreach folder $option(include) {
 read_rtl -top $option(top) $option(files)
 
 # REGISTERS AND CLOCK GATES
-# A register may store the complement of its RTL value, so that its QN pin gives the true
-# value and the inversion joins the logic ahead of its D pin. The kit's flops have QN only,
-# and a register that stores its own value needs an inverter for each reader of the true
-# value. Under this policy the synthesis also joins equal registers. Every register that
+# Under free a register may store the complement of its RTL value, so that its QN pin gives
+# the true value and the inversion joins the logic ahead of its D pin. The kit's flops have
+# QN only, and a register that stores its own value needs an inverter for each reader of
+# the true value. This policy also joins equal registers, so every register that
 # keep_polarity names is held with set_dont_touch, which keeps it apart and stores its own
-# value: the synchronizer stages, and each register that would otherwise be joined.
-set_register_policy free
+# value. Under keep every register keeps its name and its own value, so that the sign-off's
+# RTL check pairs it one to one.
+if {$option(policy) eq "keep"} {
+  set_design_rules -same_polarity
+  set_register_policy keep
+  set_keep_registers
+} else {
+  set_register_policy free
+}
+puts "Register policy: $option(policy)"
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 link_design $option(top)

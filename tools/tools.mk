@@ -16,14 +16,15 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 # SYNTHESIS
 # The register record names each register's fate. A register that synthesis joined with
 # another ends the step, since the sign-off's RTL check and the scan chains need every one.
-# $(call synthesize,TOP,FILES,SDC,OUT,VT,MACROS,BLACKBOXES,EXTRA_LIBS,ALLOWED_CELLS,KEEP_POLARITY)
+# The register policy is free unless named (tools/synth.tcl).
+# $(call synthesize,TOP,FILES,SDC,OUT,VT,MACROS,BLACKBOXES,EXTRA_LIBS,ALLOWED_CELLS,KEEP_POLARITY[,POLICY])
 define synthesize
 	mkdir -p $(4)
 	$(SYNTH_EXE) tools/synth.tcl top $(1) files '$(2)' sdc $(3) out $(4) \
 	  libdir $(ASAP7_DIR)/lib/NLDM lefdir $(ASAP7_DIR)/lef vt '$(5)' macros '$(6)' \
-	  blackbox '$(7)' extra_libs '$(8)' allow '$(9)' keep_polarity '$(10)' threads $(SYNTH_THREADS) \
+	  blackbox '$(7)' extra_libs '$(8)' allow '$(9)' keep_polarity '$(10)' policy $(or $(11),free) threads $(SYNTH_THREADS) \
 	  > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001|keep their polarity' $(4)/synth.log
+	grep -E 'FLOW-040|PROOF-001|Register policy|keep their polarity' $(4)/synth.log
 	python3 tools/register_fates.py $(4)/registers.tsv $(4)/stored.tsv
 endef
 
@@ -86,21 +87,33 @@ endef
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
 # real folder with its inputs one below. Scan is held off, and the scan outputs, which the
-# RTL ties low, come off both designs.
-# $(call prove,TOP,FILES,NETLIST,STAGES,OUT,VT,MACROS,CLOCKS)
+# RTL ties low, come off both designs. The job's wall budget is 900 s unless named.
+# A level with partitions takes them as black boxes. BOX_PINS (MODULE/PIN) names input pins
+# of a box that come off both designs and the box list. The synthesis stages, which guide
+# the search, get the same box list, since without it the checker reads no stage.
+# With several clocks the control rule wants a partner of its own for every register at a
+# crossing, which a register named after a port lacks (cfg_rdata), so the rule is off there
+# and the sign-off's crossing check covers those paths.
+# $(call prove,TOP,FILES,NETLIST,STAGES,OUT,VT,MACROS,CLOCKS[,BOXES,BOX_PINS,BUDGET])
 equiv_libs = $(foreach vt,$(2),$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(foreach macro,$(1),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
 define prove
 	rm -rf $(5) && mkdir -p $(5)/in
-	$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(call equiv_libs,$(7),$(6)),--lib $(lib)) --remove-port scan_out \
-	  --findings $(5)/in/$(1)_ref.found -o $(5)/in/$(1)_ref.v $(2) > $(5)/ref.log 2>&1
+	$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(call equiv_libs,$(7),$(6)),--lib $(lib)) $(foreach box,$(9),--blackbox $(box)) \
+	  --remove-port scan_out --findings $(5)/in/$(1)_ref.found -o $(5)/in/$(1)_ref.v $(2) > $(5)/ref.log 2>&1
 	python3 tools/remove_ports.py $(3) $(5)/in/$(1).v scan_out
 	cp -r $(4) $(5)/in/stages
-	sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(FLOW_THREADS)|' \
+	$(foreach item,$(10),$(foreach file,$(1)_ref.v $(1)_ref.v.boxes $(1).v, \
+	  python3 tools/remove_box_pins.py $(5)/in/$(file) $(5)/in/$(file) $(subst /, ,$(item)) &&)) true
+	$(if $(9),for stage in $(5)/in/stages/*.v; do \
+	  $(foreach item,$(10),python3 tools/remove_box_pins.py $$stage $$stage $(subst /, ,$(item)) > /dev/null &&) \
+	  cat $(5)/in/$(1)_ref.v.boxes >> $$stage || exit 1; done)
+	sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(FLOW_THREADS)|' -e 's|@BUDGET@|$(or $(11),900)|' \
 	  -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(call equiv_libs,$(7),$(6)),'$(lib)'))|" \
 	  -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(8),'$(clock)'))|" tools/eqcheck.yaml > $(5)/job.yaml
-	cd $$(realpath $(5)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; status=$$?; \
-	  grep -h 'Verdict' equiv.log; exit $$status
+	$(if $(word 2,$(8)),echo 'control_rule: off' >> $(5)/job.yaml)
+	cd $$(realpath $(5)) && start=$$(date +%s); $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' equiv.log; echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 endef
 comma := ,
 space := $(subst ,, )
