@@ -63,13 +63,13 @@ stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches four chains after the first placement"
 
 # REGISTER POLARITY
-# Synthesis stores the complement in some registers (3,897 of 7,318 in the bank, 4,490 of
-# 16,614 at the top), so that their QN pin gives the value that their readers take
-# (tools/synth.tcl). The RTL check pairs registers by their stored value, and without this
-# entry it found nearly every register's next state different. Behind it the points that
-# it cannot prove rest on its random runs, and the equivalence job of the flow proves the
-# same netlists equal to the RTL with the register polarity free. A list of the
-# complemented registers alone failed (runs/gpf_bank/11_complement_registers.rst).
+# Synthesis stores the complement in some of the bank's registers (3,421 of 7,318), so that
+# their QN pin gives the value that their readers take (tools/synth.tcl). The RTL check
+# pairs registers by their stored value, and without this entry it found nearly every
+# register's next state different. Behind it the points that it cannot prove rest on its
+# random runs, and the equivalence job of the flow proves the same netlists equal to the
+# RTL with the register polarity free. A list of the complemented registers alone failed
+# (runs/gpf_bank/11_complement_registers.rst).
 
 [[retimed]]
 registers = ["*"]

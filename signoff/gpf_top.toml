@@ -85,19 +85,6 @@ what = "unread_input"
 names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no register of the map takes write data above bit 7 (the widest field written is the 8-bit barrier log index); the port keeps the register interface's 32 bits"
 
-# REGISTER POLARITY
-# Synthesis stores the complement in some registers (3,897 of 7,318 in the bank, 4,490 of
-# 16,614 at the top), so that their QN pin gives the value that their readers take
-# (tools/synth.tcl). The RTL check pairs registers by their stored value, and without this
-# entry it found nearly every register's next state different. Behind it the points that
-# it cannot prove rest on its random runs, and the equivalence job of the flow proves the
-# same netlists equal to the RTL with the register polarity free. A list of the
-# complemented registers alone failed (runs/gpf_bank/11_complement_registers.rst).
-
-[[retimed]]
-registers = ["*"]
-reason = "synthesis stores the complement of the RTL value in some registers, which the RTL check cannot pair; the equivalence job proves every netlist with polarity free"
-
 # CROSSINGS
 
 [[crossing]]

@@ -23,7 +23,7 @@ proc next_in_chain {net} {
     if {[string match DLL* $master] && $pin eq "D"} {
       return [list $inst $iterm]
     }
-    if {[regexp {^(BUF|INV|HB)} $master]} {
+    if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
       set found [next_in_chain [[$inst findITerm Y] getNet]]
       if {[llength $found]} {
         return $found
@@ -40,7 +40,7 @@ proc release_pin {iterm} {
   $iterm disconnect
   while {$net ne "NULL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
     set driver [[lindex [$net getITerms] 0] getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} break
     set input [$driver findITerm A]
     set upstream [$input getNet]
     $input disconnect

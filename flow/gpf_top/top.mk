@@ -18,7 +18,7 @@ TOP_LEFS     = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(TOP_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(TOP_MACROS),$(ASAP7_DIR)/lef/$(macro).lef) $(BANK_VIEWS)/gpf_bank.lef
 
-.PHONY: top-synth top-global top-place top-cts top-grt top-route top-gds handoff top-signoff \
+.PHONY: top-synth top-equiv top-equiv-routed top-global top-place top-cts top-grt top-route top-gds handoff top-signoff \
   top-flat-timing top-bump-sources top-bump-check top-early top-early-synth top-picture top-routed-picture
 
 # SYNTHESIS
@@ -29,17 +29,11 @@ TOP_TAP_CELLS = DFFASRHQNx1_ASAP7_75t_R DFFLQNx1_ASAP7_75t_R
 
 top-synth: $(TOP_NETLIST)
 
-# Registers may store their complement (tools/synth.tcl), but the stages of every
-# synchronizer keep their own value, since the crossing check traces a chain of plain flops.
-# So do the registers that would otherwise be joined with an equal one: the per-partition
-# copies of the core reset and the BIST start, which stand at each partition's pins, the
-# macro done flags, each BIST engine's read flag, the barrier log's record and index
-# registers, and the staging buffer's read parity. The completion domain's upper bits are
-# 0 from the reset on at four domains, and they stay registers so that no output of the
-# top is a constant.
-TOP_KEEP_POLARITY := *.stage1* *.stage2* bank_rst_n* core_rst$$* bank_bist_start_q* u_bist_top.macro_done* \
-  *.expect_issued* *.barrier_record_q* *.completion_record_q* *.barrier_index_q* *.completion_index_q* \
-  u_drain_path.u_staging.read_parity* *.host_cmp_domain*
+# Every register of the top keeps its name and its own value, so that the sign-off's RTL
+# check pairs it one to one instead of leaving its points to random runs. Stored complements
+# saved under 2% of the top's routed cell area, since its registers drive long wires that
+# the repair buffers either way.
+TOP_REGISTER_POLICY := keep
 
 # The top reads the partition's abstract and its timing views. Their digests stand in a file
 # that is written again only when a view's content changes, so a new view rebuilds the top
@@ -56,7 +50,7 @@ $(TOP_BANK_DIGEST): top-bank-digest-always
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "partition views changed"; cat $@; fi
 
 $(TOP_NETLIST): $(TOP_FILES) $(TOP_SDC) tools/synth.tcl tools/register_fates.py flow/gpf_top/top.mk $(TOP_BANK_DIGEST)
-	$(call synthesize,gpf_top,$(TOP_FILES),$(TOP_SDC),$(TOP_SYNTH),$(TOP_VT),$(TOP_MACROS),gpf_bank,$(TOP_BANK_LIB),$(TOP_TAP_CELLS),$(TOP_KEEP_POLARITY))
+	$(call synthesize,gpf_top,$(TOP_FILES),$(TOP_SDC),$(TOP_SYNTH),$(TOP_VT),$(TOP_MACROS),gpf_bank,$(TOP_BANK_LIB),$(TOP_TAP_CELLS),,$(TOP_REGISTER_POLICY))
 
 # STAGES AND THEIR INPUTS
 # The flow follows its databases, not its hooks or the partition's views, so a stage's
@@ -79,6 +73,21 @@ define top_restart
 	  if [ $$input -nt $(TOP_RESULTS)/$(firstword $(subst :, ,$(entry))) ]; then \
 	    rm -f $(TOP_RESULTS)/$(firstword $(subst :, ,$(entry))); fi; done;)
 endef
+
+# EQUIVALENCE
+# The synthesized and the routed netlist against the RTL, with each partition a black box.
+# The chains drive the partitions' scan_in pins in the routed netlist, where the RTL wires
+# them to the top's scan inputs. Those four box pins come off both designs, because the
+# partition's own proof holds scan_en at 0, and there its function reads no scan_in. Every
+# other pin of the box stays a compare point.
+TOP_CLOCKS       := core_clk reg_clk tck
+TOP_EQUIV_BUDGET := 1800
+
+top-equiv: $(TOP_NETLIST)
+	$(call prove,gpf_top,$(TOP_FILES),$(TOP_NETLIST),$(TOP_SYNTH)/stages,$(TOP_BUILD)/equiv,$(TOP_VT),$(TOP_MACROS),$(TOP_CLOCKS),gpf_bank,gpf_bank/scan_in,$(TOP_EQUIV_BUDGET))
+
+top-equiv-routed: top-gds
+	$(call prove,gpf_top,$(TOP_FILES),$(TOP_RESULTS)/6_final.v,$(TOP_SYNTH)/stages,$(TOP_BUILD)/equiv_routed,$(TOP_VT),$(TOP_MACROS),$(TOP_CLOCKS),gpf_bank,gpf_bank/scan_in,$(TOP_EQUIV_BUDGET))
 
 # PLACEMENT
 top-global: $(TOP_NETLIST)
