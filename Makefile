@@ -116,7 +116,7 @@ $(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
 # the command's reports. The other proves the routed netlists equal to the RTL and runs the
 # project's own checks that need only those netlists. The hand-off folder comes last, since it copies their reports. Every step runs
 # even when an earlier one fails, and the target fails if any of them did.
-SIGNOFF_NETLIST_CHECKS := bank-equiv-routed check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-scan-bank check-scan-top \
+SIGNOFF_NETLIST_CHECKS := bank-equiv-routed top-equiv top-equiv-routed check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-scan-bank check-scan-top \
   check-reset-rtl check-reset-bank check-reset-top check-mbist check-faults-mbist check-power
 SIGNOFF_REPORT_CHECKS := check-ir check-ir-top check-ir-flat check-faults-ir-flat check-drc-nested
 SIGNOFF_CHECKS := $(SIGNOFF_NETLIST_CHECKS) $(SIGNOFF_REPORT_CHECKS)

@@ -11,7 +11,7 @@ from netlist import read_any
 
 SCAN_FLOPS = ("SDF",)
 LOCKUPS = ("DLL",)
-PASS_THROUGH = {"BUF": False, "HB": False, "INV": True, "ASSIGN": False}
+PASS_THROUGH = {"BUF": False, "HB": False, "INV": True, "CKINV": True, "ASSIGN": False}
 
 
 class Segment:
