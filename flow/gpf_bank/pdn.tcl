@@ -11,7 +11,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The top's VSS straps cross these pins in the tag SRAMs' halos, up to 3.5 um from the
+# tags' VSS straps, while its VDD straps cross right over the tags, so VSS dropped twice as
+# much there. The pins are 0.544 um, the widest that M6 allows, and each pair widens away
+# from its facing edges to keep every crossing of the top's straps on its pin.
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.385
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
