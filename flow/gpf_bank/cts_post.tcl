@@ -67,6 +67,23 @@ foreach entry $::bank_sram_clocks {
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
+# PORT INTO A CLOCK GATE
+# xbar_valid runs straight into the enable of the input registers' clock gate, which the
+# tree clocks about 225 ps ahead of the mean arrival that the port budget counts from. That
+# makes it the partition's worst setup path, so its port buffer (about 25 ps) comes out and
+# the pin drives the gate and the hold buffers of in_valid itself.
+set port_buffers {}
+foreach iterm [[[$block findBTerm xbar_valid] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+if {[llength $port_buffers] != 1} {
+  error "cts_post.tcl: xbar_valid has [llength $port_buffers] port buffers, not one"
+}
+remove_buffers {*}$port_buffers
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean arrival at the registers, which exists only now.
 set ::clock_tree_built 1
