@@ -144,12 +144,15 @@ signoff-reports:
 signoff-netlist-checks:
 	$(MAKE) -k $(SIGNOFF_NETLIST_CHECKS) $(ROUTED_NETLISTS)
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
+
 signoff-gpf_bank:
-	signoff run -j $(SIGNOFF_THREADS) signoff/gpf_bank.toml
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/gpf_bank.toml
 
 # At eight threads the top's run peaked at about 14 GB in its ninth full run.
 signoff-gpf_top:
-	signoff run -j $(SIGNOFF_THREADS) signoff/gpf_top.toml -D bank_views=$(BANK_VIEWS)
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/gpf_top.toml -D bank_views=$(BANK_VIEWS)
 
 model:
 	$(MAKE) -C model
