@@ -67,22 +67,17 @@ foreach entry $::bank_sram_clocks {
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
-# PORT INTO A CLOCK GATE
+# CLOCK GATE OF THE INPUT REGISTERS
 # xbar_valid runs straight into the enable of the input registers' clock gate, which the
 # tree clocks about 225 ps ahead of the mean arrival that the port budget counts from. That
-# makes it the partition's worst setup path, so its port buffer (about 25 ps) comes out and
-# the pin drives the gate and the hold buffers of in_valid itself.
-set port_buffers {}
-foreach iterm [[[$block findBTerm xbar_valid] getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-    lappend port_buffers [$inst getName]
-  }
+# makes it the partition's worst setup path. A buffer on the gate's clock pin clocks the
+# gate, and the input registers behind it, about 20 ps later.
+set gate_clock [$block findITerm u_input.u_in_gate.u_icg/CLK]
+if {$gate_clock eq "NULL"} {
+  error "cts_post.tcl: no clock pin u_input.u_in_gate.u_icg/CLK"
 }
-if {[llength $port_buffers] != 1} {
-  error "cts_post.tcl: xbar_valid has [llength $port_buffers] port buffers, not one"
-}
-remove_buffers {*}$port_buffers
+insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins {u_input.u_in_gate.u_icg/CLK} \
+  -buffer_name clkbuf_input_gate -net_name clknet_input_gate
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean arrival at the registers, which exists only now.
