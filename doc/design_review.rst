@@ -407,3 +407,68 @@ The reviewer also asked whether mirrored partitions still land their M5 pins
 on the top's tracks once the top's core width changed. The top's macro script
 moves each partition onto its tracks when it places it, and the routed top had
 no router violation.
+
+Faults of release 1.1
+---------------------
+
+Release 1.1 was read again as a chip integration team reads a hand-off. The
+faults below were found in that reading and in the work on them, and each was
+fixed in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The partition's VSS drop was 0.799% against its 0.8% share, twice its
+       VDD drop under a grid drawn alike for both nets, and the cause was not
+       known. The top's VSS straps cross the partition's pins in the tag
+       SRAMs' halos, so the tags' VSS current ran up to 3.5 um along a
+       0.288 um pin before it reached the tags' own straps, while the VDD
+       straps cross right over the tags.
+     - high
+     - The partition's M6 pins are 0.544 um wide, at the same positions, so
+       the top's feed points stay on them. Each rail is now within 0.64%.
+     - run gpf_bank/12_vss_drop and the release 1.2 run
+   * - F2
+     - Nothing proved the top's netlist equal to its RTL. The sign-off's RTL
+       check left 2,456 of 3,555 points to random runs, the equivalence job
+       ended undecided on the synthesized top, and it found the routed top
+       different at the partitions' ``scan_in`` pins.
+     - high
+     - The top keeps every register at its own value, so the RTL check pairs
+       all of them. The equivalence job reads its hints with the partition
+       declared, takes the partitions' ``scan_in`` pins off both designs and
+       proves the synthesized and the routed top in ``make signoff``.
+     - run gpf_top/13_register_policy, ``make top-equiv`` and
+       ``make top-equiv-routed``
+   * - F3
+     - The top's netlist did not depend on the partition's views, so an
+       incremental build could keep a top synthesized against an older
+       partition. The views were also written anew on every run, so the top's
+       flow, which follows their dates, ran every stage again after an
+       unchanged rebuild.
+     - medium
+     - The top's synthesis and floorplan follow a digest of the views' content,
+       and a view replaces the one in use only when its content differs.
+     - run gpf_top/14_build_follows_partition
+   * - F4
+     - The count of registers that store the complement read the register
+       record's output polarity the wrong way round, so release 1.1 gave
+       20,153 where 25,733 of its 45,886 registers store the complement.
+     - low
+     - The count goes by the output pin. The specification and the records
+       give the corrected figures.
+     - ``make check-faults-synth``, run gpf_top/13_register_policy
+   * - F5
+     - The top's scan restitch and the scan chain trace passed only buffers,
+       inverters and hold cells, so a clock inverter that repair left on a
+       chain stopped the flow at the clock tree.
+     - low
+     - Both pass clock inverters.
+     - run gpf_top/13_register_policy, ``make check-scan-top``

@@ -844,6 +844,16 @@ straps under the bumps and M7 straps down to the partitions' M6 power pins, with
 the M1 rails and M2, M5 and M6 straps in the spine. Each partition has its own
 grid up to M6.
 
+A partition's grid has M1 and M2 rails under every row, M5 straps every 5.4 um
+and M6 straps every 5.4 um, which are its supply pins. The tag and byte-enable
+SRAMs get their own M5 straps every 1.08 um, with vias onto their M4 bars. The
+top's M7 straps cross each net's pins every 10.8 um. Its VSS straps cross them
+beside the tag SRAMs, in the macros' halos, so the tags' VSS current runs up
+to 3.5 um along a pin before it reaches the tags' own straps, while the VDD
+straps cross right over the tags. The pins are therefore 0.544 um wide, the
+widest that M6 allows, and the two rails of a partition now drop alike
+(runs/gpf_bank/12_vss_drop.rst).
+
 Static drop scales with current, so 3% at 1.25 times the workload's power is
 3 / 1.25 = 2.4% at the workload's power, which is where the IR figure is taken.
 The drops of the two levels add along the path from a bump to a partition
@@ -962,79 +972,102 @@ Synthesis
 ---------
 
 The kit's flops, DFFHQN and its scan twin SDFH, have an inverted output only.
-Release 1.0 kept the RTL value in every register, so each register whose
-readers take the true value drove an inverter, and every path from a register
-carried one more gate. From release 1.1 synthesis may store the complement of
-a register's value. Its QN pin then gives the true value, and the inversion
-moves into the logic ahead of its D pin (an AOI32 in place of an AO32, say).
-Synthesis picks the polarity register by register.
+A register that stores its RTL value therefore drives an inverter for every
+reader of the true value. Synthesis can instead store the complement, so that
+the QN pin gives the true value and the inversion moves into the logic ahead
+of the D pin (an AOI32 in place of an AO32, say). Each level has its own
+register policy:
 
-These registers keep the RTL value:
+* The partition is synthesized under ``free``, where synthesis picks the
+  polarity register by register. 3,421 of its 7,318 registers store the
+  complement, and its routed cell area is 2.1% below release 1.0's.
+* The top is synthesized under ``keep``, as in release 1.0. Every register
+  keeps its name and its RTL value. The complement saved only 0.8% of the top's
+  routed cell area in release 1.1, because its registers drive long wires that
+  the repair buffers either way, and it cost the proof of the top's netlist
+  (runs/gpf_top/13_register_policy.rst).
 
-* the stages of every synchronizer (``gpf_sync`` and ``gpf_reset_sync``),
-  because the crossing check takes a synchronizer as a chain of plain flops
-  with nothing between the stages;
-* the registers that synthesis would otherwise join with an equal register:
-  the per-partition copies of the core reset and of the BIST start, which stand
-  at each partition's pins, the top's macro done flags, each BIST engine's read
-  flag, the barrier log's record and index registers, the staging buffer's read
-  parity and the bank's crossbar credit;
-* the upper bits of the completion domain, which are 0 from the reset on at
-  four domains, so that no top output becomes a constant.
+Under ``free`` these registers of the partition keep the RTL value, since
+synthesis would otherwise join them with an equal register: the crossbar
+credit and each BIST engine's read flag. Every register of the RTL stays a
+register of its own at both levels, and the synthesis step fails if one is
+joined with another. In functional mode, partition pins, top ports, macro pins
+and clock gate enables always carry the RTL value. The scan path is the
+exception: the chains and their lockup latches are added after synthesis and
+take each flop's QN as it is, so a chain inverts at every flop whatever the
+stored polarity, and the scan shift check traces the parity along each chain.
 
-Every register of the RTL stays a register of its own, and the synthesis step
-fails if one is joined with another. In functional mode, partition pins, top
-ports, macro pins and clock gate enables always carry the RTL value. It comes
-straight from the QN pin of a register that stores the complement, or through
-an inverter where the register's other readers need its own value. The scan
-path is the exception: the chains and their lockup latches are added after
-synthesis and take each flop's QN as it is, so a chain inverts at every flop
-whatever the stored polarity, and the scan shift check traces the parity along
-each chain.
+Each level's netlist is proved equal to its RTL by the equivalence job, with
+the register polarity free:
 
-The equivalence job proves each netlist equal to the RTL with the register
-polarity free. The sign-off's RTL check pairs registers by their stored value
-and cannot follow a complemented register, so its configuration lists every
-register as moved. Its compare points behind complemented registers then rest
-on its random runs.
-
-.. list-table:: Synthesis, release 1.0 against 1.1 (per level)
+.. list-table:: Proofs of the netlists
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 20 40 40
+
+   * - level
+     - equivalence job (``make signoff``)
+     - sign-off
+   * - ``gpf_bank``
+     - the synthesized, placed (CI) and routed netlists
+     - ``equiv``, and ``rtl`` with every register listed as moved, since it
+       pairs registers by their stored value
+   * - ``gpf_top``
+     - the synthesized and routed netlists, each partition a black box
+     - ``equiv``, and ``rtl`` with every register paired and no point left to
+       random runs
+
+At the top each partition is compared at its pins. Its ``scan_in`` pins are
+left out of both designs, because the chains drive them in the routed netlist
+and the RTL connects them to the top's scan inputs. The partition's own proof
+holds ``scan_en`` at 0, where its function reads no ``scan_in``.
+
+.. list-table:: Synthesis by release (per level)
+   :header-rows: 1
+   :widths: 28 12 15 12 12 12
 
    * - figure
      - ``gpf_bank`` 1.0
-     - ``gpf_bank`` 1.1
+     - ``gpf_bank`` 1.1, 1.2
      - ``gpf_top`` 1.0
      - ``gpf_top`` 1.1
+     - ``gpf_top`` 1.2
    * - cells
      - 30,850
      - 26,600
      - 40,770
      - 38,903
+     - 41,539
    * - registers
      - 7,318
      - 7,318
      - 16,614
      - 16,614
+     - 16,614
    * - registers that store the complement
      - 0
-     - 3,897
+     - 3,421
      - 0
-     - 4,565
+     - 12,049
+     - 0
    * - INVx1
      - 7,075
      - 5,341
      - 7,273
      - 5,438
+     - 7,885
    * - cell area (um²)
      - 4,343.2
      - 4,122.8
      - 7,331.2
      - 7,219.7
+     - 7,373.2
 
-The placed and routed figures and the inverters that remain, by cause, are
-in runs/sizing.rst.
+The top of release 1.2 is synthesized against the partition's release 1.2
+views, whose timing differs from release 1.0's, so its count is not release
+1.0's. Release 1.1's records gave 3,897 and 4,565 complemented registers,
+which are in fact the registers that kept their value: the count read the
+register record's output polarity the wrong way round. The placed and routed
+figures and the inverters that remain, by cause, are in runs/sizing.rst.
 
 RTL freeze
 ----------

@@ -109,3 +109,12 @@ different choice could remove them was not tried. At the top, the inverters went
 drive the crossbar's and host ports' long wires from QN get a buffer where the inverter used
 to drive them. The top's routed cell area fell by 86 um² (0.8%) and the partition's by
 112 um² (2.1%).
+
+Correction
+----------
+
+The complement counts above come from a count that read the register record's
+output polarity the wrong way round (runs/gpf_top/13_register_policy.rst). They
+are the registers that kept their own value. In release 1.1, 3,421 of each
+bank's 7,318 registers and 12,049 of the top's 16,614 store the complement,
+25,733 of the 45,886 in all.

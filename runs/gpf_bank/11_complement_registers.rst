@@ -133,3 +133,12 @@ figures are those of release run B. The VSS drop now stands 0.0006 points under 
 share, at the tag SRAM ``u_memories.g_tag[2]`` (111.142, 34.176).
 Hold at FF fell by 7.5 ps, on a path from a partition pin, whose input budget starts at
 0 ns; flat timing across both levels reads +7.5 ps. Nothing else was tuned for this run.
+
+Correction
+----------
+
+The complement counts above come from a count that read the register record's
+output polarity the wrong way round (runs/gpf_top/13_register_policy.rst). They
+are the registers that kept their own value. In release 1.1, 3,421 of each
+bank's 7,318 registers and 12,049 of the top's 16,614 store the complement,
+25,733 of the 45,886 in all.

@@ -96,3 +96,12 @@ where the inverter used to drive the wire. The routed cell area is 10,494.8 um²
 Not done: the top's netlist still does not name the partition's views among its inputs,
 so an incremental build can keep a stale top netlist as this one did. ``make signoff`` from
 a clean checkout synthesizes in order and is not affected.
+
+Correction
+----------
+
+The complement counts above come from a count that read the register record's
+output polarity the wrong way round (runs/gpf_top/13_register_policy.rst). They
+are the registers that kept their own value. In release 1.1, 3,421 of each
+bank's 7,318 registers and 12,049 of the top's 16,614 store the complement,
+25,733 of the 45,886 in all.
