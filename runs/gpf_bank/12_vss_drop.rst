@@ -151,30 +151,46 @@ against 0.4037 ns before, while the gate is clocked at 0.202 ns:
    0.0747   slack (MET)
 
 The port buffer ``input375`` drives only the gate's OR and the first hold
-buffer of ``in_valid``. The clock tree hook now takes it out before repair
-(``flow/gpf_bank/cts_post.tcl``), and fails unless it finds exactly one buffer
-on that port. The pin then drives both loads itself. The flow ran again from
-the clock tree in 2 min, and the placement before the tree is unchanged.
+buffer of ``in_valid``. We first took it out in the clock tree hook, which gave
++94.8 ps of setup and +11.3 ps of hold, with 0.514% and 0.547% of drop. The
+full sign-off of that layout then failed its electrical check, which wants a
+buffer at every port:
 
 .. code-block:: text
 
-   PASS  slack        54 of 54 items passed, 404 s
-   figures: period_ns=1.176 setup_slack_ns=0.094808 hold_slack_ns=0.011284
-   PASS  ir           2 of 2 items passed, 756 s
-   drop/VDD: 0.51443 % (at most 0.8), 3.6 mV at clkbuf_leaf_38__04402_ (21.708, 67.23)
-   drop/VSS: 0.54686 % (at most 0.8), 3.83 mV at clkbuf_leaf_38__04402_ (21.708, 67.5)
+   FAIL  electrical   18 of 19 items passed, 648 s
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: xbar_valid
 
-============================ ============ ============ ============
-Figure                       release 1.1  wider pins   no port buffer
-============================ ============ ============ ============
-IR drop, VDD                 0.429%       0.512%       0.514%
-IR drop, VSS                 0.799%       0.544%       0.547%
-Setup at SS, every mode      +89.3 ps     +74.7 ps     +94.8 ps
-Hold at FF, every mode       +6.0 ps      +14.8 ps     +11.3 ps
-============================ ============ ============ ============
+The buffer stays, and the hook now clocks the gate later instead
+(``flow/gpf_bank/cts_post.tcl``): one buffer goes ahead of the gate's clock pin,
+before repair, and the input registers behind the gate move with it. Those
+registers take the port budget too, and their hold repair at FF grows with
+their clock, so the delay has to stay small. A BUFx2 (24 ps) gave the gate
++99.3 ps but left +86.3 ps on ``xbar_addr[13]`` into ``in_addr[13]``, behind
+nine hold buffers. A BUFx6f (19 ps) gave:
 
-The worst setup path is the same gate enable, now 20 ps shorter. The full
-sign-off of this layout is in the release 1.2 record.
+.. code-block:: text
+
+   Startpoint: xbar_valid (input port clocked by core_clk)
+   Endpoint: u_input.u_in_gate.u_icg
+        1    1.4392    0.0098    0.0191    1.3967 ^ clkbuf_input_gate3270/Y (BUFx6f_ASAP7_75t_R)
+                                        0.1000   slack (MET)
+   slack  min  hold  0  0.013368  u_input.in_data[236]$_DFF_P_/D  xbar_data[236]
+
+The flow ran again from the clock tree in about 2 min each time, and the
+placement before the tree is unchanged.
+
+============================ ============ ============ ============ ============ ============
+Figure                       release 1.1  wider pins   no port buf  BUFx2 gate   BUFx6f gate
+============================ ============ ============ ============ ============ ============
+IR drop, VDD                 0.429%       0.512%       0.514%       n/a          see release
+IR drop, VSS                 0.799%       0.544%       0.547%       n/a          see release
+Setup at SS, every mode      +89.3 ps     +74.7 ps     +94.8 ps     +86.3 ps     +100.0 ps
+Hold at FF, every mode       +6.0 ps      +14.8 ps     +11.3 ps     +14.0 ps     +13.4 ps
+Electrical check             pass         pass         fail         pass         pass
+============================ ============ ============ ============ ============ ============
+
+The full sign-off of the last layout is in the release 1.2 record.
 
 What was not checked
 --------------------
