@@ -42,9 +42,8 @@ check-ir:
 	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(SIGNOFF_REPORTS)),$(CHECKS_WORK)/ir/total.log)
 
 # THE TOP'S OWN NODES
-# The sign-off lumps each partition's whole current into one node at the partition's centre
-# (signoff/pending), so the worst drop of every other node of the top's run stands in for the
-# top's IR figure. The partitions' own drop is judged in their own runs.
+# The sign-off lumps each partition's whole current into one node at the partition's centre,
+# so the worst drop of every other node of the top's run gives the top's own figure. The partitions' own drop is judged in their own runs.
 IR_PARTITIONS := --partition u_bank0 --partition u_bank1 --partition u_bank2 --partition u_bank3
 
 check-ir-top:

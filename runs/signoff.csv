@@ -11,18 +11,18 @@ gpf_bank,bench_release_epochs,12
 gpf_bank,bench_release_unmeasured_epochs,4
 gpf_bank,bench_workload_drain_lines_per_cycle,0.5
 gpf_bank,bench_workload_host_lines_per_cycle,0.5
-gpf_bank,cell_area_um2,5265.52
+gpf_bank,cell_area_um2,5273.78
 gpf_bank,core_area_um2,14698.8
 gpf_bank,die_area_um2,15075.4
 gpf_bank,excepted_endpoints,0
 gpf_bank,exceptions,4
-gpf_bank,hold_slack_ns,0.00596
+gpf_bank,hold_slack_ns,0.013368
 gpf_bank,period_ns,1.176
-gpf_bank,power_mw,35.5284
-gpf_bank,setup_slack_ns,0.089273
+gpf_bank,power_mw,35.601
+gpf_bank,setup_slack_ns,0.100036
 gpf_bank,synth_cells,26600
 gpf_bank,timed_endpoints,46794
-gpf_bank,wire_length_um,284390
+gpf_bank,wire_length_um,285150
 gpf_top,bench_host_line_cycles,2
 gpf_top,bench_idle_end_ns,3117
 gpf_top,bench_idle_start_ns,2816
@@ -35,16 +35,16 @@ gpf_top,bench_release_epochs,12
 gpf_top,bench_release_unmeasured_epochs,4
 gpf_top,bench_workload_drain_lines_per_cycle,0.5
 gpf_top,bench_workload_host_lines_per_cycle,0.5
-gpf_top,cell_area_um2,10624.1
+gpf_top,cell_area_um2,10487.2
 gpf_top,core_area_um2,28637.5
 gpf_top,die_area_um2,92935.8
 gpf_top,excepted_endpoints,1748
 gpf_top,exceptions,22
-gpf_top,hold_slack_ns,0.003373
+gpf_top,hold_slack_ns,0.006148
 gpf_top,max_delays_ns,51.176
 gpf_top,period_ns,1.176
-gpf_top,power_mw,181.531
-gpf_top,setup_slack_ns,0.071725
-gpf_top,synth_cells,38891
+gpf_top,power_mw,181.046
+gpf_top,setup_slack_ns,0.072367
+gpf_top,synth_cells,40780
 gpf_top,timed_endpoints,107607
-gpf_top,wire_length_um,944534
+gpf_top,wire_length_um,898099
