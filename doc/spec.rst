@@ -1036,7 +1036,7 @@ holds ``scan_en`` at 0, where its function reads no ``scan_in``.
      - 26,600
      - 40,770
      - 38,903
-     - 41,539
+     - 40,780
    * - registers
      - 7,318
      - 7,318
@@ -1054,13 +1054,13 @@ holds ``scan_en`` at 0, where its function reads no ``scan_in``.
      - 5,341
      - 7,273
      - 5,438
-     - 7,885
+     - 7,293
    * - cell area (um²)
      - 4,343.2
      - 4,122.8
      - 7,331.2
      - 7,219.7
-     - 7,373.2
+     - 7,330.5
 
 The top of release 1.2 is synthesized against the partition's release 1.2
 views, whose timing differs from release 1.0's, so its count is not release

@@ -56,4 +56,12 @@ gpf_bank/11_complement_registers, first  placement  n/a       n/a      n/a    n/
 gpf_bank/11_complement_registers, 16 ps  routed     +89.3     0        +6.0   26        0     8,708 (59.8%)
 gpf_bank/11_complement_registers, 24 ps  routed     n/a       n/a      n/a    37        0     9,026 (61%)
 gpf_top/11_recovered_area, first run     routed     +71.7     0        +3.4   122       0     74,702 (82%)
+gpf_bank/12_vss_drop, release rebuilt    routed     +89.3     0        +6.0   26        0     8,708 (59.8%)
+gpf_bank/12_vss_drop, 0.544 um pins      routed     +74.7     0        +14.8  41        0     not recorded
+gpf_bank/12_vss_drop, no port buffer     routed     +94.8     0        +11.3  n/a       0     8,708 (59.8%)
+gpf_bank/12_vss_drop, BUFx2 on gate      routed     +86.3     0        +14.0  n/a       0     not recorded
+gpf_bank/12_vss_drop, BUFx6f on gate     routed     +100.0    0        +13.4  n/a       0     8,716 (59.9%)
+gpf_top/13_register_policy, free         routed     +71.4     0        +8.7   461       0     not recorded
+gpf_top/13_register_policy, keep         routed     +88.4     0        +8.6   n/a       0     not recorded
+gpf_top/13_register_policy, keep, 1.2    routed     +72.4     0        +6.1   n/a       0     not recorded
 ======================================== ========== ========= ======== ====== ========= ===== ===================

@@ -110,6 +110,30 @@ drive the crossbar's and host ports' long wires from QN get a buffer where the i
 to drive them. The top's routed cell area fell by 86 um² (0.8%) and the partition's by
 112 um² (2.1%).
 
+Release 1.2: the top keeps its registers' value
+-----------------------------------------------
+
+Release 1.2 synthesizes the top with every register at its own value and the partition as
+in release 1.1 (runs/gpf_top/13_register_policy.rst). Counted by ``make report-inverters``
+on the release 1.2 build:
+
+=================== ========== ========== ========== ==========
+Figure              bank 1.2   top 1.2    all 1.2    all 1.1
+=================== ========== ========== ========== ==========
+Cells, synthesis    26,600     40,780     147,180    145,303
+Cells, placed       29,188     47,932     164,684    162,749
+Cells, routed       33,065     64,048     196,308    195,060
+INVx1, synthesis    5,341      7,293      28,657     26,802
+INVx1, routed       5,527      1,577      23,685     23,542
+Inverters, routed   6,002      8,676      32,684     30,488
+Area, synthesis     4,122.8    7,330.5    23,821.7   23,710.9
+Area, routed        5,273.8    10,487.2   31,582.4   31,556.8
+=================== ========== ========== ========== ==========
+
+The top's routed cell area came out 0.1% below release 1.1's, although the top now has 2,360
+more inverters once routed. The engine has 0.6% more routed cells and 0.1% more routed cell
+area than in release 1.1.
+
 Correction
 ----------
 
