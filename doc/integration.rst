@@ -9,19 +9,30 @@ and the scan controls on the south edge. The protocols at the pins are given
 in the engine interface note. These notes say what the hand-off folder holds
 and what the chip must do with it.
 
-Release 1.1 is commit ``df6ac6f``. Its ``make signoff`` run from a clean
-checkout (runs/gpf_top/12_release_1_1.rst) gave SIGNOFF PASS for the
-partition and SIGNOFF OPEN for the top, whose two open rows are faults of the
-sign-off command with stand-ins of our own (see Known misses). The top is
+Release 1.2 is commit ``9476d36``. Its ``make signoff`` run from a clean
+checkout (runs/gpf_top/15_release_1_2.rst) gave SIGNOFF PASS for the
+partition and SIGNOFF OPEN for the top, whose one open row is a fault of the
+sign-off command with a stand-in of our own (see Known misses). The top is
 therefore not signed off, and its views should be taken as preliminary. Figures
-below come from that run unless a check is named. Release 1.0 was commit
-``fea7dc8``, and ``make signoff`` on a checkout of it still rebuilds it.
+below come from that run unless a check is named. Release 1.1 was commit
+``df6ac6f`` and release 1.0 commit ``fea7dc8``, and ``make signoff`` on a
+checkout of either still rebuilds it.
 
-Release 1.1 keeps the RTL of release 1.0 and changes synthesis and the
-outline. Synthesis may now store a register's complement, so that a flop's QN
-gives the value its readers take, while the partitions' scan chains still
-invert at every flop. Note that a register in the delivered netlists can
-therefore hold the inverse of its RTL value.
+Release 1.2 keeps the RTL of release 1.0. Against release 1.1 it changes three
+things that the chip sees:
+
+* The partition's M6 supply pins are 0.544 um wide instead of 0.288 um. Each
+  pin keeps the edge that faces its neighbour of the other net and grows away
+  from it, so every point where the top's M7 straps cross the pins is
+  unchanged. The abstract changes accordingly.
+* The top's registers hold their RTL value again, as in release 1.0. The
+  partition may still store a register's complement, so that a flop's QN gives
+  the value its readers take, and its scan chains invert at every flop. Note
+  that a partition register in the delivered netlist can therefore hold the
+  inverse of its RTL value.
+* The top's netlists are proved equal to the RTL by the equivalence tool, with
+  each partition as a black box, and the partition's routed netlist is proved
+  too.
 
 Hand-off folder
 ---------------
@@ -140,16 +151,24 @@ the specification's typical SRAM powers, so they are estimates.
      - VSS
      - limit
    * - partition, sign-off (release run)
-     - 0.429%
-     - 0.799%
+     - 0.515%
+     - 0.547%
      - 0.8%
-   * - top's own nodes (``make check-ir-top``)
-     - 0.928%
-     - 0.925%
+   * - top, sign-off, at the lumped partition node (release run)
+     - 1.368%
+     - 1.437%
      - 1.6%
+   * - top's own nodes (``make check-ir-top``)
+     - 0.916%
+     - 0.918%
+     - 1.6%
+   * - both levels' sign-off figures summed, at 1.25 x (``make check-ir``)
+     - 2.354%
+     - 2.480%
+     - 3%
    * - both levels flat, at 1.25 x (``make check-ir-flat``)
-     - 2.658%
-     - 2.195%
+     - 1.654%
+     - 1.736%
      - 3%
 
 Pins
@@ -665,15 +684,6 @@ Known misses
    * - miss
      - figure
      - stand-in
-   * - top's static drop at the sign-off, which lumps each partition's
-       current into one node at its centre (a fault of the command)
-     - 1.985% on VDD and 2.132% on VSS against 1.6%
-     - the top's own nodes, 0.928% and 0.925% (``make check-ir-top``), and
-       the flat analysis of both levels (``make check-ir-flat``), both
-       estimates
-   * - the levels' sign-off drops summed at 1.25 times the power
-     - 3.017% on VDD and 3.664% on VSS against 3%, from the lumped node
-     - the flat analysis, 2.658% and 2.195%
    * - top's DRC, whose deck leaves the SRAMs inside the partitions' GDS
        empty (a fault of the command)
      - 220 markers of M4.W.3 at the partition grid's via landings on the tag
@@ -688,7 +698,7 @@ Known misses
      - a 10% derate each way in every corner
      - figures through the SRAMs are estimates
    * - sign-off of the top
-     - SIGNOFF OPEN on the two rows above, every other check passed
+     - SIGNOFF OPEN on the DRC row above, every other check passed
      - the stand-ins above; the partition has SIGNOFF PASS
    * - epoch release of a forced line
      - six cycles, with one edge to spare on the line's path

@@ -64,4 +64,6 @@ gpf_bank/12_vss_drop, BUFx6f on gate     routed     +100.0    0        +13.4  n/
 gpf_top/13_register_policy, free         routed     +71.4     0        +8.7   461       0     not recorded
 gpf_top/13_register_policy, keep         routed     +88.4     0        +8.6   n/a       0     not recorded
 gpf_top/13_register_policy, keep, 1.2    routed     +72.4     0        +6.1   n/a       0     not recorded
+gpf_top/15_release_1_2, bank             routed     +100.0    0        +13.4  n/a       0     8,716 (59.9%)
+gpf_top/15_release_1_2, top              routed     +72.4     0        +6.1   n/a       0     not recorded
 ======================================== ========== ========= ======== ====== ========= ===== ===================
