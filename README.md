@@ -18,7 +18,7 @@ register port, TAP, scan and clocks south (green).
 ## Release 1.2
 
 Release 1.2 is commit `9476d36`. It keeps the RTL and the testbench of release 1.0 and fixes
-three faults of release 1.1 (doc/design_review.rst, F1 to F5):
+the faults of release 1.1 that doc/design_review.rst lists as F1 to F5, chiefly these three:
 
 - The partition's VSS drop was twice its VDD drop. The top's VSS straps cross the partition's
   M6 supply pins beside the tag SRAMs, so the tags' VSS current ran along a thin pin. The pins
