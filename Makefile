@@ -12,6 +12,7 @@ BUILD := build
 -include tb/bench.mk
 -include flow/gpf_bank/bank.mk
 -include flow/gpf_top/top.mk
+-include eco/eco.mk
 
 .PHONY: help model lint unit ci signoff signoff-gpf_bank signoff-gpf_top clean signoff-function-gpf_top signoff-function-gpf_bank floorplan-check-bank floorplan-check-top
 

@@ -447,6 +447,18 @@ Register map
      - RW1C
      - 0
      - [3:0] bit h set when host h's loss drain completes
+   * - 0x028
+     - ``DRAIN_LIMIT``
+     - RW
+     - 0
+     - [23:0] core cycles that a loss drain may run, 0 turns the time-out
+       off (release 1.3)
+   * - 0x02C
+     - ``DRAIN_OVERRUN``
+     - RW1C
+     - 0
+     - [3:0] bit h set when host h's loss drain runs longer than
+       ``DRAIN_LIMIT`` cycles (release 1.3)
    * - 0x030 + 4h
      - ``DROP_COUNT_h``
      - RO, write clears
@@ -521,6 +533,45 @@ epoch numbers narrower than their field are padded with zeros.
 A count cleared by a write in the same core cycle as an event ends at the number
 of events of that cycle, so no event is lost. A ``DRAIN_DONE`` bit set and
 cleared in the same cycle stays set.
+
+Drain time-out
+~~~~~~~~~~~~~~
+
+Release 1.3 adds ``DRAIN_LIMIT`` and ``DRAIN_OVERRUN``. In releases 1.0 to 1.2
+both addresses answer ``cfg_error`` = 1. The time-out only reports: a drain
+goes on whether or not its bit is set, and no other port or field changes.
+
+A loss drain of host h runs from the first core cycle in which ``HOST_STATUS``
+shows bit 4h+1 set up to and including the cycle in which the drain completes,
+which is the cycle whose ending edge sets ``DRAIN_DONE`` bit h. Note that bit
+4h+1 stays set after the drain has completed for as long as the link stays
+down, and those cycles are not counted. At the pins:
+
+* the first cycle of the drain begins at the edge after the first one that
+  samples ``host_link_up[h]`` low while ``HOST_STATUS`` shows the link up and
+  no drain
+* when the link is up again before the drain completes, and no BIST run holds
+  the port, ``host_ready[h]`` rises at the edge that ends the last cycle of
+  the drain
+
+So a drain that starts with edge s and raises ready at edge r has run r - s
+cycles, where s is the edge after the first that samples the link low.
+
+Number the cycles of one drain from 1. With L the value that ``DRAIN_LIMIT``
+holds in cycle k, the edge that ends cycle k sets ``DRAIN_OVERRUN`` bit h when
+L is not 0 and k > L. A drain that completes within L cycles therefore sets no
+bit, and one that still runs in its cycle L + 1 sets the bit at the end of that
+cycle. A write to ``DRAIN_LIMIT`` takes effect at its access edge, and the new
+value is compared from the next cycle, so a limit written below the cycles
+already run sets the bit at the end of that next cycle. Cycles are counted up
+to 2\ :sup:`24` and then held, so a drain of any length can overrun the largest
+limit. Each new drain of a host counts from 1 again. The four hosts count on
+their own, and two drains that start in the same cycle set their bits in the
+same cycle.
+
+A 1 written to a ``DRAIN_OVERRUN`` bit clears it. A bit set and cleared in the
+same cycle stays set, as in ``DRAIN_DONE``. Bits 31:24 of ``DRAIN_LIMIT`` and
+bits 31:4 of ``DRAIN_OVERRUN`` read 0 and ignore writes.
 
 Barrier log
 -----------
@@ -1035,7 +1086,8 @@ that samples the new level.
        high. ``host_ready`` rises within 16 core cycles of the first for a
        host whose link is up. A transfer offered in the first cycle after
        the reset is taken when ready rises. Each context has epoch 0 open,
-       generation bits are 0, and registers hold their reset values. A
+       generation bits are 0, and registers hold their reset values (both
+       drain time-out registers 0, and no drain counted). A
        register request in flight or made during the reset is answered once,
        after the reset, and a write answered then takes effect after the
        reset. No BIST run starts because of the reset, whatever the TAP's
@@ -1044,14 +1096,15 @@ that samples the new level.
      - From the third ``reg_clk`` edge that samples it low, ``cfg_ack``,
        ``cfg_rdata`` and ``cfg_error`` are 0 and no request is taken. A
        request in flight is never acknowledged, and a write in flight may or
-       may not take effect. Traffic, registers and the TAP are unaffected.
+       may not take effect. Traffic, registers and the TAP are unaffected,
+       and a drain's cycles go on being counted.
      - A request held or raised in the first ``reg_clk`` cycle after the
        reset ends is answered correctly once, and never with the result of
        an earlier request.
    * - ``trst_n``
      - The TAP is held in Test-Logic-Reset with IDCODE selected, ``tap_tdo``
-       = 0 and the start level 0. Traffic, registers and a BIST run are
-       unaffected.
+       = 0 and the start level 0. Traffic, registers, drain counts and a
+       BIST run are unaffected.
      - The TAP leaves Test-Logic-Reset at the first ``tck`` rising edge with
        ``tap_tms`` = 0, and a DR scan then returns IDCODE. The BIST status
        reads 0 for two ``tck`` edges after the reset and then shows the core's

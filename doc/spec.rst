@@ -531,6 +531,33 @@ completion is reported to the lost host from the fall until its drain ends. The
 drain ends when every closed epoch of the host has completed. The port becomes
 ready again when the drain has ended and the link is up.
 
+Drain time-out
+~~~~~~~~~~~~~~
+
+Release 1.3 reports a loss drain that runs longer than a budget. Software sets
+``DRAIN_LIMIT`` in core cycles, and ``DRAIN_OVERRUN`` bit h is set when host h's
+drain still runs in its cycle L + 1. The exact cycles are given under Drain
+time-out in the engine interface note. The drain itself is not changed.
+
+The register file already receives both signals that bound a drain: the host
+port's lost state (``HOST_STATUS`` bit 4h+1) and the completion pulse that sets
+``DRAIN_DONE``. The lost state stays set after the completion while the link is
+down, so it alone would count past the drain's end. Each host therefore gets:
+
+* an end flag, set by the completion pulse and cleared when the lost state
+  falls, so the drain runs while the lost state is set and the flag is clear
+* a 24-bit count, loaded with 0 in every cycle in which the drain does not run
+  and otherwise stepped by one up to 2\ :sup:`24` - 1, so in drain cycle k it
+  holds k - 1
+* the overrun bit, set when the drain runs, the limit is not 0 and the count is
+  at least the limit
+
+The completion pulse's cycle still counts as a drain cycle, because the end
+flag is a register. The limit register sits behind a clock gate opened by its
+write, and each count behind a gate opened while its drain runs or its count is
+not 0, so a host without a drain clocks none of its count flops. The end flags
+and overrun bits, eight flops, are not gated, like ``DRAIN_DONE``.
+
 Registers
 ---------
 
@@ -1085,6 +1112,38 @@ again at the commit that made it, named in the README. A later change of the
 RTL is made as an ECO: the frozen RTL and scripts stay as they are, the change
 is a patch in ``eco/`` that the Makefile applies to a copy, and it gets its own
 sign-off configuration with the same limits.
+
+Release 1.3 change
+~~~~~~~~~~~~~~~~~~
+
+The drain time-out (see Host loss) is the first functional change after
+release 1.2, and it is made as an ECO on release 1.2's routed top:
+
+* ``eco/rtl.patch`` changes ``gpf_regs.sv`` only, and ``eco/tb.patch`` adds the
+  testbench's run and the reference model's part. The Makefile applies both to
+  a copy under ``build/eco`` and never to ``rtl/`` or ``tb/``, so release 1.2's
+  databases are still rebuilt from the same files.
+* The patched top is synthesized with release 1.2's settings: the same
+  constraints, libraries and partition views, and the register policy
+  ``keep``.
+* The ECO stage starts from release 1.2's routed top database. The router
+  takes on the patched netlist: the fan-in cones of the changed and new
+  registers are copied in, gates left without a load are removed, and every
+  start cell is locked. The new cells are placed near their logic.
+* New flops are swapped for their scan twins and joined to the nearest chains,
+  so the top keeps 16 chains within 3%, ordered by placement. The new clock
+  gates take a leaf of the core clock tree that already clocks the register
+  file.
+* Changed nets are routed again (global, then detailed), setup and hold are
+  repaired on them, and the rows are filled again before the GDS is written.
+* The change is not metal-only. Release 1.2 has no spare cells, so the new
+  cells take free sites among the placed ones.
+
+The partition does not change, and neither does any port or other register.
+The ECO has its own sign-off configuration (``signoff/gpf_top_eco.toml``) with
+the top's limits, a ``[frozen]`` table that holds pins, pin order, outline,
+placement and clock tree to release 1.2's routed top except for the listed
+cells, and goals on the cells added and nets rerouted.
 
 Testbench
 ---------
