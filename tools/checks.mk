@@ -2,7 +2,7 @@
 
 CHECK_SIM_THREADS ?= 3
 CHECK_CELLS       := $(CHECKS_WORK)/cells/asap7_cells.v
-CHECK_RTL_FILES    = $(call design_files,design.json)
+CHECK_RTL_FILES    = $(call design_files,$(CHECK_DESIGN))
 CHECK_BANK_FILES   = $(call design_files,designs/gpf_bank.json)
 CHECK_BANK_MACROS := sim/fakeram_256x128.v sim/fakeram_32x46.v sim/fakeram7_128x64.v
 CHECK_TOP_MACROS  := $(CHECK_BANK_MACROS) sim/fakeram_256x64.v sim/fakeram7_64x256.v
@@ -79,7 +79,7 @@ check-faults-sim: $(BANK_CHECK_NETLIST) $(CHECK_CELLS)
 # activity that is not idle.
 POWER_WORK        ?= $(CHECKS_WORK)/power
 POWER_RUN         ?= +test=workload +period_ns=1.176
-POWER_BENCH_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_BENCH_FILES  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(CHECK_DESIGN))
 POWER_NETLISTS     = $(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_TOP_MACROS)
 power_sim = $(SIM_EXE) sim $(1) $(POWER_BENCH_FILES) --top gpf_tb --timescale 1ns/1ps $(POWER_RUN) \
   --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) --cache $(POWER_WORK)/cache $(2)
@@ -157,8 +157,8 @@ IR_FLAT_LEFS     = $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_
 define ir_flat
 	rm -rf $(2) && mkdir -p $(2)
 	{ python3 checks/ir_flat.py --top-def $(TOP_CHECK_RESULTS)/6_final.def --partition-def $(BANK_CHECK_RESULTS)/6_final.def \
-	    $(foreach lef,$(IR_FLAT_LEFS),--lef $(lef)) --top-power $(SIGNOFF_REPORTS)/gpf_top/power/instances.tsv \
-	    --partition-power $(SIGNOFF_REPORTS)/gpf_bank/power/instances.tsv --config signoff/gpf_top.toml \
+	    $(foreach lef,$(IR_FLAT_LEFS),--lef $(lef)) --top-power $(SIGNOFF_REPORTS)/$(RELEASE_TOP_SIGNOFF)/power/instances.tsv \
+	    --partition-power $(SIGNOFF_REPORTS)/gpf_bank/power/instances.tsv --config signoff/$(RELEASE_TOP_SIGNOFF).toml \
 	    --config signoff/gpf_bank.toml --sources $(1) --supply $(IR_FLAT_SUPPLY) --out $(2); \
 	  IR_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(IR_FLAT_LEFS)' IR_WORK=$(2) IR_SUPPLY=$(IR_FLAT_SUPPLY) \
 	    PLATFORM_DIR=$(ASAP7_DIR) $(PNR_EXE) -threads $(IR_FLAT_THREADS) -exit checks/ir_flat.tcl > $(2)/router.log 2>&1 \
@@ -173,7 +173,7 @@ endef
 .PHONY: check-ir-flat check-faults-ir-flat
 
 check-ir-flat:
-	$(call ir_flat,signoff/gpf_top.toml,$(IR_FLAT_WORK),)
+	$(call ir_flat,signoff/$(RELEASE_TOP_SIGNOFF).toml,$(IR_FLAT_WORK),)
 
 check-faults-ir-flat:
 	$(call ir_flat,$(IR_FLAT_CASES)/one_bump.toml,$(FAULTS_WORK)/ir_flat,--expect-fail)

@@ -1,8 +1,9 @@
-# ROUTER STEPS OF THE TOP'S ECO
-# The top's final hook (flow/gpf_top/final_pre.tcl) makes its edits in OpenROAD's commands
-# and calls these two procedures around them. follow_edits is the router's own command: the
-# first call opens an incremental session, the second places the cells that changed, routes
-# the nets that changed to the end, and extracts them again.
+# ROUTER STEPS OF THE TOP'S ECOS
+# The top's final hook (flow/gpf_top/final_pre.tcl) and the release 1.3 ECO stage
+# (flow/gpf_top/eco.tcl) make their edits in OpenROAD's commands and call these procedures
+# around them. follow_edits is the router's own command: the first call opens an incremental
+# session, a plain call places the cells that changed and routes the changed nets globally,
+# and with -detailed it routes them to the end and extracts them again.
 proc eco_open {} {
   follow_edits
 }
@@ -10,4 +11,8 @@ proc eco_open {} {
 proc eco_route {} {
   puts "ECO: [follow_edits -detailed]"
   global_route -end_incremental
+}
+
+proc eco_global_route {} {
+  puts "ECO: [follow_edits]"
 }
