@@ -3,9 +3,10 @@
 # BANK_CHECK_NETLIST=.../6_final.v. The simulations are in tools/checks.mk.
 CHECKS_WORK        ?= $(BUILD)/checks
 BANK_CHECK_RESULTS := $(BUILD)/gpf_bank/flow/results/asap7/gpf_bank/base
-TOP_CHECK_RESULTS  := $(BUILD)/gpf_top/flow/results/asap7/gpf_top/base
+TOP_CHECK_RESULTS   = $(RELEASE_TOP_RESULTS)
 BANK_CHECK_NETLIST ?= $(BANK_CHECK_RESULTS)/3_3_place_gp.v
-TOP_CHECK_NETLIST  ?= $(TOP_CHECK_RESULTS)/3_3_place_gp.v
+TOP_CHECK_NETLIST  ?= $(BUILD)/gpf_top/flow/results/asap7/gpf_top/base/3_3_place_gp.v
+CHECK_DESIGN       ?= design.json
 BANK_CHECK_LEF     ?= $(BUILD)/gpf_bank/views/gpf_bank.lef
 SIGNOFF_REPORTS    ?= $(BUILD)/signoff
 
@@ -36,10 +37,10 @@ check-gating-top: $(TOP_CHECK_NETLIST) $(BANK_CHECK_LEF)
 	$(call check_run,python3 checks/clock_gating.py $(TOP_CHECK_NETLIST) --lef $(BANK_CHECK_LEF),$(CHECKS_WORK)/gating/gpf_top.log)
 
 # IR DROP OF BOTH LEVELS
-ir_reports = --top $(1)/gpf_top/report.json --partition $(1)/gpf_bank/report.json
+ir_reports = --top $(1)/$(2)/report.json --partition $(1)/gpf_bank/report.json
 
 check-ir:
-	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(SIGNOFF_REPORTS)),$(CHECKS_WORK)/ir/total.log)
+	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(SIGNOFF_REPORTS),$(RELEASE_TOP_SIGNOFF)),$(CHECKS_WORK)/ir/total.log)
 
 # THE TOP'S OWN NODES
 # The sign-off lumps each partition's whole current into one node at the partition's centre,
@@ -47,7 +48,7 @@ check-ir:
 IR_PARTITIONS := --partition u_bank0 --partition u_bank1 --partition u_bank2 --partition u_bank3
 
 check-ir-top:
-	$(call check_run,python3 checks/ir_nodes.py $(SIGNOFF_REPORTS)/gpf_top/ir $(IR_PARTITIONS),$(CHECKS_WORK)/ir/top_nodes.log)
+	$(call check_run,python3 checks/ir_nodes.py $(SIGNOFF_REPORTS)/$(RELEASE_TOP_SIGNOFF)/ir $(IR_PARTITIONS),$(CHECKS_WORK)/ir/top_nodes.log)
 
 # DRC MARKERS ON THE PARTITIONS' SRAM PINS
 # The top's deck draws a black box's LEF pins only where the top's own DEF places it, so the
@@ -58,7 +59,7 @@ BANK_SRAM_LEFS  := $(foreach macro,fakeram_256x128 fakeram_32x46 fakeram7_128x64
 drc_nested = python3 checks/drc_nested.py $(1) --rule $(DRC_NESTED_RULE) --top-def $(2) --partition gpf_bank=$(3) $(BANK_SRAM_LEFS)
 
 check-drc-nested:
-	$(call check_run,$(call drc_nested,$(SIGNOFF_REPORTS)/gpf_top/drc/violations.txt,$(TOP_CHECK_RESULTS)/6_final.def,$(BANK_CHECK_RESULTS)/6_final.def),$(CHECKS_WORK)/drc/nested.log)
+	$(call check_run,$(call drc_nested,$(SIGNOFF_REPORTS)/$(RELEASE_TOP_SIGNOFF)/drc/violations.txt,$(TOP_CHECK_RESULTS)/6_final.def,$(BANK_CHECK_RESULTS)/6_final.def),$(CHECKS_WORK)/drc/nested.log)
 
 # DAMAGED INPUTS
 # Each check must fail on its own damaged copy of a good input. The IR and power cases are
@@ -74,11 +75,11 @@ check-faults-static: $(BANK_CHECK_NETLIST)
 	$(call check_run,python3 checks/slvt_share.py $(FAULTS_WORK)/slvt.v,$(FAULTS_WORK)/slvt.log,--expect-fail)
 	checks/damage.sh root_gate_open $(BANK_CHECK_NETLIST) $(FAULTS_WORK)/root_gate_open.v
 	$(call check_run,python3 checks/clock_gating.py $(FAULTS_WORK)/root_gate_open.v,$(FAULTS_WORK)/root_gate_open.log,--expect-fail)
-	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/within),$(FAULTS_WORK)/ir_within.log)
-	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/by_rail),$(FAULTS_WORK)/ir_by_rail.log)
-	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/over),$(FAULTS_WORK)/ir_over.log,--expect-fail)
-	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/no_figure),$(FAULTS_WORK)/ir_no_figure.log,--expect-fail)
-	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/missing),$(FAULTS_WORK)/ir_missing.log,--expect-fail)
+	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/within,gpf_top),$(FAULTS_WORK)/ir_within.log)
+	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/by_rail,gpf_top),$(FAULTS_WORK)/ir_by_rail.log)
+	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/over,gpf_top),$(FAULTS_WORK)/ir_over.log,--expect-fail)
+	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/no_figure,gpf_top),$(FAULTS_WORK)/ir_no_figure.log,--expect-fail)
+	$(call check_run,python3 checks/ir_total.py $(call ir_reports,$(IR_CASES)/missing,gpf_top),$(FAULTS_WORK)/ir_missing.log,--expect-fail)
 	$(call check_run,python3 checks/ir_nodes.py $(IR_CASES)_nodes/within --partition u_bank0,$(FAULTS_WORK)/ir_nodes_within.log)
 	$(call check_run,python3 checks/ir_nodes.py $(IR_CASES)_nodes/over --partition u_bank0,$(FAULTS_WORK)/ir_nodes_over.log,--expect-fail)
 	$(call check_run,python3 checks/ir_nodes.py $(IR_CASES)_nodes/no_partition --partition u_bank0,$(FAULTS_WORK)/ir_nodes_no_partition.log,--expect-fail)

@@ -12,7 +12,7 @@ ECO_TESTS   := +test=drain_timeout
 
 # The copy is made again only when a patch or a frozen source changes.
 ECO_STAMP := $(ECO_SRC)/.applied
-$(ECO_STAMP): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.mk) design.json eco/eco.mk
+$(ECO_STAMP): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.mk) design.json eco/design.py
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
@@ -62,3 +62,76 @@ eco-bench: $(ECO_BENCH_BIN)
 eco-bench-new: $(ECO_BENCH_BIN)
 	printf '%s\n' $(ECO_TESTS) > $(ECO_BENCH_DIR)/new_runs.txt
 	$(call eco_bench_runs,$(ECO_BENCH_DIR)/new_runs.txt)
+
+# SYNTHESIS OF THE PATCHED TOP
+# With release 1.2's settings: the same constraints, libraries, partition views, allowed
+# cells and register policy.
+ECO_SYNTH   := $(ECO_BUILD)/synth
+ECO_NETLIST := $(ECO_SYNTH)/gpf_top.v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_STAMP) $(TOP_SDC) tools/synth.tcl tools/register_fates.py flow/gpf_top/top.mk $(TOP_BANK_DIGEST)
+	$(call synthesize,gpf_top,$(ECO_FILES),$(TOP_SDC),$(ECO_SYNTH),$(TOP_VT),$(TOP_MACROS),gpf_bank,$(TOP_BANK_LIB),$(TOP_TAP_CELLS),,$(TOP_REGISTER_POLICY))
+
+# ECO STAGE ON THE ROUTED TOP
+# The patch changes the read multiplexer and the address decode of the register file, so
+# its read data and error registers take new cones too. Every register that the patch adds
+# is found by name. The stage starts from release 1.2's final database, and the flow's
+# finishing step, with the top's final hook, takes the result to the final views and GDS.
+ECO_CHANGED   := u_regs.core_rdata* u_regs.core_error*
+ECO_CONES     := $(ECO_BUILD)/cones.tcl
+ECO_RESULTS    = $(abspath $(TOP_FLOW))/results/asap7/gpf_top/eco
+ECO_FLOW_ARGS  = -C $(TOP_FLOW) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) FLOW_VARIANT=eco \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) $(PNR_SETTINGS_gpf_top)
+
+.PHONY: top-eco top-eco-picture
+
+$(ECO_CONES): $(ECO_NETLIST) $(TOP_NETLIST) flow/gpf_top/eco_cones.py
+	python3 flow/gpf_top/eco_cones.py $(TOP_NETLIST) $(ECO_NETLIST) --changed $(ECO_CHANGED) -o $@
+
+# Each step runs again when its inputs' content changed: the start database, the cones and
+# the scripts.
+ECO_DIGEST := $(ECO_BUILD)/stage_inputs.sha256
+top-eco: $(ECO_CONES) top-gds
+	mkdir -p $(ECO_RESULTS)
+	sha256sum $(TOP_RESULTS)/6_final.odb $(ECO_CONES) flow/gpf_top/eco.tcl flow/gpf_top/final_pre.tcl tools/eco_top.tcl \
+	  flow/gpf_top/config.mk | sed 's| .*/| |' > $(ECO_DIGEST).new
+	if cmp -s $(ECO_DIGEST).new $(ECO_DIGEST) && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
+	  echo "ECO stage inputs unchanged"; rm $(ECO_DIGEST).new; \
+	else \
+	  rm -f $(ECO_RESULTS)/6_* && \
+	  cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb && cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc && \
+	  cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+	  $(MAKE) --no-print-directory $(ECO_FLOW_ARGS) ECO_CONES=$(abspath $(ECO_CONES)) RUN_SCRIPT=$(abspath flow/gpf_top/eco.tcl) \
+	    RUN_LOG_NAME_STEM=6_0_eco run && test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	  $(MAKE) --no-print-directory $(ECO_FLOW_ARGS) do-6_report do-6_final.sdc do-gds && \
+	  mv $(ECO_DIGEST).new $(ECO_DIGEST); \
+	fi
+	test -f $(ECO_RESULTS)/6_final.gds
+
+# EQUIVALENCE OF THE ECO
+# The patched top's synthesized and routed netlists against the patched RTL, each partition
+# a black box as in top-equiv.
+.PHONY: eco-equiv eco-equiv-routed signoff-gpf_top_eco
+
+eco-equiv: $(ECO_NETLIST)
+	$(call prove,gpf_top,$(ECO_FILES),$(ECO_NETLIST),$(ECO_SYNTH)/stages,$(ECO_BUILD)/equiv,$(TOP_VT),$(TOP_MACROS),$(TOP_CLOCKS),gpf_bank,gpf_bank/scan_in,$(TOP_EQUIV_BUDGET))
+
+eco-equiv-routed: top-eco
+	$(call prove,gpf_top,$(ECO_FILES),$(ECO_RESULTS)/6_final.v,$(ECO_SYNTH)/stages,$(ECO_BUILD)/equiv_routed,$(TOP_VT),$(TOP_MACROS),$(TOP_CLOCKS),gpf_bank,gpf_bank/scan_in,$(TOP_EQUIV_BUDGET))
+
+# SIGN-OFF OF THE RELEASED TOP
+signoff-gpf_top_eco:
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/gpf_top_eco.toml -D bank_views=$(BANK_VIEWS)
+
+# FROZEN LIST
+# The cells that the ECO removed or moved, and the flops and clock gates that it added, as
+# the ECO's sign-off configuration lists them under [frozen].
+.PHONY: eco-frozen-list eco-frozen-check
+eco-frozen-list:
+	python3 flow/gpf_top/eco_frozen.py $(TOP_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def signoff/gpf_top_eco.toml
+
+eco-frozen-check:
+	python3 flow/gpf_top/eco_frozen.py --check $(TOP_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def signoff/gpf_top_eco.toml

@@ -18,6 +18,18 @@ synth = "build/eco/synth/gpf_top.v"
 def = "build/gpf_top/flow/results/asap7/gpf_top/eco/6_final.def"
 gds = "build/gpf_top/flow/results/asap7/gpf_top/eco/6_final.gds"
 
+# FROZEN LAYOUT
+# The ECO starts from release 1.2's routed top as make rebuilds it. Pins, their order, the
+# outline, the place of every start cell and the clock tree stay as they were, except for
+# the cells listed below, which flow/gpf_top/eco_frozen.py writes from the two final DEFs
+# (make eco-frozen-list) and make eco-frozen-check compares with them.
+[frozen]
+start = "build/gpf_top/flow/results/asap7/gpf_top/base/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.3 adds the drain time-out to release 1.2's routed top: new flops and clock gates of the register file and of the register port's write data hang on the core and register clock trees, gates of the old read data and error cones and old scan links are removed once they drive nothing, and fillers and decaps give way to the new cells and are placed again"
+except = [
+]
+
 # MODES
 
 [[mode]]

@@ -12,6 +12,13 @@ TOP_VT      := $(shell sed -n 's/^export ASAP7_USE_VT *?= *//p' $(TOP_CONFIG))
 TOP_FLOW    := $(TOP_BUILD)/flow
 TOP_RESULTS  = $(call flow_results,gpf_top,$(TOP_FLOW))
 
+# RELEASED TOP
+# Flat timing, the bump check, the own checks and the hand-off take the released top. The
+# Makefile names another when a release is an ECO on this flow's layout.
+RELEASE_TOP_RESULTS ?= $(TOP_RESULTS)
+RELEASE_TOP_SIGNOFF ?= gpf_top
+RELEASE_TOP_TARGET  ?= top-gds
+
 # The partition's abstract and timing views, from the partition's flow unless named.
 export BANK_VIEWS ?= $(abspath $(BUILD)/gpf_bank/views)
 TOP_LEFS     = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -137,9 +144,11 @@ HANDOFF_TIMING  := setup hold max_slew max_capacitance max_fanout max_skew min_p
 HANDOFF_GROUPS  := host host_* media media_* register cfg_* tap tap_* scan scan_in*,scan_out*
 
 handoff_results_gpf_bank = $(BANK_RESULTS)
-handoff_results_gpf_top  = $(TOP_RESULTS)
+handoff_results_gpf_top  = $(RELEASE_TOP_RESULTS)
 handoff_route_gpf_bank  := bank-gds
-handoff_route_gpf_top   := top-gds
+handoff_route_gpf_top    = $(RELEASE_TOP_TARGET)
+handoff_report_gpf_bank := gpf_bank
+handoff_report_gpf_top   = $(RELEASE_TOP_SIGNOFF)
 handoff_libs_gpf_bank    = $(call asap7_libs,$(BANK_VT),$(1)) $(foreach macro,$(BANK_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
 handoff_libs_gpf_top     = $(call asap7_libs,$(TOP_VT),$(1)) $(foreach macro,$(TOP_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib) \
   $(BANK_VIEWS)/gpf_bank_$(1).lib
@@ -154,14 +163,14 @@ handoff_item = $(strip $(1)):$(strip $(2)):$(strip $(3)):$(strip $(4)):$(strip $
 
 # $(call handoff_signoff,LEVEL)
 handoff_signoff = \
-  $(call handoff_item,signoff/$(1)/report.json,$(SIGNOFF_REPORTS)/$(1)/report.json,signoff-$(1),report,$(handoff_results_$(1))/6_final.odb) \
+  $(call handoff_item,signoff/$(1)/report.json,$(SIGNOFF_REPORTS)/$(handoff_report_$(1))/report.json,signoff-$(handoff_report_$(1)),report,$(handoff_results_$(1))/6_final.odb) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(foreach report,$(HANDOFF_TIMING),$(call handoff_item,signoff/$(1)/timing/$(mode)/$(corner)/$(report).rpt, \
-      $(SIGNOFF_REPORTS)/$(1)/timing/$(mode)/$(corner)/$(report).rpt,signoff-$(1),report,$(handoff_results_$(1))/6_final.odb)) \
+      $(SIGNOFF_REPORTS)/$(handoff_report_$(1))/timing/$(mode)/$(corner)/$(report).rpt,signoff-$(handoff_report_$(1)),report,$(handoff_results_$(1))/6_final.odb)) \
     $(call handoff_item,signoff/$(1)/timing/$(mode)/$(corner)/ports.tsv, \
-      $(SIGNOFF_REPORTS)/$(1)/timing/$(mode)/$(corner)/sta.tsv,signoff-$(1),excerpt,$(handoff_results_$(1))/6_final.odb))) \
+      $(SIGNOFF_REPORTS)/$(handoff_report_$(1))/timing/$(mode)/$(corner)/sta.tsv,signoff-$(handoff_report_$(1)),excerpt,$(handoff_results_$(1))/6_final.odb))) \
   $(foreach rail,VDD VSS,$(foreach file,$(rail).log $(rail).voltage.csv,$(call handoff_item,signoff/$(1)/ir/$(file), \
-    $(SIGNOFF_REPORTS)/$(1)/ir/$(file),signoff-$(1),report,$(handoff_results_$(1))/6_final.odb)))
+    $(SIGNOFF_REPORTS)/$(handoff_report_$(1))/ir/$(file),signoff-$(handoff_report_$(1)),report,$(handoff_results_$(1))/6_final.odb)))
 
 # $(call handoff_views,LEVEL)
 handoff_views = \
@@ -171,12 +180,12 @@ HANDOFF_COPIES = \
   $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)) $(call handoff_signoff,$(level))) \
   $(foreach view,gpf_bank.lef $(foreach corner,$(HANDOFF_CORNERS),gpf_bank_$(corner).lib), \
     $(call handoff_item,gpf_bank/$(view),$(BANK_VIEWS)/$(view),bank-views,view,$(BANK_RESULTS)/6_final.odb)) \
-  $(foreach corner,SS FF,$(call handoff_item,flat/flat_$(corner).txt,$(TOP_FLAT)/flat_$(corner).txt,top-flat-timing,report,$(TOP_RESULTS)/6_final.odb)) \
+  $(foreach corner,SS FF,$(call handoff_item,flat/flat_$(corner).txt,$(TOP_FLAT)/flat_$(corner).txt,top-flat-timing,report,$(RELEASE_TOP_RESULTS)/6_final.odb)) \
   $(foreach file,ir_flat.log router.log VDD.voltage.csv VSS.voltage.csv VDD.vsrc VSS.vsrc, \
-    $(call handoff_item,checks/ir_flat/$(file),$(IR_FLAT_WORK)/$(file),check-ir-flat,report,$(TOP_RESULTS)/6_final.odb)) \
-  $(call handoff_item,checks/ir/total.log,$(CHECKS_WORK)/ir/total.log,check-ir,report,$(SIGNOFF_REPORTS)/gpf_top/report.json) \
-  $(call handoff_item,checks/ir/top_nodes.log,$(CHECKS_WORK)/ir/top_nodes.log,check-ir-top,report,$(SIGNOFF_REPORTS)/gpf_top/report.json) \
-  $(foreach file,sim.log result.log,$(call handoff_item,checks/mbist/$(file),$(MBIST_WORK)/netlists/$(file),check-mbist,report,$(TOP_RESULTS)/6_final.v)) \
+    $(call handoff_item,checks/ir_flat/$(file),$(IR_FLAT_WORK)/$(file),check-ir-flat,report,$(RELEASE_TOP_RESULTS)/6_final.odb)) \
+  $(call handoff_item,checks/ir/total.log,$(CHECKS_WORK)/ir/total.log,check-ir,report,$(SIGNOFF_REPORTS)/$(RELEASE_TOP_SIGNOFF)/report.json) \
+  $(call handoff_item,checks/ir/top_nodes.log,$(CHECKS_WORK)/ir/top_nodes.log,check-ir-top,report,$(SIGNOFF_REPORTS)/$(RELEASE_TOP_SIGNOFF)/report.json) \
+  $(foreach file,sim.log result.log,$(call handoff_item,checks/mbist/$(file),$(MBIST_WORK)/netlists/$(file),check-mbist,report,$(RELEASE_TOP_RESULTS)/6_final.v)) \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach file,sim.log scan_dut.svh,$(call handoff_item,checks/scan/$(level)/$(file), \
     $(CHECKS_WORK)/scan/$(level)/$(file),check-scan-$(subst gpf_,,$(level)),report,$(handoff_results_$(level))/6_final.v)))
 
@@ -209,11 +218,11 @@ handoff:
 
 # THE TOP'S TIMING VIEWS AND PORT CLOCKS, ONE CORNER A SESSION
 	@$(foreach corner,$(HANDOFF_CORNERS), \
-	  echo "flow/common/timing_view.tcl and port_clocks.tcl gpf_top $(corner)"; VIEW_LIBS='$(call handoff_libs_gpf_top,$(corner))' VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  echo "flow/common/timing_view.tcl and port_clocks.tcl gpf_top $(corner)"; VIEW_LIBS='$(call handoff_libs_gpf_top,$(corner))' VIEW_DB=$(RELEASE_TOP_RESULTS)/6_final.odb VIEW_SPEF=$(RELEASE_TOP_RESULTS)/6_final.spef \
 	  VIEW_SDC=$(TOP_SDC) VIEW_CORNER=$(corner) VIEW_OUT=$(HANDOFF)/gpf_top \
 	  $(call run_script,flow/common/timing_view.tcl,$(call handoff_log,gpf_top,view_$(corner))); \
-	  CLOCKS_LIBS='$(call handoff_libs_gpf_top,$(corner))' CLOCKS_DB=$(TOP_RESULTS)/6_final.odb \
-	  CLOCKS_SPEF=$(TOP_RESULTS)/6_final.spef CLOCKS_SDC=$(TOP_SDC) CLOCKS_CORNER=$(corner) \
+	  CLOCKS_LIBS='$(call handoff_libs_gpf_top,$(corner))' CLOCKS_DB=$(RELEASE_TOP_RESULTS)/6_final.odb \
+	  CLOCKS_SPEF=$(RELEASE_TOP_RESULTS)/6_final.spef CLOCKS_SDC=$(TOP_SDC) CLOCKS_CORNER=$(corner) \
 	  CLOCKS_GROUPS='$(HANDOFF_GROUPS)' CLOCKS_REPORT=$(HANDOFF)/gpf_top/clocks_$(corner).txt \
 	  $(call run_script,flow/common/port_clocks.tcl,$(call handoff_log,gpf_top,clocks_$(corner)));)
 
@@ -233,7 +242,7 @@ handoff:
 # MANIFEST
 	@echo "python3 flow/common/handoff_files.py manifest --out $(HANDOFF) ($(words $(HANDOFF_COPIES) $(HANDOFF_MADE)) files)"
 	@python3 flow/common/handoff_files.py manifest --out $(HANDOFF) \
-	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(SIGNOFF_REPORTS)/$(level)/report.json) \
+	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(SIGNOFF_REPORTS)/$(handoff_report_$(level))/report.json) \
 	  --note "SPEF: the flow extracts one RC corner, since ASAP7 has one set of RC rules, and every Liberty corner is timed with it" \
 	  --note "Liberty: the fakeram SRAM views are typical only, so figures of paths through them are estimates" \
 	  --note "Empty reports: max_fanout and max_skew, since neither Liberty nor the SDC sets those limits, and the top's min_pulse_width, for which the pulse width items of report.json stand in" \
@@ -246,18 +255,18 @@ TOP_ALL_MACROS = $(BANK_MACROS) $(TOP_MACROS)
 TOP_FLAT       = $(TOP_BUILD)/flat
 
 top-flat-timing:
-	$(call flat_timing,flow/gpf_top/flat_timing.tcl,SS,$(TOP_VT),$(TOP_ALL_MACROS),$(TOP_RESULTS)/6_final.v,$(TOP_RESULTS)/6_final.spef,$(BANK_RESULTS)/6_final.v,$(BANK_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_FLAT)/flat_SS.txt)
-	$(call flat_timing,flow/gpf_top/flat_timing.tcl,FF,$(TOP_VT),$(TOP_ALL_MACROS),$(TOP_RESULTS)/6_final.v,$(TOP_RESULTS)/6_final.spef,$(BANK_RESULTS)/6_final.v,$(BANK_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_FLAT)/flat_FF.txt)
+	$(call flat_timing,flow/gpf_top/flat_timing.tcl,SS,$(TOP_VT),$(TOP_ALL_MACROS),$(RELEASE_TOP_RESULTS)/6_final.v,$(RELEASE_TOP_RESULTS)/6_final.spef,$(BANK_RESULTS)/6_final.v,$(BANK_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_FLAT)/flat_SS.txt)
+	$(call flat_timing,flow/gpf_top/flat_timing.tcl,FF,$(TOP_VT),$(TOP_ALL_MACROS),$(RELEASE_TOP_RESULTS)/6_final.v,$(RELEASE_TOP_RESULTS)/6_final.spef,$(BANK_RESULTS)/6_final.v,$(BANK_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_FLAT)/flat_FF.txt)
 
 # BUMP FEED POINTS
 # The sign-off feeds each rail at its bumps' pads, on the M9 straps of the routed DEF.
 # top-bump-sources rewrites the lists in the configuration, and top-bump-check fails when
 # they no longer match the layout.
 top-bump-sources:
-	python3 flow/gpf_top/bump_sources.py $(TOP_RESULTS)/6_final.def signoff/gpf_top.toml
+	python3 flow/gpf_top/bump_sources.py $(RELEASE_TOP_RESULTS)/6_final.def signoff/$(RELEASE_TOP_SIGNOFF).toml
 
 top-bump-check:
-	python3 flow/gpf_top/bump_sources.py --check $(TOP_RESULTS)/6_final.def signoff/gpf_top.toml
+	python3 flow/gpf_top/bump_sources.py --check $(RELEASE_TOP_RESULTS)/6_final.def signoff/$(RELEASE_TOP_SIGNOFF).toml
 
 # SIGN-OFF OF THE ROUTED TOP
 # The partition must have had its own run on the same GDS and RTL first.

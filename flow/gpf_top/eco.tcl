@@ -1,0 +1,528 @@
+# RELEASE 1.3 ECO ON THE ROUTED TOP
+# Release 1.2's routed top takes the cones that eco_cones.py lists. Start cells stay where
+# they are, the new cells take free sites near their logic, new flops join the scan chains,
+# and the changed nets are routed again. The result is the eco variant's 6_1_fill database,
+# which the flow's finishing step takes to the final views and the GDS.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_start.odb 6_0_start.sdc
+source $::env(ECO_CONES)
+source $::env(ECO_ROUTE_TCL)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# START CELLS
+set start_status {}
+set filler_masters {}
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $filler_masters} {
+    lappend filler_masters [$master getName]
+  }
+}
+puts "ECO: [dict size $start_status] start cells, fillers [join $filler_masters]"
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+eco_open
+
+# NEW CELLS
+# Flops come as their scan twins of the same size and Vt, as the flow's own swap makes them.
+proc scan_twin {master} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+    return SDFHx${size}_ASAP7_75t_$vt
+  }
+  if {[regexp {^(DFF|DHL|DLL|SDF)} $master]} {
+    error "eco.tcl: a new $master has no scan twin"
+  }
+  return $master
+}
+
+set created {}
+foreach cell $eco_cells {
+  lassign $cell name master role pins
+  if {$role eq "changed"} continue
+  set twin [scan_twin $master]
+
+  # Brackets in a cell's name are escaped, as the database holds the names of the netlist.
+  set inst [odb::dbInst_create $block [$db findMaster $twin] [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "eco.tcl: $name could not be made as a $twin"
+  }
+  lappend created $inst
+}
+puts "ECO: [llength $created] cells made"
+
+# NETS OF THE PATCH
+# Outputs first, so that every new net has its driver before its loads join it.
+proc patch_net {name} {
+  set net [$::block findNet eco_$name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block eco_$name]
+  }
+  return $net
+}
+
+proc boundary_net {kind} {
+  switch [lindex $kind 0] {
+    new {
+      return [patch_net [lindex $kind 1]]
+    }
+    pin {
+      lassign $kind - name pin
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco.tcl: boundary cell $name is not in the database"
+      }
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block eco_open_[string map {/ _} [$inst getName]]_$pin]
+        $iterm connect $net
+      }
+      return $net
+    }
+    port {
+      set bterm [$::block findBTerm [lindex $kind 1]]
+      set net [$bterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block [lindex $kind 1]]
+        $bterm connect $net
+      }
+      return $net
+    }
+  }
+  error "eco.tcl: unknown connection $kind"
+}
+
+set released {}
+foreach pass {outputs inputs} {
+  foreach cell $eco_cells {
+    lassign $cell name master role pins
+    set inst [$block findInst $name]
+    foreach {pin kind} $pins {
+      if {[lindex $kind 0] in {keep scan}} continue
+      set iterm [$inst findITerm $pin]
+      set output [expr {[$iterm getIoType] eq "OUTPUT"}]
+      if {($pass eq "outputs") != $output} continue
+      if {$role eq "changed"} {
+        lappend released [$iterm getNet]
+        $iterm disconnect
+      }
+      $iterm connect [boundary_net $kind]
+    }
+  }
+}
+
+# DEAD GATES
+# The old fan-in of the changed registers now drives nothing. Gates whose outputs have no
+# load are removed, and their inputs are looked at in turn. Registers, clock gates and
+# macros are never removed.
+set removed {}
+set candidates $released
+while {[llength $candidates]} {
+  set net [lindex $candidates 0]
+  set candidates [lrange $candidates 1 end]
+  if {[catch {$net getName}] || [llength [$net getBTerms]]} continue
+  set loads 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || $driver eq "NULL"} continue
+  if {[regexp {^(DFF|SDF|DLL|DHL|ICG|fakeram|gpf_bank)} [[$driver getMaster] getName]]} continue
+  set busy 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      set busy 1
+    }
+  }
+  if {$busy} continue
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend candidates [$iterm getNet]
+    }
+  }
+  lappend removed [$driver getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+puts "ECO: [llength $removed] dead gates removed"
+
+# FIRST PLACES
+# A new register or clock gate starts at the mean place of the start cells of its module
+# (u_regs, u_reg_port), so that its logic gathers there and not beside the sources that it
+# reads from across the die. Copied gates start at the mean of their placed neighbours, and
+# then every new cell moves a few times to the mean of all its neighbours.
+proc neighbours_mean {inst {placed_only 1}} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ($placed_only && ![$neighbour isPlaced])} continue
+      if {[string match ICG* [[$neighbour getMaster] getName]] && [[$other getMTerm] getName] eq "GCLK"} continue
+      lassign [$neighbour getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+
+set module_places {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]]} continue
+  if {![regexp {^(u_regs|u_reg_port)\.} [$inst getName] -> module]} continue
+  lassign [$inst getLocation] x y
+  dict lappend module_places $module [list $x $y]
+}
+set module_centre {}
+foreach module [dict keys $module_places] {
+  set places [dict get $module_places $module]
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  dict set module_centre $module [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+  puts "ECO: [llength $places] start cells of $module, centre [ord::dbu_to_microns [lindex [dict get $module_centre $module] 0]] [ord::dbu_to_microns [lindex [dict get $module_centre $module] 1]] um"
+}
+
+set unplaced {}
+foreach inst $created {
+  if {[regexp {^(u_regs|u_reg_port)\.} [$inst getName] -> module]} {
+    $inst setLocation {*}[dict get $module_centre $module]
+    $inst setPlacementStatus PLACED
+  } else {
+    lappend unplaced $inst
+  }
+}
+for {set round 0} {$round < 20 && [llength $unplaced]} {incr round} {
+  set later {}
+  set found {}
+  foreach inst $unplaced {
+    set place [neighbours_mean $inst]
+    if {[llength $place]} {
+      lappend found $inst $place
+    } else {
+      lappend later $inst
+    }
+  }
+  foreach {inst place} $found {
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $later
+}
+if {[llength $unplaced]} {
+  error "eco.tcl: [llength $unplaced] new cells have no placed neighbour"
+}
+for {set round 0} {$round < 8} {incr round} {
+  set moves {}
+  foreach inst $created {
+    lappend moves $inst [neighbours_mean $inst 0]
+  }
+  foreach {inst place} $moves {
+    if {[llength $place]} {
+      $inst setLocation {*}$place
+    }
+  }
+}
+
+# CLOCK GATE SIZES
+# A new gate drives up to 24 flops with no tree below it, so it takes a size by its load.
+foreach inst $created {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  set size [expr {$sinks <= 6 ? "x1" : ($sinks <= 12 ? "x2" : ($sinks <= 20 ? "x3" : "x4"))}]
+  $inst swapMaster [$db findMaster ICG${size}_ASAP7_75t_R]
+  puts "ECO: [$inst getName] drives $sinks flops as ICG$size"
+}
+
+# LEGAL PLACES
+# Every start cell is locked while the new cells are legalized, and fillers make room. The new
+# cells get two free sites on each side, since packed at full density around the register
+# file they left 202 router violations inside 10 um there.
+remove_fillers
+set new_names [lmap inst $created {$inst getName}]
+set_placement_padding -instances [get_cells $new_names] -left 2 -right 2
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+check_placement
+
+# SCAN ENABLE AND CLOCK DOMAINS
+# A new scan flop or clock gate takes the scan enable net of the nearest start flop, which
+# is a leaf of the scan_en buffer tree.
+set start_scan {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $start_status [$inst getName]]} {
+    lappend start_scan $inst
+  }
+}
+
+proc nearest {inst candidates} {
+  lassign [$inst getLocation] x y
+  set best {}
+  set distance {}
+  foreach other $candidates {
+    lassign [$other getLocation] ox oy
+    set d [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$distance eq "" || $d < $distance} {
+      set distance $d
+      set best $other
+    }
+  }
+  return $best
+}
+
+# The clock port that a clock pin hangs on, through buffers, inverters and clock gates.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return {}
+}
+
+set new_flops {}
+foreach inst $created {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master] || [string match ICG* $master]} {
+    set source [nearest $inst $start_scan]
+    [$inst findITerm SE] connect [[$source findITerm SE] getNet]
+  }
+  if {[string match SDFH* $master]} {
+    lappend new_flops $inst
+  }
+}
+
+# SCAN CHAINS
+# The chains are walked from their scan inputs. Each new flop goes right after the nearest
+# flop of its own clock domain, on one of the chains that have taken the fewest new flops so
+# far, so the lengths stay within one flop of each other and no chain changes clock tree
+# where it did not before.
+proc next_in_chain {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      return [list $inst $iterm]
+    }
+    if {[string match DLL* $master] && $pin eq "D"} {
+      return [list $inst $iterm]
+    }
+    if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set found [next_in_chain [[$inst findITerm Y] getNet]]
+      if {[llength $found]} {
+        return $found
+      }
+    }
+  }
+  return {}
+}
+
+proc release_pin {iterm} {
+  set net [$iterm getNet]
+  $iterm disconnect
+  while {$net ne "NULL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} break
+    set input [$driver findITerm A]
+    set upstream [$input getNet]
+    $input disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+set chains 16
+set members {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set found [next_in_chain $net]
+    if {![llength $found]} break
+    set inst [lindex $found 0]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  dict set members $chain $flops
+  dict set added $chain 0
+}
+
+set flop_domain {}
+foreach chain [dict keys $members] {
+  foreach inst [dict get $members $chain] {
+    dict set flop_domain [$inst getName] [list $chain [clock_root [$inst findITerm CLK]]]
+  }
+}
+
+set ordered [lsort -command {apply {{a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {$ax != $bx ? ($ax < $bx ? -1 : 1) : ($ay < $by ? -1 : ($ay > $by ? 1 : 0))}
+}}} $new_flops]
+
+foreach inst $ordered {
+  set domain [clock_root [$inst findITerm CLK]]
+  set fewest {}
+  foreach chain [dict keys $members] {
+    set count [dict get $added $chain]
+    set own {}
+    foreach flop [dict get $members $chain] {
+      if {[lindex [dict get $flop_domain [$flop getName]] 1] eq $domain} {
+        lappend own $flop
+      }
+    }
+    if {![llength $own]} continue
+    if {$fewest eq "" || $count < $fewest} {
+      set fewest $count
+      set choices [list $chain $own]
+    } elseif {$count == $fewest} {
+      lappend choices $chain $own
+    }
+  }
+  if {$fewest eq ""} {
+    error "eco.tcl: no chain holds a flop clocked from $domain"
+  }
+  set best {}
+  set best_chain {}
+  foreach {chain own} $choices {
+    set candidate [nearest $inst $own]
+    lassign [$candidate getLocation] cx cy
+    lassign [$inst getLocation] x y
+    set d [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $d < [lindex $best 1]} {
+      set best [list $candidate $d]
+      set best_chain $chain
+    }
+  }
+  set previous [lindex $best 0]
+
+  # The flop takes its place after the one before it, whose follower then reads the new
+  # flop. Buffers that served only the old link are removed.
+  set previous_net [[$previous findITerm QN] getNet]
+  set follower [next_in_chain $previous_net]
+  [$inst findITerm SI] connect $previous_net
+  set output [[$inst findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block eco_scan_[$inst getName]]
+    [$inst findITerm QN] connect $output
+  }
+  if {[llength $follower]} {
+    set pin [lindex $follower 1]
+    release_pin $pin
+    $pin connect $output
+  } else {
+    error "eco.tcl: [$previous getName] ends chain $best_chain with no follower"
+  }
+
+  set flops [dict get $members $best_chain]
+  set at [lsearch -exact $flops $previous]
+  dict set members $best_chain [linsert $flops [expr {$at + 1}] $inst]
+  dict set flop_domain [$inst getName] [list $best_chain $domain]
+  dict incr added $best_chain
+  puts "ECO: scan chain $best_chain takes [$inst getName] after [$previous getName] ($domain)"
+}
+puts "ECO: new scan flops by chain: $added"
+
+# REPAIR OF THE NEW LOGIC
+# The copied gates come with the sizes that synthesis gave them without wires. The changed
+# nets are routed globally, and repair then mends slew, capacitance, setup and hold with
+# every start cell held as it is. The new buffers are legalized like the other new cells.
+eco_global_route
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+repair_design
+repair_timing -setup -setup_margin 0
+# The hold margin is just under zero, as in the flow. At zero or above, repair pads every end
+# that meets hold narrowly, which gave 3,978 hold buffers at 2 ps.
+repair_timing -hold -hold_margin -1
+set repaired {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]] && [$inst getName] ni $new_names} {
+    lappend repaired [$inst getName]
+  }
+}
+if {[llength $repaired]} {
+  set_placement_padding -instances [get_cells $repaired] -left 2 -right 2
+}
+puts "ECO: [llength $repaired] cells added by repair"
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+check_placement
+
+# ROUTING
+# The router places what changed, routes the changed nets to the end and extracts them.
+eco_route
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -through [get_pins -of_objects [get_cells u_regs.*]] -format end -digits 1 -group_path_count 5
+
+# FILL AND SAVE
+filler_placement $filler_masters
+check_placement
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
