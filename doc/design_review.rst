@@ -472,3 +472,95 @@ fixed in release 1.2.
      - low
      - Both pass clock inverters.
      - run gpf_top/13_register_policy, ``make check-scan-top``
+
+Review of the release 1.3 change
+--------------------------------
+
+The drain time-out and its ECO method were reviewed once, by a reviewer who got
+only the requirements, the interface note and the plan of the change, and who
+worked the boundary, each reset in mid-drain, limits written mid-drain, two
+hosts losing the link together, a second drain, BIST and the peak workload
+through it. The counting rule held in every case. The faults below were in the
+plan's text and the note, and the fixes are in the specification and the
+interface note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The plan gave the new clock gates' enables as the write and the drain
+       alone. Then the core reset never reaches ``DRAIN_LIMIT`` behind its
+       closed gate, a first drain can overrun a limit that software never
+       set, the counts stay unknown in a four-state run, and the limit's 24
+       flops never shift in scan.
+     - high
+     - Both enables include the core reset and both gates take ``scan_en``
+       as test enable, as every other gate of the design does. The RTL patch
+       was written so.
+     - ``+test=drain_timeout`` (reset values), ``make check-reset-top`` and
+       ``make check-scan-top`` on the ECO's netlist
+   * - D2
+     - The new gates and ungated flops hang on clock leaves that already
+       clock the register file. Every flop on those leaves then gets a later
+       edge, hold into them gets worse (shift at FF included), and the plan
+       repaired only changed nets.
+     - medium
+     - The leaf nets count as changed. The whole top is timed again in every
+       mode at both corners, and hold is repaired by added cells only.
+     - the ECO top's sign-off (timing in every mode), flat timing
+   * - D3
+     - 128 new scan flops in the nearest chain break the 3% balance (a chain
+       would need over 4,200 flops to absorb them), and a flop spliced next
+       to a partition segment needs a lockup latch the plan did not mention.
+     - medium
+     - Each new flop joins a top segment between two top flops of the core
+       clock tree, on the nearest of the chains that are shortest at that
+       point, about 8 a chain.
+     - ``make check-scan-top`` on the ECO's netlist, the chain lengths in
+       the ECO's record
+   * - D4
+     - The release 1.2 testbench expects ``cfg_error`` = 1 at 0x028, which is
+       now ``DRAIN_LIMIT``.
+     - low
+     - The testbench patch moves that case to an address that stays
+       unmapped and checks both new registers' reset values.
+     - ``+test=registers`` of the patched testbench
+   * - D5
+     - The note gave no exact pin view of a drain when other hosts hold
+       traffic, because ready was said to fall for bank conflicts and
+       crossbar service.
+     - medium
+     - The note states that ready rises at the edge that ends the drain,
+       whatever ``host_valid[h]`` and the other hosts do, and that a drain
+       runs at least D + 2 cycles.
+     - ``+test=drain_timeout`` (length measured at the pins, peak workload)
+   * - D6
+     - A register access lands at an unknown edge within tens of core
+       cycles, so a limit or a clear written near the boundary had no stated
+       outcome, and "below the cycles already run" left out "equal".
+     - medium
+     - The note gives the outcome of each race by the drain cycles at the
+       rise of ``cfg_req`` and ``cfg_ack``, and says which are free.
+     - ``+test=drain_timeout`` (limit written mid-drain, clear in a set)
+   * - D7
+     - ``HOST_STATUS`` bit 4h+1 was described as "a loss drain runs", while
+       it stays set after the drain for as long as the link is down.
+     - low
+     - The note describes the bit as it behaves, and the drain's count stops
+       at the completion, not at the bit.
+     - ``+test=drain_timeout`` (link kept down after the drain)
+   * - D8
+     - A link first sampled low at the edge that ends a drain had two
+       readings, and a bit that was cleared while its drain still ran past
+       the limit could be read as set once or set in every cycle.
+     - low
+     - A new drain starts at the next edge, since the port runs for one
+       cycle and clears the end flag. The bit is set at the end of every
+       drain cycle past the limit.
+     - ``+test=drain_timeout`` (clear in mid-overrun, second drain)

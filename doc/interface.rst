@@ -521,7 +521,9 @@ epoch numbers narrower than their field are padded with zeros.
 
 * link up, as the core samples ``host_link_up[h]`` (0 in the first cycle after
   a core reset)
-* a loss drain runs
+* the host is lost: set from the edge after the one that first samples the
+  link low until the edge at which the port is ready again, so it stays set
+  after the drain has completed for as long as the link is down
 * a barrier's close is offered and not yet taken, mostly because its context
   has E live epochs
 * port idle, with no half line, no transfer in the input register and no
@@ -548,30 +550,51 @@ which is the cycle whose ending edge sets ``DRAIN_DONE`` bit h. Note that bit
 down, and those cycles are not counted. At the pins:
 
 * the first cycle of the drain begins at the edge after the first one that
-  samples ``host_link_up[h]`` low while ``HOST_STATUS`` shows the link up and
-  no drain
+  samples ``host_link_up[h]`` low with the port running after it, which is
+  once the link has been seen up after the core reset and any earlier drain
+  of the host has ended at that edge or before
 * when the link is up again before the drain completes, and no BIST run holds
   the port, ``host_ready[h]`` rises at the edge that ends the last cycle of
-  the drain
+  the drain, whatever ``host_valid[h]`` and the other hosts do
 
 So a drain that starts with edge s and raises ready at edge r has run r - s
-cycles, where s is the edge after the first that samples the link low.
+cycles, where s is the edge after the first that samples the link low. The
+drain completes once the D closes of the loss and every earlier epoch of the
+host have completed, so it runs for at least D + 2 cycles. Its cycles are
+counted during a BIST run too.
 
 Number the cycles of one drain from 1. With L the value that ``DRAIN_LIMIT``
 holds in cycle k, the edge that ends cycle k sets ``DRAIN_OVERRUN`` bit h when
 L is not 0 and k > L. A drain that completes within L cycles therefore sets no
 bit, and one that still runs in its cycle L + 1 sets the bit at the end of that
-cycle. A write to ``DRAIN_LIMIT`` takes effect at its access edge, and the new
-value is compared from the next cycle, so a limit written below the cycles
+cycle. The bit is set again at the end of every later cycle of the drain, so a
+bit cleared while the drain runs past its limit is set again one cycle later.
+A write to ``DRAIN_LIMIT`` takes effect at its access edge, and the new value
+is compared from the next cycle, so a limit written at or below the cycles
 already run sets the bit at the end of that next cycle. Cycles are counted up
 to 2\ :sup:`24` and then held, so a drain of any length can overrun the largest
 limit. Each new drain of a host counts from 1 again. The four hosts count on
-their own, and two drains that start in the same cycle set their bits in the
-same cycle.
+their own, and two drains that start in the same cycle and both run past the
+limit set their bits in the same cycle.
 
 A 1 written to a ``DRAIN_OVERRUN`` bit clears it. A bit set and cleared in the
 same cycle stays set, as in ``DRAIN_DONE``. Bits 31:24 of ``DRAIN_LIMIT`` and
 bits 31:4 of ``DRAIN_OVERRUN`` read 0 and ignore writes.
+
+A register access takes effect at one core edge between the rise of
+``cfg_req`` and the rise of ``cfg_ack`` (see Register port protocol), so a
+write that races the drain has these outcomes. Let a and b be the drain cycles
+in which ``cfg_req`` and ``cfg_ack`` rise:
+
+* a limit written below a sets the bit by the end of cycle b + 1
+* a limit written at or above the drain's length leaves the bit as the old
+  limit sets it up to the access edge
+* a limit between those, or 0, near the old limit, gives either outcome
+* a clear whose window ends before cycle L + 1 leaves the bit set by the
+  drain, and so does a clear whose window lies inside cycles L + 1 to the
+  drain's second last cycle
+* a clear whose window starts after the drain's last cycle leaves the bit
+  clear, and one whose window holds that last cycle gives either outcome
 
 Barrier log
 -----------

@@ -528,7 +528,8 @@ live epochs, and the port stays not ready, so the new epoch stays empty. The
 banks then serve the host's flushable lines before all others (``drain_lost``),
 epoch by epoch in each context, while the other hosts keep writing. No
 completion is reported to the lost host from the fall until its drain ends. The
-drain ends when every closed epoch of the host has completed. The port becomes
+drain ends when the D epochs that the loss closed, and every earlier epoch of
+the host, have completed. The port becomes
 ready again when the drain has ended and the link is up.
 
 Drain time-out
@@ -554,8 +555,10 @@ down, so it alone would count past the drain's end. Each host therefore gets:
 
 The completion pulse's cycle still counts as a drain cycle, because the end
 flag is a register. The limit register sits behind a clock gate opened by its
-write, and each count behind a gate opened while its drain runs or its count is
-not 0, so a host without a drain clocks none of its count flops. The end flags
+write or the core reset, and each count behind a gate opened while its drain
+runs, its count is not 0 or the core reset is asserted, so a host without a
+drain clocks none of its count flops. Both gates take ``scan_en`` as their
+test enable, like every other gate. The end flags
 and overrun bits, eight flops, are not gated, like ``DRAIN_DONE``.
 
 Registers
@@ -1130,10 +1133,15 @@ release 1.2, and it is made as an ECO on release 1.2's routed top:
   takes on the patched netlist: the fan-in cones of the changed and new
   registers are copied in, gates left without a load are removed, and every
   start cell is locked. The new cells are placed near their logic.
-* New flops are swapped for their scan twins and joined to the nearest chains,
-  so the top keeps 16 chains within 3%, ordered by placement. The new clock
-  gates take a leaf of the core clock tree that already clocks the register
-  file.
+* New flops are swapped for their scan twins and joined to the top segments
+  of the chains, each between two top flops of the core clock tree, so no new
+  lockup latch is needed. Each flop goes to the nearest segment among the
+  chains that are shortest at that point, which keeps the 16 chains within 3%
+  (about 8 new flops a chain), and the shift simulation runs through all 16.
+* The new clock gates and ungated flops take leaves of the core clock tree
+  that already clock the register file. Those leaf nets count as changed, and
+  the whole top is timed again in every mode at both corners, with hold
+  repaired by added cells only.
 * Changed nets are routed again (global, then detailed), setup and hold are
   repaired on them, and the rows are filled again before the GDS is written.
 * The change is not metal-only. Release 1.2 has no spare cells, so the new

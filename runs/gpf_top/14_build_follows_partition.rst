@@ -55,7 +55,7 @@ from its power grid, and then:
    changed gpf_bank_SS.lib
    changed gpf_bank_TT.lib
    partition views changed
-   gatesyn tools/synth.tcl top gpf_top ...
+   (synthesis of the top, tools/synth.tcl)
    Running synth_odb.tcl, stage 1_synth
    Running floorplan.tcl, stage 2_1_floorplan
    ...

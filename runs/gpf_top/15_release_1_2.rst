@@ -12,9 +12,6 @@ equivalence proofs and every own check, and wrote the hand-off folder (226 files
    PASS  ir           2 of 2 items passed, 1065 s
    PASS  rtl          5 of 5 items passed, 1287 s
            note: not a full proof: 952 of 1618 compare points rest on 20000 random cycles
-   eqcheck exit 0 after 11 s          (make bank-equiv-routed, EQUIVALENT)
-   eqcheck exit 0 after 25 s          (make top-equiv, EQUIVALENT)
-   eqcheck exit 0 after 30 s          (make top-equiv-routed, EQUIVALENT)
    PASS  rtl          6 of 6 items passed, 686 s
    PASS  ir           2 of 2 items passed, 2491 s
    OPEN  drc          3 of 4 items passed, 5208 s
@@ -28,6 +25,10 @@ equivalence proofs and every own check, and wrote the hand-off folder (226 files
    PASS  flat static drop within 3.0% on each rail at 1.25 x power
    PASS  220 of 220 markers of M4.W.3 lie on macro pins inside gpf_bank
    PASS  226 files in build/handoff/MANIFEST.tsv, commit 9476d3617801
+
+The three equivalence proofs (the partition's routed netlist, the top's synthesized and
+routed netlists) each ended EQUIVALENT, in 11, 25 and 30 s. The equivalence tool's own
+lines are in tools/logs/gpf_top_equivalence.txt.
 
 The partition's layout is that of run gpf_bank/12_vss_drop with the gate buffer, and the
 top was synthesized against its views under the keep policy of run
