@@ -128,7 +128,7 @@ $(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
 # fails, and the target fails if any of them did.
 SIGNOFF_NETLIST_CHECKS := bank-equiv-routed eco-equiv eco-equiv-routed check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-scan-bank check-scan-top \
   check-reset-rtl check-reset-bank check-reset-top check-mbist check-faults-mbist check-power
-SIGNOFF_REPORT_CHECKS := check-ir check-ir-top check-ir-flat check-faults-ir-flat check-drc-nested
+SIGNOFF_REPORT_CHECKS := check-ir check-ir-top check-ir-flat check-faults-ir-flat check-drc-nested eco-frozen-check
 SIGNOFF_CHECKS := $(SIGNOFF_NETLIST_CHECKS) $(SIGNOFF_REPORT_CHECKS)
 ROUTED_NETLISTS = BANK_CHECK_NETLIST=$(abspath $(BANK_RESULTS))/6_final.v TOP_CHECK_NETLIST=$(abspath $(RELEASE_TOP_RESULTS))/6_final.v \
   CHECK_DESIGN=$(ECO_DESIGN) \

@@ -79,7 +79,9 @@ $(ECO_NETLIST): $(ECO_STAMP) $(TOP_SDC) tools/synth.tcl tools/register_fates.py 
 # The patch changes the read multiplexer and the address decode of the register file, so
 # its read data and error registers take new cones too. Every register that the patch adds
 # is found by name. The stage starts from release 1.2's final database, and the flow's
-# finishing step, with the top's final hook, takes the result to the final views and GDS.
+# finishing step takes the result to the final views and GDS. Its hook only sets the top
+# layers' resistance, since the stage makes its own repairs, and the top's own hook would
+# mend release 1.2's cells once more.
 ECO_CHANGED   := u_regs.core_rdata* u_regs.core_error*
 ECO_CONES     := $(ECO_BUILD)/cones.tcl
 ECO_RESULTS    = $(abspath $(TOP_FLOW))/results/asap7/gpf_top/eco
@@ -96,7 +98,7 @@ $(ECO_CONES): $(ECO_NETLIST) $(TOP_NETLIST) flow/gpf_top/eco_cones.py
 ECO_DIGEST := $(ECO_BUILD)/stage_inputs.sha256
 top-eco: $(ECO_CONES) top-gds
 	mkdir -p $(ECO_RESULTS)
-	sha256sum $(TOP_RESULTS)/6_final.odb $(ECO_CONES) flow/gpf_top/eco.tcl flow/gpf_top/final_pre.tcl tools/eco_top.tcl \
+	sha256sum $(TOP_RESULTS)/6_final.odb $(ECO_CONES) flow/gpf_top/eco.tcl flow/gpf_top/eco_final.tcl tools/eco_top.tcl \
 	  flow/gpf_top/config.mk | sed 's| .*/| |' > $(ECO_DIGEST).new
 	if cmp -s $(ECO_DIGEST).new $(ECO_DIGEST) && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
 	  echo "ECO stage inputs unchanged"; rm $(ECO_DIGEST).new; \
@@ -106,7 +108,8 @@ top-eco: $(ECO_CONES) top-gds
 	  cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
 	  $(MAKE) --no-print-directory $(ECO_FLOW_ARGS) ECO_CONES=$(abspath $(ECO_CONES)) RUN_SCRIPT=$(abspath flow/gpf_top/eco.tcl) \
 	    RUN_LOG_NAME_STEM=6_0_eco run && test -f $(ECO_RESULTS)/6_1_fill.odb && \
-	  $(MAKE) --no-print-directory $(ECO_FLOW_ARGS) do-6_report do-6_final.sdc do-gds && \
+	  $(MAKE) --no-print-directory $(ECO_FLOW_ARGS) PRE_FINAL_REPORT_TCL=$(abspath flow/gpf_top/eco_final.tcl) \
+	    do-6_report do-6_final.sdc do-gds && \
 	  mv $(ECO_DIGEST).new $(ECO_DIGEST); \
 	fi
 	test -f $(ECO_RESULTS)/6_final.gds
@@ -135,3 +138,8 @@ eco-frozen-list:
 
 eco-frozen-check:
 	python3 flow/gpf_top/eco_frozen.py --check $(TOP_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def signoff/gpf_top_eco.toml
+
+# PICTURE OF THE RELEASED TOP
+top-eco-picture:
+	$(call draw,flow/gpf_top/picture.tcl,$(ECO_RESULTS)/6_final.def,runs/gpf_top/routed_eco.png,$(TOP_LEFS),600x)
+	python3 flow/common/port_marks.py $(ECO_RESULTS)/6_final.def runs/gpf_top/routed_eco.png

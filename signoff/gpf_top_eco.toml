@@ -28,7 +28,573 @@ start = "build/gpf_top/flow/results/asap7/gpf_top/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.3 adds the drain time-out to release 1.2's routed top: new flops and clock gates of the register file and of the register port's write data hang on the core and register clock trees, gates of the old read data and error cones and old scan links are removed once they drive nothing, and fillers and decaps give way to the new cells and are placed again"
 except = [
+  # gates of the old read data and error cones and of old scan links, left without a load (376)
+  "_54312_",
+  "_59203_",
+  "_59204_",
+  "_59205_",
+  "_59206_",
+  "_59207_",
+  "_59208_",
+  "_59209_",
+  "_59210_",
+  "_59211_",
+  "_59212_",
+  "_59213_",
+  "_59214_",
+  "_59215_",
+  "_59216_",
+  "_59217_",
+  "_59218_",
+  "_59219_",
+  "_59220_",
+  "_59221_",
+  "_59222_",
+  "_59223_",
+  "_59224_",
+  "_59225_",
+  "_59226_",
+  "_59227_",
+  "_59228_",
+  "_59229_",
+  "_59230_",
+  "_59231_",
+  "_59234_",
+  "_59235_",
+  "_59236_",
+  "_59239_",
+  "_59240_",
+  "_59241_",
+  "_59245_",
+  "_59250_",
+  "_59273_",
+  "_59274_",
+  "_59275_",
+  "_59276_",
+  "_59277_",
+  "_59278_",
+  "_59279_",
+  "_59280_",
+  "_59281_",
+  "_59282_",
+  "_59283_",
+  "_59284_",
+  "_59285_",
+  "_59286_",
+  "_59287_",
+  "_59288_",
+  "_59289_",
+  "_59290_",
+  "_59291_",
+  "_59292_",
+  "_59293_",
+  "_59294_",
+  "_59295_",
+  "_59296_",
+  "_59297_",
+  "_59298_",
+  "_59299_",
+  "_59300_",
+  "_59301_",
+  "_59302_",
+  "_59303_",
+  "_59304_",
+  "_59305_",
+  "_59306_",
+  "_59309_",
+  "_59319_",
+  "_59320_",
+  "_59321_",
+  "_59322_",
+  "_59323_",
+  "_59324_",
+  "_59325_",
+  "_59328_",
+  "_59339_",
+  "_59340_",
+  "_59341_",
+  "_59342_",
+  "_59343_",
+  "_59344_",
+  "_59345_",
+  "_59346_",
+  "_59347_",
+  "_59348_",
+  "_59349_",
+  "_59350_",
+  "_59351_",
+  "_59352_",
+  "_59353_",
+  "_59363_",
+  "_59364_",
+  "_59365_",
+  "_59368_",
+  "_59369_",
+  "_59370_",
+  "_59371_",
+  "_59372_",
+  "_59375_",
+  "_59385_",
+  "_59386_",
+  "_59387_",
+  "_59388_",
+  "_59391_",
+  "_59402_",
+  "_59403_",
+  "_59404_",
+  "_59405_",
+  "_59406_",
+  "_59409_",
+  "_59414_",
+  "_59415_",
+  "_59416_",
+  "_59417_",
+  "_59418_",
+  "_59419_",
+  "_59420_",
+  "_59421_",
+  "_59424_",
+  "_59428_",
+  "_59429_",
+  "_59430_",
+  "_59434_",
+  "_59435_",
+  "_59439_",
+  "_59441_",
+  "_59443_",
+  "_59444_",
+  "_59445_",
+  "_59446_",
+  "_59451_",
+  "_59452_",
+  "_59453_",
+  "_59454_",
+  "_59458_",
+  "_59459_",
+  "_59460_",
+  "_59461_",
+  "_59462_",
+  "_59463_",
+  "_59464_",
+  "_59465_",
+  "_59466_",
+  "_59467_",
+  "_59470_",
+  "_59471_",
+  "_59473_",
+  "_59474_",
+  "_59475_",
+  "_59476_",
+  "_59477_",
+  "_59478_",
+  "_59480_",
+  "_59481_",
+  "_59482_",
+  "_59484_",
+  "_59485_",
+  "_59486_",
+  "_59487_",
+  "_59488_",
+  "_59490_",
+  "_59491_",
+  "_59492_",
+  "_59493_",
+  "_59498_",
+  "_59499_",
+  "_59500_",
+  "_59503_",
+  "_59504_",
+  "_59506_",
+  "_59507_",
+  "_59508_",
+  "_59511_",
+  "_59512_",
+  "_59515_",
+  "_59517_",
+  "_59518_",
+  "_59521_",
+  "_59522_",
+  "_59523_",
+  "_59525_",
+  "_59527_",
+  "_59528_",
+  "_59532_",
+  "_59533_",
+  "_59534_",
+  "_59536_",
+  "_59538_",
+  "_59539_",
+  "_59542_",
+  "_59543_",
+  "_59544_",
+  "_59545_",
+  "_59546_",
+  "_59547_",
+  "_59548_",
+  "_59549_",
+  "_59550_",
+  "_59553_",
+  "_59554_",
+  "_59555_",
+  "_59558_",
+  "_59561_",
+  "_59562_",
+  "_59563_",
+  "_59567_",
+  "_59571_",
+  "_59574_",
+  "_59578_",
+  "_59579_",
+  "_59580_",
+  "_59581_",
+  "_59585_",
+  "_59589_",
+  "_59590_",
+  "_59591_",
+  "_59594_",
+  "_59596_",
+  "_59597_",
+  "_59598_",
+  "_59599_",
+  "_59600_",
+  "_59601_",
+  "_59602_",
+  "_59603_",
+  "_59604_",
+  "_59605_",
+  "_59606_",
+  "_59607_",
+  "_59608_",
+  "_59609_",
+  "_59610_",
+  "_59611_",
+  "_59612_",
+  "_59613_",
+  "_59614_",
+  "_59615_",
+  "_59616_",
+  "_59617_",
+  "_59618_",
+  "_59619_",
+  "_59620_",
+  "_59621_",
+  "_59622_",
+  "_59623_",
+  "_59624_",
+  "_59625_",
+  "_59626_",
+  "_59627_",
+  "_59628_",
+  "_59629_",
+  "_59630_",
+  "_59631_",
+  "_59634_",
+  "_59635_",
+  "_59638_",
+  "_59639_",
+  "_59644_",
+  "_59645_",
+  "_59647_",
+  "_59650_",
+  "_59653_",
+  "_59654_",
+  "_59659_",
+  "_59660_",
+  "_59665_",
+  "_59666_",
+  "_59670_",
+  "_59671_",
+  "_59672_",
+  "_59675_",
+  "_59676_",
+  "_59679_",
+  "_59683_",
+  "_59684_",
+  "_59687_",
+  "_59691_",
+  "_59694_",
+  "_59696_",
+  "_59697_",
+  "_59698_",
+  "_59701_",
+  "_59704_",
+  "_59706_",
+  "_59709_",
+  "_59710_",
+  "_59713_",
+  "_59717_",
+  "_59718_",
+  "_59719_",
+  "_59720_",
+  "_59721_",
+  "_59722_",
+  "_59723_",
+  "_59724_",
+  "_59725_",
+  "_59726_",
+  "_59727_",
+  "_59728_",
+  "_59729_",
+  "_59730_",
+  "_59732_",
+  "_59733_",
+  "_59734_",
+  "_59736_",
+  "_59737_",
+  "_59738_",
+  "_59740_",
+  "_59741_",
+  "_59742_",
+  "_59744_",
+  "_59745_",
+  "_59746_",
+  "_59748_",
+  "_59749_",
+  "_59751_",
+  "_59752_",
+  "_59753_",
+  "_59755_",
+  "_59756_",
+  "_59757_",
+  "_59759_",
+  "_59760_",
+  "_59761_",
+  "_59763_",
+  "_59764_",
+  "_59766_",
+  "_59767_",
+  "_59769_",
+  "_59770_",
+  "_59772_",
+  "_59773_",
+  "_59774_",
+  "_59776_",
+  "_59777_",
+  "_59779_",
+  "_59780_",
+  "_66624_",
+  "_66625_",
+  "eco_hold24860",
+  "hold17660",
+  "hold18060",
+  "hold19166",
+  "hold21620",
+  "rebuffer8465",
+  "remap10251",
+  "remap10289",
+  "remap10290",
+  "remap10322",
+  "remap10323",
+  "remap10341",
+  "remap10342",
+  "remap10343",
+  "remap10344",
+  "remap10385",
+  "remap10406",
+  "remap10428",
+  "remap10429",
+  "remap10430",
+  "remap10442",
+  "remap10463",
+  "remap10466",
+  "remap10486",
+  "remap10487",
+  "remap10508",
+  "remap10509",
+  "remap10624",
+  "remap10634",
+  "remap10638",
+  "remap10639",
+  # flops and clock gates of the drain time-out, and the register port's write data bits 8 to 23 (165)
+  "u_reg_port.core_wdata[10]$_SDFFE_PP0P_",
+  "u_reg_port.core_wdata[11]$_SDFFE_PP0P_",
+  "u_reg_port.core_wdata[12]$_SDFFE_PP0P_",
+  "u_reg_port.core_wdata[13]$_SDFFE_PP0P_",
+  "u_reg_port.core_wdata[14]$_SDFFE_PP0P_",
+  "u_reg_port.core_wdata[15]$_SDFFE_PP0P_",
+  "u_reg_port.core_wdata[16]$_SDFFE_PP0P_",
+  "u_reg_port.core_wdata[17]$_SDFFE_PP0P_",
+  "u_reg_port.core_wdata[18]$_SDFFE_PP0P_",
+  "u_reg_port.core_wdata[19]$_SDFFE_PP0P_",
+  "u_reg_port.core_wdata[20]$_SDFFE_PP0P_",
+  "u_reg_port.core_wdata[21]$_SDFFE_PP0P_",
+  "u_reg_port.core_wdata[22]$_SDFFE_PP0P_",
+  "u_reg_port.core_wdata[23]$_SDFFE_PP0P_",
+  "u_reg_port.core_wdata[8]$_SDFFE_PP0P_",
+  "u_reg_port.core_wdata[9]$_SDFFE_PP0P_",
+  "u_reg_port.held_wdata[10]$_DFFE_PP_",
+  "u_reg_port.held_wdata[11]$_DFFE_PP_",
+  "u_reg_port.held_wdata[12]$_DFFE_PP_",
+  "u_reg_port.held_wdata[13]$_DFFE_PP_",
+  "u_reg_port.held_wdata[14]$_DFFE_PP_",
+  "u_reg_port.held_wdata[15]$_DFFE_PP_",
+  "u_reg_port.held_wdata[16]$_DFFE_PP_",
+  "u_reg_port.held_wdata[17]$_DFFE_PP_",
+  "u_reg_port.held_wdata[18]$_DFFE_PP_",
+  "u_reg_port.held_wdata[19]$_DFFE_PP_",
+  "u_reg_port.held_wdata[20]$_DFFE_PP_",
+  "u_reg_port.held_wdata[21]$_DFFE_PP_",
+  "u_reg_port.held_wdata[22]$_DFFE_PP_",
+  "u_reg_port.held_wdata[23]$_DFFE_PP_",
+  "u_reg_port.held_wdata[8]$_DFFE_PP_",
+  "u_reg_port.held_wdata[9]$_DFFE_PP_",
+  "u_regs.drain_limit[0]$_SDFF_PP0_",
+  "u_regs.drain_limit[10]$_SDFF_PP0_",
+  "u_regs.drain_limit[11]$_SDFF_PP0_",
+  "u_regs.drain_limit[12]$_SDFF_PP0_",
+  "u_regs.drain_limit[13]$_SDFF_PP0_",
+  "u_regs.drain_limit[14]$_SDFF_PP0_",
+  "u_regs.drain_limit[15]$_SDFF_PP0_",
+  "u_regs.drain_limit[16]$_SDFF_PP0_",
+  "u_regs.drain_limit[17]$_SDFF_PP0_",
+  "u_regs.drain_limit[18]$_SDFF_PP0_",
+  "u_regs.drain_limit[19]$_SDFF_PP0_",
+  "u_regs.drain_limit[1]$_SDFF_PP0_",
+  "u_regs.drain_limit[20]$_SDFF_PP0_",
+  "u_regs.drain_limit[21]$_SDFF_PP0_",
+  "u_regs.drain_limit[22]$_SDFF_PP0_",
+  "u_regs.drain_limit[23]$_SDFF_PP0_",
+  "u_regs.drain_limit[2]$_SDFF_PP0_",
+  "u_regs.drain_limit[3]$_SDFF_PP0_",
+  "u_regs.drain_limit[4]$_SDFF_PP0_",
+  "u_regs.drain_limit[5]$_SDFF_PP0_",
+  "u_regs.drain_limit[6]$_SDFF_PP0_",
+  "u_regs.drain_limit[7]$_SDFF_PP0_",
+  "u_regs.drain_limit[8]$_SDFF_PP0_",
+  "u_regs.drain_limit[9]$_SDFF_PP0_",
+  "u_regs.drain_overrun[0]$_SDFF_PP0_",
+  "u_regs.drain_overrun[1]$_SDFF_PP0_",
+  "u_regs.drain_overrun[2]$_SDFF_PP0_",
+  "u_regs.drain_overrun[3]$_SDFF_PP0_",
+  "u_regs.g_drain[0].count[0]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[10]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[11]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[12]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[13]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[14]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[15]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[16]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[17]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[18]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[19]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[1]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[20]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[21]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[22]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[23]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[2]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[3]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[4]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[5]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[6]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[7]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[8]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].count[9]$_SDFFE_PP0P_",
+  "u_regs.g_drain[0].drain_ended$_SDFF_PP0_",
+  "u_regs.g_drain[0].u_count_gate.u_icg",
+  "u_regs.g_drain[1].count[0]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[10]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[11]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[12]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[13]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[14]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[15]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[16]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[17]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[18]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[19]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[1]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[20]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[21]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[22]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[23]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[2]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[3]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[4]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[5]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[6]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[7]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[8]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].count[9]$_SDFFE_PP0P_",
+  "u_regs.g_drain[1].drain_ended$_SDFF_PP0_",
+  "u_regs.g_drain[1].u_count_gate.u_icg",
+  "u_regs.g_drain[2].count[0]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[10]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[11]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[12]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[13]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[14]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[15]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[16]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[17]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[18]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[19]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[1]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[20]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[21]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[22]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[23]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[2]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[3]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[4]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[5]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[6]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[7]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[8]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].count[9]$_SDFFE_PP0P_",
+  "u_regs.g_drain[2].drain_ended$_SDFF_PP0_",
+  "u_regs.g_drain[2].u_count_gate.u_icg",
+  "u_regs.g_drain[3].count[0]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[10]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[11]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[12]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[13]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[14]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[15]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[16]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[17]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[18]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[19]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[1]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[20]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[21]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[22]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[23]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[2]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[3]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[4]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[5]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[6]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[7]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[8]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].count[9]$_SDFFE_PP0P_",
+  "u_regs.g_drain[3].drain_ended$_SDFF_PP0_",
+  "u_regs.g_drain[3].u_count_gate.u_icg",
+  "u_regs.u_limit_gate.u_icg",
 ]
+
+# ECO GOALS
+# The patch synthesizes to 1,802 cells: 165 new registers and clock gates and 1,637 gates of
+# the cones that feed them and the 33 changed registers. Repair, the scan enable twins, the
+# port buffers of the new write data inputs and the hold cells of the new scan links may add
+# a quarter more. Each added cell drives one new net and changes at most one more, as a
+# boundary or a neighbour's net. Every removed cell is listed above, and no start cell moves.
+
+[[goal]]
+figure = "cells_added"
+max = 2252
+
+[[goal]]
+figure = "cells_removed"
+max = 376
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4504
 
 # MODES
 

@@ -263,17 +263,12 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_status $name]} {
-    $inst setPlacementStatus [dict get $start_status $name]
-  }
-}
 check_placement
 
 # SCAN ENABLE AND CLOCK DOMAINS
-# A new scan flop or clock gate takes the scan enable net of the nearest start flop, which
-# is a leaf of the scan_en buffer tree.
+# A new scan flop or clock gate takes its scan enable beside the nearest start flop. Hung on
+# that flop's own leaf of the scan_en tree, the new loads cost the scan_en path 29 ps, so
+# each leaf buffer gets a twin fed from its input, which drives the new pins alone.
 set start_scan {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $start_status [$inst getName]]} {
@@ -321,16 +316,56 @@ proc clock_root {iterm} {
 }
 
 set new_flops {}
+set enable_groups {}
 foreach inst $created {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master] || [string match ICG* $master]} {
     set source [nearest $inst $start_scan]
-    [$inst findITerm SE] connect [[$source findITerm SE] getNet]
+    dict lappend enable_groups [[[$source findITerm SE] getNet] getName] [$inst findITerm SE]
   }
   if {[string match SDFH* $master]} {
     lappend new_flops $inst
   }
 }
+
+set twins 0
+foreach leaf [dict keys $enable_groups] {
+  set net [$block findNet $leaf]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set pins [dict get $enable_groups $leaf]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    foreach pin $pins {
+      $pin connect $net
+    }
+    continue
+  }
+  set feed [[$driver findITerm A] getNet]
+  for {set first 0} {$first < [llength $pins]} {incr first 24} {
+    set group [lrange $pins $first [expr {$first + 23}]]
+    set twin [odb::dbInst_create $block [$driver getMaster] eco_scan_enable_$twins]
+    set output [odb::dbNet_create $block eco_scan_enable_net_$twins]
+    [$twin findITerm A] connect $feed
+    [$twin findITerm Y] connect $output
+    set xs {}
+    set ys {}
+    foreach pin $group {
+      $pin connect $output
+      lassign [[$pin getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $twin setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $twin setPlacementStatus PLACED
+    incr twins
+  }
+}
+puts "ECO: $twins scan enable buffers for [llength [dict keys $enable_groups]] leaves"
 
 # SCAN CHAINS
 # The chains are walked from their scan inputs. Each new flop goes right after the nearest
@@ -470,10 +505,32 @@ foreach inst $ordered {
 }
 puts "ECO: new scan flops by chain: $added"
 
+# PORT BUFFERS
+# As in the top's final hook, every input that now reaches anything but a buffer or an
+# inverter gets a buffer of its own (the register port's write data bits 8 to 23).
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_port_buffer \
+      -net_name eco_port_net
+    puts "ECO: buffer on input [$bterm getName]"
+  }
+}
+
 # REPAIR OF THE NEW LOGIC
 # The copied gates come with the sizes that synthesis gave them without wires. The changed
 # nets are routed globally, and repair then mends slew, capacitance, setup and hold with
-# every start cell held as it is. The new buffers are legalized like the other new cells.
+# every start cell held as it is, and every net between start cells alone. Setup is repaired
+# to 80 ps, above release 1.2's worst core path (75 ps here), since at 0 the counts' 24-bit
+# step and compare came out at 58 ps and set the top's figure. The new buffers are legalized
+# like the other new cells.
 eco_global_route
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -483,8 +540,24 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set own 1
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_status [[$iterm getInst] getName]]} {
+      set own 0
+      break
+    }
+  }
+  if {$own} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "ECO: [llength $held_nets] nets between start cells held"
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 80
 # The hold margin is just under zero, as in the flow. At zero or above, repair pads every end
 # that meets hold narrowly, which gave 3,978 hold buffers at 2 ps.
 repair_timing -hold -hold_margin -1
@@ -501,16 +574,12 @@ puts "ECO: [llength $repaired] cells added by repair"
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]]} {
     $inst setDoNotTouch 0
-    $inst setPlacementStatus LOCKED
   }
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_status $name]} {
-    $inst setPlacementStatus [dict get $start_status $name]
-  }
-}
 check_placement
 
 # ROUTING
@@ -520,6 +589,43 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -through [get_pins -of_objects [get_cells u_regs.*]] -format end -digits 1 -group_path_count 5
+
+# HOLD AT THE NEW SCAN LINKS
+# The top's final hook gives a hold cell to every scan data pin with less than 15 ps of hold
+# slack once the wires are extracted. The same rule holds here for the links that the ECO
+# made: the new flops' scan pins and the pins that now follow a new flop.
+set hold_pins {}
+foreach scene {slow fast} {
+  foreach path [find_timing_paths -path_delay min -to [get_pins -hierarchical */SI] -scenes $scene \
+                  -group_path_count 5000 -endpoint_path_count 1 -slack_max 15] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set start [get_full_name [get_property $path startpoint]]
+    set owner [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set from [$block findInst [string range $start 0 [expr {[string last / $start] - 1}]]]
+    if {$owner eq "NULL" || $from eq "NULL"} {
+      error "eco.tcl: the cells of the hold path to $pin are not found"
+    }
+    if {![dict exists $start_status [$owner getName]] || ![dict exists $start_status [$from getName]]} {
+      if {$pin ni $hold_pins} {
+        lappend hold_pins $pin
+      }
+    }
+  }
+}
+if {[llength $hold_pins]} {
+  eco_open
+}
+foreach pin $hold_pins {
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell HB1xp67_ASAP7_75t_R -buffer_name eco_link_hold \
+    -net_name eco_link_hold_net
+  puts "ECO: hold cell ahead of $pin"
+}
+if {[llength $hold_pins]} {
+  eco_route
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
 # FILL AND SAVE
 filler_placement $filler_masters
