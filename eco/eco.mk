@@ -103,6 +103,8 @@ top-eco: $(ECO_CONES) top-gds
 	if cmp -s $(ECO_DIGEST).new $(ECO_DIGEST) && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
 	  echo "ECO stage inputs unchanged"; rm $(ECO_DIGEST).new; \
 	else \
+	  if [ -f $(ECO_DIGEST) ]; then diff $(ECO_DIGEST) $(ECO_DIGEST).new; else echo "ECO stage: no digest"; fi; \
+	  ls -l $(ECO_RESULTS)/6_final.gds; \
 	  rm -f $(ECO_RESULTS)/6_* && \
 	  cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb && cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc && \
 	  cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
@@ -116,13 +118,15 @@ top-eco: $(ECO_CONES) top-gds
 
 # EQUIVALENCE OF THE ECO
 # The patched top's synthesized and routed netlists against the patched RTL, each partition
-# a black box as in top-equiv.
+# a black box as in top-equiv. The routed proof takes the ECO's netlist as it stands and does
+# not call the stage, because in make signoff it runs beside checks that read the stage's
+# results, and a second pass of the stage empties its folder first (the release 1.3 run).
 .PHONY: eco-equiv eco-equiv-routed signoff-gpf_top_eco
 
 eco-equiv: $(ECO_NETLIST)
 	$(call prove,gpf_top,$(ECO_FILES),$(ECO_NETLIST),$(ECO_SYNTH)/stages,$(ECO_BUILD)/equiv,$(TOP_VT),$(TOP_MACROS),$(TOP_CLOCKS),gpf_bank,gpf_bank/scan_in,$(TOP_EQUIV_BUDGET))
 
-eco-equiv-routed: top-eco
+eco-equiv-routed:
 	$(call prove,gpf_top,$(ECO_FILES),$(ECO_RESULTS)/6_final.v,$(ECO_SYNTH)/stages,$(ECO_BUILD)/equiv_routed,$(TOP_VT),$(TOP_MACROS),$(TOP_CLOCKS),gpf_bank,gpf_bank/scan_in,$(TOP_EQUIV_BUDGET))
 
 # SIGN-OFF OF THE RELEASED TOP
