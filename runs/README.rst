@@ -66,4 +66,10 @@ gpf_top/13_register_policy, keep         routed     +88.4     0        +8.6   n/
 gpf_top/13_register_policy, keep, 1.2    routed     +72.4     0        +6.1   n/a       0     not recorded
 gpf_top/15_release_1_2, bank             routed     +100.0    0        +13.4  n/a       0     8,716 (59.9%)
 gpf_top/15_release_1_2, top              routed     +72.4     0        +6.1   n/a       0     not recorded
+gpf_top/16_drain_timeout_eco, run 2      ECO routed -1079.4   -55983   -201.8 525       0     not recorded
+gpf_top/16_drain_timeout_eco, run 4      ECO routed +31.3     0        -1.2   270       206   not recorded
+gpf_top/16_drain_timeout_eco, run 5      ECO routed +45.9     0        +7.9   112       0     not recorded
+gpf_top/16_drain_timeout_eco, run 6      ECO routed +59.0     0        +4.0   89        0     not recorded
+gpf_top/16_drain_timeout_eco, run 7      ECO routed +75.1     0        +4.0   104       0     not recorded
+gpf_top/16_drain_timeout_eco, release    ECO routed +73.2     0        +0.6   n/a       n/a   10,672.6 (cells)
 ======================================== ========== ========= ======== ====== ========= ===== ===================
