@@ -28,7 +28,7 @@ start = "build/gpf_top/flow/results/asap7/gpf_top/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.3 adds the drain time-out to release 1.2's routed top: new flops and clock gates of the register file and of the register port's write data hang on the core and register clock trees, gates of the old read data and error cones and old scan links are removed once they drive nothing, and fillers and decaps give way to the new cells and are placed again"
 except = [
-  # gates of the old read data and error cones and of old scan links, left without a load (376)
+  # gates of the old read data and error cones and of old scan links, left without a load (379)
   "_54312_",
   "_59203_",
   "_59204_",
@@ -374,9 +374,12 @@ except = [
   "_59780_",
   "_66624_",
   "_66625_",
+  "eco_hold22786",
+  "eco_hold24059",
   "eco_hold24860",
+  "eco_hold24926",
   "hold17660",
-  "hold18060",
+  "hold18199",
   "hold19166",
   "hold21620",
   "rebuffer8465",
@@ -571,6 +574,12 @@ except = [
   "u_regs.g_drain[3].drain_ended$_SDFF_PP0_",
   "u_regs.g_drain[3].u_count_gate.u_icg",
   "u_regs.u_limit_gate.u_icg",
+  # clock buffers between the new clock gates and their flops (5)
+  "eco_clock_buffer_0",
+  "eco_clock_buffer_1",
+  "eco_clock_buffer_2",
+  "eco_clock_buffer_3",
+  "eco_clock_buffer_4",
 ]
 
 # ECO GOALS
@@ -586,7 +595,7 @@ max = 2252
 
 [[goal]]
 figure = "cells_removed"
-max = 376
+max = 379
 
 [[goal]]
 figure = "cells_moved"

@@ -240,14 +240,138 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
-# CLOCK GATE SIZES
-# A new gate drives up to 24 flops with no tree below it, so it takes a size by its load.
+# The clock port that a clock pin hangs on, through buffers, inverters and clock gates.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return {}
+}
+
+# Clock pins of macros and partitions reached from a clock net through buffers, inverters
+# and clock gates.
+proc clock_macros {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(fakeram|gpf_bank)} $master]} {
+      lappend found [$inst getName]
+    } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[clock_macros [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# CLOCK GATES OF THE PATCH
+# A new gate hangs on the leaf of its sibling in the tree, unless that leaf also feeds a
+# macro's clock. It then moves to the nearest leaf buffer that drives start gates of the same
+# clock and no macro, because on leaf 56 the limit gate's load delayed the staging SRAMs'
+# clock by 7 ps and cost their write data 5.5 ps of hold.
+set gate_leaves {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $gate_leaves [$net getName]]} continue
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  if {[llength [clock_macros $net]]} continue
+  dict set gate_leaves [$net getName] [list $driver [clock_root [$inst findITerm CLK]]]
+}
+
+set gates {}
 foreach inst $created {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
-  set size [expr {$sinks <= 6 ? "x1" : ($sinks <= 12 ? "x2" : ($sinks <= 20 ? "x3" : "x4"))}]
-  $inst swapMaster [$db findMaster ICG${size}_ASAP7_75t_R]
-  puts "ECO: [$inst getName] drives $sinks flops as ICG$size"
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach inst $gates {
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  set macros [clock_macros $net]
+  if {![llength $macros]} continue
+  set root [clock_root $clock]
+  lassign [$inst getLocation] x y
+  set best {}
+  set distance {}
+  dict for {name leaf} $gate_leaves {
+    lassign $leaf driver leaf_root
+    if {$leaf_root ne $root} continue
+    lassign [$driver getLocation] dx dy
+    set d [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance eq "" || $d < $distance} {
+      set distance $d
+      set best $name
+    }
+  }
+  if {$best eq ""} {
+    error "eco.tcl: no leaf of $root without a macro for [$inst getName]"
+  }
+  $clock disconnect
+  $clock connect [$block findNet $best]
+  puts "ECO: [$inst getName] moves from [$net getName] (feeds [llength $macros] macros) to $best"
+}
+
+# A new gate drives one buffer and the buffer its flops, as the gates of the tree do. The
+# gates first drove their 24 flops alone, which gave the flops 77 ps of slew at TT.
+set clock_buffers 0
+foreach inst $gates {
+  $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_R]
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] eco_clock_buffer_$clock_buffers]
+  set output [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+  $output setSigType CLOCK
+  $gated setSigType CLOCK
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
+    lassign [[$iterm getInst] getLocation] sx sy
+    lappend xs $sx
+    lappend ys $sy
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $buffer setPlacementStatus PLACED
+  lappend created $buffer
+  puts "ECO: [$inst getName] drives [$buffer getName], which drives [llength $sinks] flops"
+  incr clock_buffers
 }
 
 # LEGAL PLACES
@@ -289,30 +413,6 @@ proc nearest {inst candidates} {
     }
   }
   return $best
-}
-
-# The clock port that a clock pin hangs on, through buffers, inverters and clock gates.
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver {}
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq ""} break
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm CLK]
-    }
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-  return {}
 }
 
 set new_flops {}

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # Compares the ECO's final DEF with release 1.2's and writes the [frozen] except list of the
 # ECO's sign-off configuration from it: every start cell that the ECO removed or moved, and
-# every flop, latch and clock gate that it added, each group under a comment that gives its
-# reason. With --check it only fails when the list in the configuration differs.
+# every flop, latch, clock gate and clock buffer that it added, each group under a comment
+# that gives its reason. With --check it only fails when the list in the configuration differs.
 import argparse
 import re
 import sys
@@ -31,6 +31,21 @@ def components(path):
     return cells
 
 
+def clock_cells(path):
+    """Cells on the nets that the DEF marks as clock nets."""
+    cells = set()
+    text = open(path).read()
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    for statement in text[start:end].split(";")[1:]:
+        connections = statement.split("+", 1)[0]
+        if "+ USE CLOCK" not in statement:
+            continue
+        for inst, _pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
+            cells.add(inst.replace("\\", ""))
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start", help="release 1.2's final DEF")
@@ -44,6 +59,9 @@ def main():
     removed = sorted(name for name in start if name not in final)
     moved = sorted(name for name in start if name in final and start[name][1] != final[name][1])
     added_sequential = sorted(name for name in final if name not in start and SEQUENTIAL.match(final[name][0]))
+    on_clock = clock_cells(options.final)
+    added_clock = sorted(name for name in final if name not in start and name in on_clock
+                         and not SEQUENTIAL.match(final[name][0]))
     # The sign-off's frozen check passes fillers and decaps by, so they are not listed.
     removed = [name for name in removed if not FILL.match(start[name][0])]
     moved = [name for name in moved if not FILL.match(start[name][0])]
@@ -53,6 +71,7 @@ def main():
         ("start cells that moved", moved),
         ("flops and clock gates of the drain time-out, and the register port's write data bits 8 to 23",
          added_sequential),
+        ("clock buffers between the new clock gates and their flops", added_clock),
     ]
     lines = ["except = ["]
     for reason, names in groups:
@@ -71,10 +90,12 @@ def main():
     if options.check:
         if pattern.search(config).group(0) != block:
             sys.exit("FAIL  the [frozen] except list differs from the layouts (make eco-frozen-list writes it)")
-        print(f"PASS  except list matches: {len(removed)} removed, {len(moved)} moved, {len(added_sequential)} sequential added")
+        print(f"PASS  except list matches: {len(removed)} removed, {len(moved)} moved, {len(added_sequential)} sequential "
+              f"and {len(added_clock)} clock buffers added")
         return
     open(options.config, "w").write(pattern.sub(block.replace("\\", "\\\\"), config, count=1))
-    print(f"eco_frozen.py: {len(removed)} removed, {len(moved)} moved, {len(added_sequential)} flops and gates added")
+    print(f"eco_frozen.py: {len(removed)} removed, {len(moved)} moved, {len(added_sequential)} flops and gates "
+          f"and {len(added_clock)} clock buffers added")
 
 
 if __name__ == "__main__":
