@@ -514,8 +514,10 @@ interface note.
      - The leaf nets count as changed. The whole top is timed again in every
        mode at both corners, and hold is repaired by added cells only.
      - the ECO top's sign-off (timing in every mode), flat timing; the
-       release 1.3 run shows the case: the limit gate's leaf delays a staging
-       SRAM's clock by 7 ps, and top hold fell to +0.6 ps (open)
+       first release 1.3 run shows the case: the limit gate's leaf delayed a
+       staging SRAM's clock by 7 ps, and top hold fell to +0.6 ps; with the
+       gate moved and a buffer below each new gate, top hold is +5.3 ps and
+       flat hold +7.2 ps, below release 1.2's +6.1 and +7.5 ps (open)
    * - D3
      - 128 new scan flops in the nearest chain break the 3% balance (a chain
        would need over 4,200 flops to absorb them), and a flop spliced next

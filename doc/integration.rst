@@ -9,14 +9,15 @@ and the scan controls on the south edge. The protocols at the pins are given
 in the engine interface note. These notes say what the hand-off folder holds
 and what the chip must do with it.
 
-Release 1.3 (commit ``7fe6eda``) adds the drain time-out registers
+Release 1.3 (commit ``d09cd8f``) adds the drain time-out registers
 ``DRAIN_LIMIT`` and ``DRAIN_OVERRUN`` as an ECO on release 1.2's routed top
 (runs/gpf_top/16_drain_timeout_eco.rst). No port, pin, outline or partition
-changes, and every start cell keeps its place. Its top is not signed off: its
-clock slew under the new gates misses the limit, its DRC did not run, and its
-hold margin is +0.6 ps, so its views are preliminary and the hand-off folder
-below is still release 1.2's. The figures below are release 1.2's unless the
-README gives release 1.3's.
+changes, and every start cell keeps its place. ``make handoff`` writes the
+ECO's top. Its top is not signed off: its release run ended SIGNOFF FAIL on a
+stale row of the pending list, since removed, with every check of the layout
+passing or open only on the DRC ``tool:`` row, and its hold margins are
++5.3 ps at the top and +7.2 ps flat, so its views are preliminary. The figures
+below are release 1.2's unless the README gives release 1.3's.
 
 Release 1.2 is commit ``9476d36``. Its ``make signoff`` run from a clean
 checkout (runs/gpf_top/15_release_1_2.rst) gave SIGNOFF PASS for the

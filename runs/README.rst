@@ -72,4 +72,8 @@ gpf_top/16_drain_timeout_eco, run 5      ECO routed +45.9     0        +7.9   11
 gpf_top/16_drain_timeout_eco, run 6      ECO routed +59.0     0        +4.0   89        0     not recorded
 gpf_top/16_drain_timeout_eco, run 7      ECO routed +75.1     0        +4.0   104       0     not recorded
 gpf_top/16_drain_timeout_eco, release    ECO routed +73.2     0        +0.6   n/a       n/a   10,672.6 (cells)
+gpf_top/16_drain_timeout_eco, run 8      ECO routed +75.1     0        +7.8   22        0     not recorded
+gpf_top/16_drain_timeout_eco, run 9      ECO routed +74.1     0        +7.7   34        0     not recorded
+gpf_top/16_drain_timeout_eco, run 10     ECO routed +74.0     0        +7.8   20        0     not recorded
+gpf_top/16_drain_timeout_eco, release 2  ECO routed +73.6     0        +5.3   n/a       0     10,673.6 (cells)
 ======================================== ========== ========= ======== ====== ========= ===== ===================

@@ -61,16 +61,16 @@ gpf_top_eco,bench_release_epochs,12
 gpf_top_eco,bench_release_unmeasured_epochs,4
 gpf_top_eco,bench_workload_drain_lines_per_cycle,0.5
 gpf_top_eco,bench_workload_host_lines_per_cycle,0.5
-gpf_top_eco,cell_area_um2,10672.6
+gpf_top_eco,cell_area_um2,10673.6
 gpf_top_eco,core_area_um2,28637.5
 gpf_top_eco,die_area_um2,92935.8
 gpf_top_eco,excepted_endpoints,1844
 gpf_top_eco,exceptions,22
-gpf_top_eco,hold_slack_ns,0.000632
+gpf_top_eco,hold_slack_ns,0.005341
 gpf_top_eco,max_delays_ns,51.176
 gpf_top_eco,period_ns,1.176
-gpf_top_eco,power_mw,181.193
-gpf_top_eco,setup_slack_ns,0.073215
+gpf_top_eco,power_mw,181.189
+gpf_top_eco,setup_slack_ns,0.073563
 gpf_top_eco,synth_cells,41716
 gpf_top_eco,timed_endpoints,108582
-gpf_top_eco,wire_length_um,928191
+gpf_top_eco,wire_length_um,925591

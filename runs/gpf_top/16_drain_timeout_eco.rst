@@ -55,6 +55,12 @@ run          what happened                                                 resul
              hook                                                           +59.0 / +4.0 ps
 7            setup repaired to 80 ps with start cells and nets held         0 violations,
                                                                             +75.1 / +4.0 ps
+8            a buffer below each new gate, the limit gate moved to a leaf   0 violations,
+             that feeds no macro                                            +75.1 / +7.8 ps
+9            as 8, and every new clock pin on a twin of its leaf buffer     0 violations,
+             (not kept)                                                     +74.1 / +7.7 ps
+10           as 8, twins only for the leaves that take new gates (not       0 violations,
+             kept)                                                          +74.0 / +7.8 ps
 ============ ============================================================ ==================
 
 Run 2 placed the counts' logic beside whatever it read, across the spine, and a count's
@@ -92,8 +98,45 @@ staging SRAM's ``wd_in[93]``, +4.3 ps at FF, which no new cell touches.
 Run 5's routed netlist, and run 7's synthesized and routed netlists, are proved equal to the
 patched RTL with each partition a black box (``make eco-equiv``, ``make eco-equiv-routed``).
 
-Release run
------------
+Runs 8 and 9 answer the release run below. In run 8 each new gate is an ``ICGx2`` that
+drives one ``BUFx12f``, which drives the gate's 24 flops, as the tree's own gates drive one
+buffer. The worst clock slew at those flops fell from 100 to 44 ps at SS in the flow's view.
+A new gate whose leaf also feeds a macro's clock moves to the nearest leaf buffer that drives
+start gates and no macro. Only the limit gate moved, from ``clknet_leaf_56_core_clk`` to
+``clknet_leaf_73_core_clk``, and the staging SRAM's ``wd_in[93]`` went from +4.3 to +9.3 ps
+of hold. The five buffers and three more hold cells of old scan links, removed where new flops
+joined those links, were added to ``[frozen]``, so ``cells_removed`` is now 379. Run 8 is
+commit ``d09cd8f``.
+
+Flat timing of run 8 gave +93.3 ps of setup and +7.2 ps of hold, both below release 1.2's
+(+94.0 and +7.5). The hold path is release 1.2's own, ``host_link_up[0]`` to
+``g_host[0].u_host_port.link_q``, whose clock arrives 12.8 ps later at FF than in release
+1.2 (22.2 to 7.2 ps of slack). ``clknet_leaf_75_core_clk`` now also drives the four count
+gates and the four end flags, and its load went from 16.5 to 33.9 fF::
+
+   release 1.2   8   16.54   14.30   21.36  297.90 ^ clkbuf_leaf_75_core_clk/Y (BUFx12f_ASAP7_75t_R)
+   run 8        16   33.88   25.74   24.70  302.76 ^ clkbuf_leaf_75_core_clk/Y (BUFx12f_ASAP7_75t_R)
+   release 1.2  22   15.76   20.35   18.85  334.11 ^ clkbuf_leaf_94_core_clk/Y (BUFx6f_ASAP7_75t_R)
+   run 8        26   20.19   25.46   20.88  346.76 ^ clkbuf_leaf_94_core_clk/Y (BUFx6f_ASAP7_75t_R)
+
+The setup path is release 1.2's too, ``host_valid[0]`` to the host port's input gate. The
+port budgets count from the register clock pin nearest the tree's mean arrival, and that
+pin's arrival moved 0.9 ps later with the new registers (624.1 to 625.0 ps at SS, flat).
+
+Run 9 hung every new clock pin on a twin of its leaf buffer, fed from the leaf buffer's input
+and placed beside it, so that no start leaf took new loads (six twins, for leaves 1 and 2 of
+reg_clk and 73, 75, 94 and 99 of core_clk). Flat hold came back to +7.7 ps, but the twins'
+inputs load the nets above the leaves, the budgets' reference pin moved 1.7 ps later than in
+release 1.2, and flat setup fell to +92.5 ps and the flow's top setup from +75.1 to +74.1 ps
+on the same input path. Run 8 loses 0.3 ps of flat hold and 0.7 ps of flat setup, run 9
+1.5 ps of flat setup and about 1 ps at the top. Run 10 made twins only for the two leaves
+that take new gates (75 and 73), and gave +92.4 ps and +7.8 ps flat and +74.0 ps of setup in
+the flow's view, so the twin above leaf 75 alone moves the reference as much. Run 8 was kept.
+Both paths of this trade are release 1.2's own, and the stage keeps their cells locked and
+reads release 1.2's SDC, so it cannot mend them.
+
+First release run
+-----------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from a fresh clone of ``7fe6eda`` with an empty
 build folder, beside the locked limits, in 7,143 s, and exited 2. The stage gave the same
@@ -112,7 +155,7 @@ DEF, netlist and SPEF, byte for byte, as run 7 in the working build (the GDS dif
 
 The clock slew is a fault of the stage: each new ``ICGx4`` drives 24 flops with no buffer
 level below it, which the flow's own view did not show, since the flow does not time slew at
-TT. The fix is a buffer level under each new gate, and it was not made.
+TT. Run 8 gives each new gate a buffer level.
 
 The DRC error, the failures of ``check-scan-top`` and ``check-power`` (a netlist and a window
 file missing) and the hand-off's 87 stale inputs have one cause. ``eco-equiv-routed`` named
@@ -128,20 +171,70 @@ The top's hold fell from +6.1 to +0.6 ps, on release 1.2's path from
 release 1.2). The new limit gate ``u_regs.u_limit_gate.u_icg`` hangs on
 ``clknet_leaf_56_core_clk``, beside ``u_regs.u_log_high_gate``, and that net also feeds
 ``clkbuf_leaf_66_core_clk`` on the way to the SRAM's clock, which now arrives 7 ps later
-(365.4 to 372.5 ps at FF). A leaf without a macro branch would have avoided it.
+(365.4 to 372.5 ps at FF). Run 8 moves the gate to a leaf without a macro branch.
 
-========================== ============== ==============
-figure                     release 1.2    release 1.3
-========================== ============== ==============
-top cells / cell area      64,048 /       65,692 /
-                           10,487.2 um2   10,672.6 um2
-all cells, both levels     196,308        197,952
-power, top (TT)            181.05 mW      181.19 mW
-idle share                 4.03%          4.12%
-setup, top / flat          +72.4 / +94.0  +73.2 / +84.1
-hold, top / flat           +6.1 / +7.5    +0.6 / +4.0
-IR top node, VDD / VSS     1.368 / 1.437% 1.368 / 1.437%
-IR flat 1.25 x, VDD / VSS  1.654 / 1.736% 1.654 / 1.736%
-chains                     2,857 to 2,859 2,867 to 2,874
-flops behind gates, top    94.25%         94.06%
-========================== ============== ==============
+Second release run
+------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a fresh clone of ``d09cd8f`` (run 8) with an
+empty build folder, beside the locked limits, in 2 h 21 min (8,449 s), and exited 2. The
+stage ran once, and printed that it had no digest record, as a fresh build must. A first try of the same commit was stopped after the top's sign-off process
+was killed by the kernel for lack of memory, because a second sign-off run and a CI run had
+been started beside it. Its figures up to then equalled this run's.
+
+.. code-block:: text
+
+   SIGNOFF PASS gpf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  frozen       6 of 6 items passed, 545 s
+   FAIL  clocks       33 of 34 items passed, 4625 s
+           fail pending/slew/*: nothing fails under the pending row gpf_top_eco:clocks:slew/*: remove the row
+   OPEN  drc          3 of 4 items passed, 5812 s
+           fail rule/M4.W.3: 220 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (113.93, 86.66) in gpf_top, ...
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF FAIL gpf_top_eco (not signed off): 28 passed; failed: clocks; open: drc; not applicable: antenna, rebuilt, faults, record
+
+The clock slew now passes at every pin, and the one failed item of ``clocks`` is the pending
+row of the first run, which we had left in ``signoff/pending``. The command fails a row that
+nothing fails under, so the verdict is SIGNOFF FAIL although no check found a fault in the
+layout. The row, ``gpf_top_eco:drc`` and ``check-drc-nested`` are now removed. The DRC ran
+and gave the 220 markers of M4.W.3 that release 1.2's top gives, under the ``tool:`` row, and
+``make check-drc-nested`` placed all 220 on SRAM pins inside ``gpf_bank``. No run of the
+command has been made with the corrected list.
+
+Every own check passed: 16 chains of 2,866 to 2,874 flops, BIST of all 31 macros in 2,625
+cycles, idle power 4.11%, summed IR 2.480%, own nodes 0.916% and 0.918%, flat IR 1.654% and
+1.736%, reset from an unknown start at both levels, SLVT 0%, and the ``[frozen]`` list. Both
+proofs of the ECO's netlists were EQUIVALENT, and the hand-off folder holds 226 files.
+
+Timing against the ECO's targets:
+
+- Setup at the top is +73.6 ps, above release 1.2's +72.4 ps.
+- Hold at the top is +5.3 ps, below release 1.2's +6.1 ps, on release 1.2's path from
+  ``u_drain_path.u_staging.return_data[93]`` to the staging SRAM's ``wd_in[93]`` (+7.2 ps
+  in release 1.2). The SRAM's
+  clock arrives at 367.9 ps at FF, against 372.5 ps in the first run and 365.4 ps in release
+  1.2. Leaf 56 no longer carries a new gate, and the remaining 2.5 ps come from the nets
+  above it, which the new loads on leaves 73, 75, 94 and 99 share. We did not trace them
+  further.
+- Flat setup is +93.3 ps and flat hold +7.2 ps, below release 1.2's +94.0 and +7.5 ps, for
+  the causes that runs 8 to 10 above show.
+
+========================== ============== ============== ==============
+figure                     release 1.2    first run      second run
+                                          (``7fe6eda``)  (``d09cd8f``)
+========================== ============== ============== ==============
+top cells / cell area      64,048 /       65,692 /       65,683 /
+                           10,487.2 um2   10,672.6 um2   10,673.6 um2
+all cells, both levels     196,308        197,952        197,943
+power, top (TT)            181.05 mW      181.19 mW      181.19 mW
+idle share                 4.03%          4.12%          4.11%
+setup, top / flat          +72.4 / +94.0  +73.2 / +84.1  +73.6 / +93.3
+hold, top / flat           +6.1 / +7.5    +0.6 / +4.0    +5.3 / +7.2
+IR top node, VDD / VSS     1.368 / 1.437% 1.368 / 1.437% 1.368 / 1.437%
+IR flat 1.25 x, VDD / VSS  1.654 / 1.736% 1.654 / 1.736% 1.654 / 1.736%
+chains                     2,857 to 2,859 2,867 to 2,874 2,866 to 2,874
+flops behind gates, top    94.25%         94.06%         94.06%
+worst clock slew (TT)      passed         76.8 ps        passed
+frozen: added / removed /  n/a            2,020 / 376 /  2,014 / 379 /
+rerouted                                  3,654          3,533
+========================== ============== ============== ==============

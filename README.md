@@ -10,49 +10,48 @@ IEEE 1149.1 TAP.
 
 ![top, routed](runs/gpf_top/routed_eco.png)
 
-The routed top of release 1.3 (the ECO stage's layout, drawn from the working build, whose
-DEF is byte-identical to the release run's): the four bank partitions (blue) in two rows
-either side of the spine, the barrier log and staging SRAMs (green) at the east end of the
-spine, and the port groups marked along the edges, host ports west (yellow), media port east
-(red), and the register port, TAP, scan and clocks south (green).
+The routed top of release 1.3 (the ECO stage's layout from the release run of `d09cd8f`):
+the four bank partitions (blue) in two rows either side of the spine, the barrier log and
+staging SRAMs (green) at the east end of the spine, and the port groups marked along the
+edges, host ports west (yellow), media port east (red), and the register port, TAP, scan and
+clocks south (green).
 
 ## Release 1.3
 
-Release 1.3 is commit `7fe6eda`, with a build fix at `46bdb5c` and its records after it. It
-adds a drain time-out for each host: `DRAIN_LIMIT` (0x028) sets how many core cycles a loss
-drain may run, and `DRAIN_OVERRUN` (0x02C, write one to clear) reports each host whose drain
-ran longer (doc/interface.rst, Drain time-out). It is made as an ECO on release 1.2's routed
-top:
+Release 1.3 adds a drain time-out for each host: `DRAIN_LIMIT` (0x028) sets how many core
+cycles a loss drain may run, and `DRAIN_OVERRUN` (0x02C, write one to clear) reports each host
+whose drain ran longer (doc/interface.rst, Drain time-out). Its code is commit `d09cd8f`, and
+its records follow it. It is made as an ECO on release 1.2's routed top:
 
 - release 1.2's RTL, testbench and scripts are unchanged, so `make` still rebuilds release
   1.2's databases; `eco/rtl.patch` and `eco/tb.patch` are applied to a copy under `build/eco`
 - the patched top is synthesized with release 1.2's settings, and `make top-eco`
   (`flow/gpf_top/eco.tcl`) copies the changed and new registers' fan-in cones into release
   1.2's routed database, removes the gates that fall dead, places the new cells beside the
-  register file with every start cell locked, stitches the new flops into the chains, repairs
-  and routes the changed nets and writes the GDS; it is not metal-only, since release 1.2 has
-  no spare cells
+  register file with every start cell locked, gives each new clock gate a buffer level,
+  stitches the new flops into the chains, repairs and routes the changed nets and writes the
+  GDS; it is not metal-only, since release 1.2 has no spare cells
 - `signoff/gpf_top_eco.toml` signs the result off with the top's locked limits, a `[frozen]`
   table (pins, pin order, outline, placement and clock tree of release 1.2, except the listed
   cells) and goals on the ECO's figures (runs/gpf_top/16_drain_timeout_eco.rst)
 
-`make signoff SIGNOFF_ARGS=--record` ran from a fresh clone of `7fe6eda` with an empty build
-folder, beside the locked limits, in 1 h 59 min (7,143 s), and exited 2. It rebuilt the
+`make signoff SIGNOFF_ARGS=--record` ran from a fresh clone of `d09cd8f` with an empty build
+folder, beside the locked limits, in 2 h 21 min (8,449 s), and exited 2. It rebuilt the
 partition, release 1.2's top and the ECO, and ran the command on the partition and on the
 ECO's top. Release 1.2's top got no sign-off run of its own.
 
 **The partition `gpf_bank` is signed off: SIGNOFF PASS, 28 checks, the lock check among them.**
-**The ECO's top is not signed off: SIGNOFF FAIL, 28 checks passed, two failed.**
+**The ECO's top is not signed off: SIGNOFF FAIL, 28 checks passed, `clocks` failed and `drc` open.**
 
-- `clocks` failed: 93 clock pins under the five new clock gates see up to 76.8 ps of slew at
-  TT against 60 ps. Each `ICGx4` drives 24 flops with no buffer level below it. This is a
-  fault of the ECO stage, and the fix (a buffer level under each gate) was not made.
-- `drc` did not run. `eco-equiv-routed` called the ECO stage again inside `make signoff`,
-  and the stage emptied its result folder while the DRC check read it. Two own checks
-  (`check-scan-top`, `check-power`) and the hand-off failed for the same reason, the first two
-  passed when run again in the same build, and `check-drc-nested` has no DRC report to read.
-  `46bdb5c` takes the call out. Why the second pass started is not known: its input digests
-  equal the first pass's, so the first pass's record of them was missing.
+- `clocks` failed only on a row of `signoff/pending` that the previous release run had
+  needed (`gpf_top_eco:clocks:slew/*`). The clock slew now passes at every pin, and the
+  command fails a row that nothing fails under. The row is removed, but no run of the
+  command has been made since.
+- `drc` is open on the 220 markers of M4.W.3 that release 1.2's top also gives, under the
+  `tool:` row `gpf_top_eco:drc:rule/M4.W.3`. `make check-drc-nested` stands in and places
+  every marker on an SRAM pin inside `gpf_bank`.
+- Every own check passed on the ECO's netlists and reports, and the equivalence tool proved
+  the ECO's synthesized and routed top equal to the patched RTL.
 
 | target | limit | release 1.3 | run |
 |---|---|---|---|
@@ -60,49 +59,55 @@ ECO's top. Release 1.2's top got no sign-off run of its own.
 | epoch release | 6 cycles | 6 | bench, `release_cycles` |
 | drain time-out bit | cycle L + 1 | drain cycle 37 at L = 36 on a 37-cycle drain | bench `+test=drain_timeout` |
 | BIST on all 31 macros through the TAP | 40,000 core cycles | 2,625, every macro passed | release run, `make check-mbist` |
-| setup at SS, bank / top / flat | met | +100.0 / +73.2 / +84.1 ps | release run, `make top-flat-timing` |
-| hold at FF, bank / top / flat | met | +13.4 / +0.6 / +4.0 ps | release run |
-| clock slew at the top | 60 ps | 76.8 ps at 93 pins (failed) | release run, `clocks` |
-| SLVT cells | at most 25% | 0.00% of 197,952 | release run |
+| setup at SS, bank / top / flat | met | +100.0 / +73.6 / +93.3 ps | release run, `make top-flat-timing` |
+| hold at FF, bank / top / flat | met | +13.4 / +5.3 / +7.2 ps | release run |
+| clock slew at the top | 60 ps | passed at every pin | release run, `clocks` |
+| SLVT cells | at most 25% | 0.00% of 197,943 | release run |
 | flops behind clock gates | at least 92% | bank 99.97%, top 94.06% | release run |
-| scan chains | 16, within 3% | 2,867 to 2,874 flops (0.24%) | `make check-scan-top`, run again after the race |
+| scan chains | 16, within 3% | 2,866 to 2,874 flops (0.28%) | release run, `make check-scan-top` |
 | static IR drop, bank | 0.8% | VDD 0.515%, VSS 0.547% | release run |
 | static IR drop, top | 1.6% | VDD 1.368%, VSS 1.437% at the lumped node; own nodes 0.916% and 0.918% | release run |
 | static IR drop, summed at 1.25 x | 3% | 2.480% on the worst rail | `make check-ir` |
 | static IR drop, flat at 1.25 x | 3% | VDD 1.654%, VSS 1.736% | `make check-ir-flat` |
-| DRC, top | no rule beyond a stock block's | not run in the release run | `gpf_top_eco:drc` row |
-| idle standard-cell power | at most 15% | 4.12% (estimate) | `make check-power`, run again after the race |
+| DRC, top | no rule beyond a stock block's | 220 markers of M4.W.3, all on the partitions' SRAM pins | release run, `make check-drc-nested`, `tool:` row |
+| idle standard-cell power | at most 15% | 4.11% (estimate) | `make check-power` |
 | outline | 92,940 um2 top (locked) | 92,936 um2, release 1.2's | release run |
-| frozen layout | release 1.2's pins, outline, placement, clock tree | passed: 2,020 cells added, 376 removed (listed), 0 moved, 3,654 nets rerouted | release run, `frozen`, `goals` |
+| frozen layout | release 1.2's pins, outline, placement, clock tree | passed: 2,014 cells added, 379 removed (listed), 0 moved, 3,533 nets rerouted | release run, `frozen`, `goals` |
 
 The IR and power figures rest on the specification's typical SRAM powers, and timing through
 the SRAMs on typical-only views, so they are estimates. The patched RTL passed the command's
-design, bench, coverage, mutants and gate-simulation checks in the ECO's configuration; no
-mutant was drawn in the new logic in that run, and in an extra draw (`--seed 7`) the one mutant
-there was caught. The equivalence tool proved the ECO's synthesized and routed top equal to
-the patched RTL (`make eco-equiv`, `make eco-equiv-routed`, EQUIVALENT in 20 s and 19 s), and
-the command's `equiv` and `rtl` checks passed on them.
+design, bench, coverage, mutants and gate-simulation checks in the ECO's configuration. The
+equivalence tool proved the ECO's synthesized and routed top equal to the patched RTL
+(`make eco-equiv`, `make eco-equiv-routed`), and the command's `equiv` and `rtl` checks passed
+on them.
 
 ### Against release 1.2
 
 | figure | release 1.2 | release 1.3 |
 |---|---|---|
-| top cells routed / cell area | 64,048 / 10,487.2 um2 | 65,692 / 10,672.6 um2 |
+| top cells routed / cell area | 64,048 / 10,487.2 um2 | 65,683 / 10,673.6 um2 |
 | top power at the workload (TT) | 181.05 mW | 181.19 mW |
-| idle share | 4.03% | 4.12% |
-| setup at SS, top / flat | +72.4 / +94.0 ps | +73.2 / +84.1 ps |
-| hold at FF, top / flat | +6.1 / +7.5 ps | +0.6 / +4.0 ps |
+| idle share | 4.03% | 4.11% |
+| setup at SS, top / flat | +72.4 / +94.0 ps | +73.6 / +93.3 ps |
+| hold at FF, top / flat | +6.1 / +7.5 ps | +5.3 / +7.2 ps |
 | IR, top's lumped node VDD / VSS | 1.368% / 1.437% | 1.368% / 1.437% |
 | IR flat at 1.25 x, VDD / VSS | 1.654% / 1.736% | 1.654% / 1.736% |
-| chains | 2,857 to 2,859 | 2,867 to 2,874 |
+| chains | 2,857 to 2,859 | 2,866 to 2,874 |
 | flops behind gates, top | 94.25% | 94.06% |
 
-Hold fell below release 1.2's at the top and flat. The top's worst hold path is release 1.2's
-own, `u_drain_path.u_staging.return_data[93]` to the staging SRAM's `wd_in[93]`, which went
-from +7.2 to +0.6 ps: the new limit register's clock gate hangs on `clknet_leaf_56_core_clk`,
-which also feeds the SRAM's clock branch, and its load delays the SRAM's clock by 7 ps. Moving
-that gate to a leaf without a macro branch, as the scan enable pins were given twins of their
-leaf buffers, is the fix; it was not made.
+The ECO's target was no figure below release 1.2's. Top setup meets it, and three figures
+fall short, each on a path of release 1.2 whose cells the ECO keeps locked:
+
+- top hold (+5.3 against +6.1 ps), on `return_data[93]` to the staging SRAM's `wd_in[93]`,
+  whose clock arrives 2.5 ps later than in release 1.2 through nets above the leaves that the
+  new clock pins load;
+- flat hold (+7.2 against +7.5 ps), on `host_link_up[0]` to `g_host[0].u_host_port.link_q`,
+  whose leaf buffers now also drive the four count gates and the overrun flags;
+- flat setup (+93.3 against +94.0 ps), on `host_valid[0]` to the host port's input gate,
+  whose budget counts from a reference clock pin that the new registers moved 0.9 ps later.
+
+Giving the new clock pins twins of their leaf buffers (runs 9 and 10 of the record) restored
+flat hold but cost 1.5 ps of flat setup, so it was not kept.
 
 Releases 1.0, 1.1 and 1.2 are commits `fea7dc8`, `df6ac6f` and `9476d36`; `make signoff` on a
 checkout of any of them rebuilds it.
@@ -191,10 +196,10 @@ partition's power rose by 0.2%, about half of it in its clock tree.
 
 ## What is open
 
-- Release 1.3's top: the clock slew under the new gates (`gpf_top_eco:clocks:slew/*`), its
-  DRC, which did not run (`gpf_top_eco:drc`, and `check-drc-nested` with it), and hold of
-  +0.6 ps at the top and +4.0 ps flat, below release 1.2's. A clean `make signoff` of the
-  ECO has not been run, and the hand-off folder of release 1.3 was not written.
+- Release 1.3's top ended SIGNOFF FAIL only on a stale row of `signoff/pending`, which is
+  now removed. A run of `make signoff` with the corrected list has not been made.
+- Release 1.3's hold is +5.3 ps at the top and +7.2 ps flat, and its flat setup +93.3 ps,
+  each below release 1.2's (above).
 - The testbench leaves two cases of the drain time-out untested: a clear in exactly the
   drain's last cycle, and a count held at 2^24 (runs/gpf_top/16_drain_timeout_eco.rst).
 - The twelve bench runs took 41.6 to 43.5 s together on a loaded machine, above the
