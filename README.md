@@ -239,7 +239,7 @@ lock,design,bench,coverage,mutants` on the top; the partition's flow through glo
 with its layout checks, an equivalence proof and `signoff run --early`, and the project's own
 checks on its netlist with the damaged inputs each must fail on; and the RTL lint, the unit
 testbenches, the RTL reset checks, the partition's testbench, the top's early sign-off on its
-synthesized netlist, and the lint and the new `drain_timeout` run of the patched copy of release 1.3. On clean clones it passed in 1,288 s at `7fe6eda` and in 1,115 s at `46bdb5c`, the last commit that changes code or make rules. On a clean clone of `9476d36`, the last commit that changes code or tests,
+synthesized netlist, and the lint and the new `drain_timeout` run of the patched copy of release 1.3. On clean clones it passed in 1,288 s at `7fe6eda`, in 1,115 s at `46bdb5c`, and in 1,283 s at `d09cd8f` (its longest lane, beside a run of the ECO stage), the last commit that changes code or make rules. On a clean clone of `9476d36`, the last commit that changes code or tests,
 it passed in 1,163 s (19.4 minutes) beside the release run of `make signoff` on the same machine. The top's
 mutants set the length.
 
