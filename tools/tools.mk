@@ -62,14 +62,16 @@ PNR_SETTINGS_gpf_top = PRE_MACRO_PLACE_TCL=$(abspath tools/router_top.tcl) ECO_R
 run_script = $(PNR_EXE) -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
 
 # FLAT TIMING
-# Both levels' routed netlists and parasitics in one router session, one corner a session.
-# $(call flat_timing,SCRIPT,CORNER,VT,MACROS,TOP_NETLIST,TOP_SPEF,BANK_NETLIST,BANK_SPEF,SDC,REPORT)
+# Both levels' routed netlists and parasitics in one router session for each mode and corner.
+# A session that fails leaves no report behind, so that the verdict finds it missing. The
+# blank line ends each call, so that calls can follow one another in a loop.
+# $(call flat_timing,SCRIPT,MODE,CORNER,VT,MACROS,TOP_NETLIST,TOP_SPEF,BANK_NETLIST,BANK_SPEF,SDC,REPORT)
 define flat_timing
-	mkdir -p $(dir $(10))
-	FLAT_CORNER=$(2) FLAT_LIBS='$(call asap7_libs,$(3),$(2)) $(foreach macro,$(4),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)' \
-	  TOP_NETLIST=$(5) TOP_SPEF=$(6) BANK_NETLIST=$(7) BANK_SPEF=$(8) TOP_SDC=$(9) FLAT_REPORT=$(10) \
-	  $(PNR_EXE) -threads $(FLOW_THREADS) -exit $(1) > $(10:.txt=.log) 2>&1 || { tail -5 $(10:.txt=.log); exit 1; }
-	grep -E '^core_clk|^worst slack' $(10)
+	mkdir -p $(dir $(11)) && rm -f $(11)
+	FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS='$(call asap7_libs,$(4),$(3)) $(foreach macro,$(5),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)' \
+	  TOP_NETLIST=$(6) TOP_SPEF=$(7) BANK_NETLIST=$(8) BANK_SPEF=$(9) FLAT_SDC=$(10) FLAT_REPORT=$(11) \
+	  $(PNR_EXE) -threads $(FLOW_THREADS) -exit $(1) > $(11:.txt=.log) 2>&1 || { tail -5 $(11:.txt=.log); rm -f $(11); }
+
 endef
 
 # PICTURES
