@@ -127,3 +127,30 @@ report-inverters:
 	set -e; for stage in synth/gpf_top.v flow/results/asap7/gpf_top/base/3_place.def flow/results/asap7/gpf_top/base/6_final.v; do \
 	  echo "== gpf_top $$stage"; python3 checks/inverters.py $(BUILD)/gpf_top/$$stage $(call sizing_keep,$(TOP_KEEP_POLARITY)) --lef $(BANK_CHECK_LEF); \
 	done | tee $(SIZING_WORK)/gpf_top.txt
+
+# FLAT TIMING ON DAMAGED CONSTRAINTS
+# The functional mode is timed flat on copies of the top's constraints with one fault each,
+# at the corner where it shows. A core period of 1000 ps must fail setup at SS, and 100 ps of
+# core_clk hold uncertainty must fail hold at FF, each with the other check passing. The hold
+# case's report without its hold line must fail for the missing figure.
+FLAT_FAULTS_WORK = $(FAULTS_WORK)/flat_timing
+
+.PHONY: check-faults-flat
+check-faults-flat:
+	rm -rf $(FLAT_FAULTS_WORK)
+	checks/damage_constraints.sh short_period constraints $(FLAT_FAULTS_WORK)/short_period
+	$(call top_flat_session,func,SS,$(FLAT_FAULTS_WORK)/short_period/gpf_top_func.sdc,$(FLAT_FAULTS_WORK)/short_period/flat_func_SS.txt)
+	$(call check_run,python3 checks/flat_timing_verdict.py --folder $(FLAT_FAULTS_WORK)/short_period --modes func --corners SS,$(FLAT_FAULTS_WORK)/short_period/verdict.log,--expect-fail)
+	grep '^FAIL  setup func SS: ' $(FLAT_FAULTS_WORK)/short_period/verdict.log
+	grep '^pass  hold func SS: ' $(FLAT_FAULTS_WORK)/short_period/verdict.log
+
+	checks/damage_constraints.sh hold_margin constraints $(FLAT_FAULTS_WORK)/hold_margin
+	$(call top_flat_session,func,FF,$(FLAT_FAULTS_WORK)/hold_margin/gpf_top_func.sdc,$(FLAT_FAULTS_WORK)/hold_margin/flat_func_FF.txt)
+	$(call check_run,python3 checks/flat_timing_verdict.py --folder $(FLAT_FAULTS_WORK)/hold_margin --modes func --corners FF,$(FLAT_FAULTS_WORK)/hold_margin/verdict.log,--expect-fail)
+	grep '^FAIL  hold func FF: ' $(FLAT_FAULTS_WORK)/hold_margin/verdict.log
+	grep '^pass  setup func FF: ' $(FLAT_FAULTS_WORK)/hold_margin/verdict.log
+
+	mkdir -p $(FLAT_FAULTS_WORK)/no_figure
+	sed '/^flat func FF hold /d' $(FLAT_FAULTS_WORK)/hold_margin/flat_func_FF.txt > $(FLAT_FAULTS_WORK)/no_figure/flat_func_FF.txt
+	$(call check_run,python3 checks/flat_timing_verdict.py --folder $(FLAT_FAULTS_WORK)/no_figure --modes func --corners FF,$(FLAT_FAULTS_WORK)/no_figure/verdict.log,--expect-fail)
+	grep '^FAIL  hold func FF: no figure' $(FLAT_FAULTS_WORK)/no_figure/verdict.log

@@ -180,7 +180,8 @@ HANDOFF_COPIES = \
   $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)) $(call handoff_signoff,$(level))) \
   $(foreach view,gpf_bank.lef $(foreach corner,$(HANDOFF_CORNERS),gpf_bank_$(corner).lib), \
     $(call handoff_item,gpf_bank/$(view),$(BANK_VIEWS)/$(view),bank-views,view,$(BANK_RESULTS)/6_final.odb)) \
-  $(foreach corner,SS FF,$(call handoff_item,flat/flat_$(corner).txt,$(TOP_FLAT)/flat_$(corner).txt,top-flat-timing,report,$(RELEASE_TOP_RESULTS)/6_final.odb)) \
+  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call handoff_item,flat/flat_$(mode)_$(corner).txt, \
+    $(TOP_FLAT)/flat_$(mode)_$(corner).txt,top-flat-timing,report,$(RELEASE_TOP_RESULTS)/6_final.odb))) \
   $(foreach file,ir_flat.log router.log VDD.voltage.csv VSS.voltage.csv VDD.vsrc VSS.vsrc, \
     $(call handoff_item,checks/ir_flat/$(file),$(IR_FLAT_WORK)/$(file),check-ir-flat,report,$(RELEASE_TOP_RESULTS)/6_final.odb)) \
   $(call handoff_item,checks/ir/total.log,$(CHECKS_WORK)/ir/total.log,check-ir,report,$(SIGNOFF_REPORTS)/$(RELEASE_TOP_SIGNOFF)/report.json) \
@@ -250,13 +251,21 @@ handoff:
 	  $(HANDOFF_COPIES) $(HANDOFF_MADE)
 
 # FLAT TIMING ACROSS THE LEVELS
-# Setup at SS and hold at FF, with both levels' routed netlists and parasitics.
+# Every mode that the released top's sign-off configuration names, at SS and FF, with both
+# levels' routed netlists and parasitics. Each session runs even where one before failed, and
+# the verdict fails on a slack below 0 ps and on a report or figure that is missing.
 TOP_ALL_MACROS = $(BANK_MACROS) $(TOP_MACROS)
 TOP_FLAT       = $(TOP_BUILD)/flat
+FLAT_MODES     = $(shell python3 -c 'import sys, tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' \
+  signoff/$(RELEASE_TOP_SIGNOFF).toml)
+FLAT_CORNERS  := SS FF
+
+# $(call top_flat_session,MODE,CORNER,SDC,REPORT)
+top_flat_session = $(call flat_timing,flow/gpf_top/flat_timing.tcl,$(1),$(2),$(TOP_VT),$(TOP_ALL_MACROS),$(RELEASE_TOP_RESULTS)/6_final.v,$(RELEASE_TOP_RESULTS)/6_final.spef,$(BANK_RESULTS)/6_final.v,$(BANK_RESULTS)/6_final.spef,$(3),$(4))
 
 top-flat-timing:
-	$(call flat_timing,flow/gpf_top/flat_timing.tcl,SS,$(TOP_VT),$(TOP_ALL_MACROS),$(RELEASE_TOP_RESULTS)/6_final.v,$(RELEASE_TOP_RESULTS)/6_final.spef,$(BANK_RESULTS)/6_final.v,$(BANK_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_FLAT)/flat_SS.txt)
-	$(call flat_timing,flow/gpf_top/flat_timing.tcl,FF,$(TOP_VT),$(TOP_ALL_MACROS),$(RELEASE_TOP_RESULTS)/6_final.v,$(RELEASE_TOP_RESULTS)/6_final.spef,$(BANK_RESULTS)/6_final.v,$(BANK_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_FLAT)/flat_FF.txt)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call top_flat_session,$(mode),$(corner),constraints/gpf_top_$(mode).sdc,$(TOP_FLAT)/flat_$(mode)_$(corner).txt)))
+	$(call check_run,python3 checks/flat_timing_verdict.py --folder $(TOP_FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS),$(TOP_FLAT)/verdict.log)
 
 # BUMP FEED POINTS
 # The sign-off feeds each rail at its bumps' pads, on the M9 straps of the routed DEF.
