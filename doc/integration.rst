@@ -102,9 +102,9 @@ view is empty, or when a copied report is older than the layout it describes.
    * - ``signoff/LEVEL/ir/``
      - the command's static drop of each rail, by node
      - reference for the chip's grid
-   * - ``flat/flat_SS.txt``, ``flat_FF.txt``
-     - setup at SS and hold at FF across both levels, with the insertion
-       delay of every level's registers
+   * - ``flat/flat_MODE_CORNER.txt``
+     - setup and hold of each sign-off mode at SS and FF across both levels,
+       with the insertion delay of every level's registers
      - reference
    * - ``checks/ir_flat/``, ``checks/ir/``
      - the flat drop of both levels fed at the bumps, the summed check and
@@ -308,7 +308,7 @@ port registers earlier, at a mean of 583.6 ps at SS, 402.7 ps at TT and
 against its limit of 58.8 ps. Its figures are the judged ones. Scan outputs
 are launched inside the partitions, so they have no port register at the top.
 
-Over every register of both levels (``flat/flat_SS.txt``), core_clk arrives
+Over every register of both levels (``flat/flat_func_SS.txt``), core_clk arrives
 from 593.0 to 652.0 ps at SS and from 303.0 to 338.3 ps at FF. The partitions'
 registers spread by 39.0 ps at SS inside 593.0 to 634.2 ps. The latest
 arrival at SS is the clock pin of the staging SRAM ``g_sram[0]``, which is an
@@ -334,9 +334,10 @@ interface note.
        must be quiet as given below before it is released
      - clears every buffered line, epoch, count, register and BIST result.
        The host ports are not ready and the media port is not valid, and
-       acknowledgements are ignored. A register request waits and is answered
-       after the reset. The TAP keeps working, and no BIST run starts at the
-       end of the reset. The barrier log SRAM keeps its words
+       acknowledgements are ignored. A register request in flight is
+       answered once, and the reset may undo its write. The TAP keeps
+       working, and no BIST run starts at the end of the reset. The barrier
+       log SRAM keeps its words
    * - ``reg_rst_n``
      - active low, synchronized inside on both edges, held low for at least
        three ``reg_clk`` cycles with the clock running
@@ -470,8 +471,9 @@ The media controller must:
 * treat the first beat after a core reset as the start of a new line
 
 The register requester uses the four-phase handshake on ``reg_clk`` that the
-engine interface note gives. A request made while the core is in reset is
-answered after the reset ends.
+engine interface note gives. After a core reset it must write the
+configuration again, including any write that was unanswered when
+``core_rst_n`` fell.
 
 Test access port
 ----------------
@@ -715,7 +717,8 @@ Known misses
      - the RTL assertion ``ack_finds_flags_current`` and the testbench's
        measurement (specification, Epoch release)
    * - epoch closed after its last acknowledgement
-     - no stated bound, at most 8 cycles in the testbench's runs
+     - no stated bound, since every completion that follows an acknowledgement
+       goes first (specification, Epoch release)
      - ``release_after_close_cycles`` of each run
    * - surviving mutants
      - none without a test or a proof, above the bars at both levels

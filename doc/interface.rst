@@ -302,8 +302,11 @@ which the completion pulse is first seen. Completions of one context come in
 barrier order. Completions of different contexts come in any order, and
 completions of different hosts can come in the same cycle.
 
-Completions are not given for epochs closed by a link loss, nor for any epoch
-that completes between a host's link fall and the end of its drain.
+Completions are not given for epochs closed by a link loss. When a host's link
+falls, a completion of that host can still be registered at the first two edges
+after the one that first samples the link low. After that none is given to the
+host until its drain ends, and an epoch that completes in that time never
+gets one.
 
 Ordering
 ~~~~~~~~
@@ -332,7 +335,8 @@ A dropped transfer is accepted (``host_ready`` is 1) and then discarded.
      - count
      - effect
    * - line or barrier to a domain that is disabled in ``DOMAIN_EN_h``, or not
-       below D, as seen at its first beat
+       below D (see Domain enables changed in traffic under Where requests
+       meet)
      - ``DROP_COUNT_h`` + 1 per line or barrier
      - none; a dropped barrier gets no completion
    * - barrier while a first beat is held
@@ -342,12 +346,18 @@ A dropped transfer is accepted (``host_ready`` is 1) and then discarded.
    * - first beat while a first beat is held (``host_last`` = 0 twice)
      - ``PROTO_ERR_COUNT`` + 1
      - the held half line is dropped and the new beat is held as a first beat
-   * - ``host_last`` = 1 with no first beat held
+   * - ``host_last`` = 1 with no first beat held, other than the second beat
+       of a dropped first beat
      - ``PROTO_ERR_COUNT`` + 1
      - the beat is dropped
    * - any transfer at an edge that samples ``host_link_up[h]`` = 0
      - none
      - ignored, as if ``host_valid`` were 0
+
+A first beat that is itself dropped is not held. A barrier or a first beat
+after it adds nothing to ``PROTO_ERR_COUNT``, and its second beat is dropped
+with it and not counted. A link loss between the two beats abandons the line,
+as given under Host loss between the beats of a line (Where requests meet).
 
 Media port protocol
 -------------------
@@ -434,13 +444,13 @@ Register map
    * - 0x010 + 4h
      - ``DOMAIN_EN_h``
      - RW
-     - 0x0000000F
+     - all D enables set (0x0000000F at D = 4)
      - [D-1:0] domain enables of host h
    * - 0x020
      - ``HOST_STATUS``
      - RO
      - 0x00008888
-     - four bits per host h at [4h+3:4h]: link up, draining, barrier stall,
+     - four bits per host h at [4h+3:4h]: link up, lost, barrier stall,
        port idle
    * - 0x024
      - ``DRAIN_DONE``
@@ -486,7 +496,7 @@ Register map
      - 0x00000040
      - selected context: [2:0] open epoch, [5:3] oldest epoch, [9:6] live
        epochs, [16:10] lines in the staging buffer, [17] oldest epoch closed,
-       [18] barrier stalled
+       [18] E live epochs, so a barrier of the context would stall
    * - 0x060
      - ``LOG_INDEX``
      - RW
@@ -511,7 +521,8 @@ Register map
      - ``CYCLE_COUNT``
      - RO
      - 0
-     - core cycles since the end of the core reset, wraps at 2\ :sup:`32`
+     - core cycles, 0 after the third edge that samples ``core_rst_n`` high
+       and one more at every later edge, wraps at 2\ :sup:`32`
 
 Only the widths of ``DOMAIN_EN_h`` (D bits) and ``CTX_SELECT`` (CTX_W bits, 4
 at D = 4) follow D. Every other field keeps its place for D from 4 to 16, and
@@ -521,13 +532,16 @@ epoch numbers narrower than their field are padded with zeros.
 
 * link up, as the core samples ``host_link_up[h]`` (0 in the first cycle after
   a core reset)
-* the host is lost: set from the edge after the one that first samples the
-  link low until the edge at which the port is ready again, so it stays set
-  after the drain has completed for as long as the link is down
+* lost, set from the edge after the first one that samples the link low
+  while the port runs. It clears at the edge that ends the drain's last cycle
+  (see Drain time-out) if the link has been sampled up by then, and otherwise
+  at the edge after the one that next samples the link up. A BIST run that
+  still holds ``host_ready`` low does not keep it set.
 * a barrier's close is offered and not yet taken, mostly because its context
   has E live epochs
-* port idle, with no half line, no transfer in the input register and no
-  pending close
+* port idle, with no half line, no transfer in the input register, no pending
+  close and no drain still running. A lost host whose drain has ended reads
+  idle for as long as its link stays down.
 
 ``CTX_STATUS`` counts live epochs from the oldest incomplete one to the open one
 (1 to E). Its reset value shows one live epoch, the open epoch 0.
@@ -551,8 +565,9 @@ down, and those cycles are not counted. At the pins:
 
 * the first cycle of the drain begins at the edge after the first one that
   samples ``host_link_up[h]`` low with the port running after it, which is
-  once the link has been seen up after the core reset and any earlier drain
-  of the host has ended at that edge or before
+  once the link has been seen up after the core reset (see Resets for the
+  first edge that samples it) and any earlier drain of the host has ended at
+  that edge or before
 * when the link is up again before the drain completes, and no BIST run holds
   the port, ``host_ready[h]`` rises at the edge that ends the last cycle of
   the drain, whatever ``host_valid[h]`` and the other hosts do
@@ -638,8 +653,10 @@ written when the epoch completes. Each is one whole-word write.
 
 A word keeps its record until the next epoch with the same number closes or
 completes. The log is not cleared by a core reset, so words read after a reset
-can hold records from before it until they are written again. Memory BIST
-leaves every word 0, so after BIST every record reads as invalid.
+can hold records from before it until they are written again. After
+power-up a word is undefined, and can read as a valid record, until it is
+written or a BIST run clears it. Memory BIST leaves every word 0, so after
+BIST every record reads as invalid.
 
 A testbench can check each record against its own scoreboard: the context,
 epoch, cause and line count exactly, the early count as at most the line count,
@@ -686,7 +703,8 @@ significant bit first.
 A BIST run starts when the start level rises. The core acts on the rising edge
 only, so a level that stays 1 starts one run, and a new run needs the level
 written to 0 and then 1. A start is accepted only while the engine is idle (no
-line buffered, staging buffer empty, host ports idle, no drain event pending).
+line buffered, staging buffer empty, every port idle bit of ``HOST_STATUS``
+set, no drain event pending).
 Otherwise it is refused: bit 63 is set, no memory is touched and traffic goes
 on. An accepted start clears bit 63, sets bit 62 and holds the host ports not
 ready for 16 core cycles before the March engines start. If a transfer taken at
@@ -1021,7 +1039,10 @@ accept either order and check only what is stated.
        edge that samples the link down until the port is ready again, and
        ``host_ready`` is 0 within two cycles of that edge.
    * - Host loss between the beats of a line
-     - The first beat is dropped and not counted.
+     - The first beat, whether held or itself dropped, is discarded and adds
+       nothing to ``PROTO_ERR_COUNT``. The loss abandons the line, so a
+       second beat sent after the drain without a new first beat has no
+       first beat held and is counted.
    * - Host loss after a line's second beat
      - The line is kept and drained to the media with the host's other lines.
    * - Host loss before, during and after a barrier
@@ -1029,12 +1050,17 @@ accept either order and check only what is stated.
        transfer at an edge that samples it down is ignored. After the fall
        the port closes the open epoch of every domain of the host (cause 1 in
        the log), after the host's accepted lines have reached their banks. No
-       completion is given for those closes, nor for an earlier barrier whose
-       epoch completes after the fall.
+       completion is given for those closes. An earlier barrier whose epoch
+       completes after the fall gets its completion only if it falls at the
+       edges given under Completions.
    * - Host loss drain
      - The lost host's lines drain epoch by epoch in each context, ahead of
-       other lines in each bank, while the other hosts keep writing. When the
-       drain is complete, ``DRAIN_DONE`` bit h is set.
+       other lines in each bank, while the other hosts keep writing. A bank
+       still sends first the lines that it picked before the lost host's
+       lines were ready. At most two of them wait, one for its read slot and
+       one being read into the return buffer or held there, besides a line
+       whose beats are already leaving the bank. When the drain is complete,
+       ``DRAIN_DONE`` bit h is set.
    * - Link up again during the drain
      - The port stays not ready until the drain is complete. It then becomes
        ready with the link up. Each context of the host then has one live,
@@ -1044,8 +1070,9 @@ accept either order and check only what is stated.
      - No drain runs and ``DRAIN_DONE`` stays 0. The port becomes ready when
        the link is first seen up.
    * - Domain enables changed in traffic
-     - A line or barrier is judged by the enables when its first beat is
-       accepted. Lines already buffered, open epochs and pending completions
+     - A line or barrier is judged by the enables in force at the edge that
+       accepts its first beat, or the barrier, however long the port then
+       holds it. Lines already buffered, open epochs and pending completions
        of a disabled domain are kept and behave as before. Its open epoch can
        then be closed only by a barrier after the domain is enabled again, or
        by a link loss.
@@ -1055,7 +1082,7 @@ accept either order and check only what is stated.
    * - Unknown or wrong-generation acknowledgement
      - Dropped and counted, with no other effect.
    * - Acknowledgement during a core reset
-     - Ignored and not counted.
+     - Ignored and not counted, at the edges given under Resets.
    * - Two completions in one cycle
      - Completions of one context keep barrier order. Completions of
        different contexts may come in any order, in the same cycle for
@@ -1076,8 +1103,9 @@ accept either order and check only what is stated.
        The run completes and its result can be read after the TAP reset.
    * - Register write racing traffic
      - A transfer accepted before ``cfg_req`` rises sees the old value, and
-       one accepted after ``cfg_ack`` rises sees the new one. In between the
-       outcome is free.
+       one accepted after ``cfg_ack`` rises sees the new one. The transfers
+       accepted in between split at one edge, the write's access edge, with
+       the earlier ones seeing the old value and the later ones the new.
    * - Barrier log read racing a record write
      - The read returns either the old or the new record, whole.
    * - Core, register or TAP reset in mid-traffic
@@ -1103,18 +1131,20 @@ that samples the new level.
        accepted at a later edge of the reset. Every buffered line,
        epoch, count, register and BIST result is lost, and lines or barriers
        accepted before are discarded. A media line cut between its beats is
-       discarded by the controller. Acknowledgements are ignored. Register
-       requests wait, and the TAP works.
+       discarded by the controller. Acknowledgements sampled from the third
+       edge that samples ``core_rst_n`` low to the third edge that samples it
+       high are ignored and not counted. The core takes no register request,
+       and the TAP works.
      - No transfer is accepted at the first two edges that sample the reset
        high. ``host_ready`` rises within 16 core cycles of the first for a
        host whose link is up. A transfer offered in the first cycle after
-       the reset is taken when ready rises. Each context has epoch 0 open,
-       generation bits are 0, and registers hold their reset values (both
-       drain time-out registers 0, and no drain counted). A
-       register request in flight or made during the reset is answered once,
-       after the reset, and a write answered then takes effect after the
-       reset. No BIST run starts because of the reset, whatever the TAP's
-       start level holds.
+       the reset is taken when ready rises. The core first samples
+       ``host_link_up`` at the fourth edge that samples the reset high, so a
+       link that is down at that edge has not been seen up, whatever it did
+       before. Each context has epoch 0 open, generation bits are 0, and
+       registers hold their reset values (both drain time-out registers 0,
+       and no drain counted). No BIST run starts because of the reset,
+       whatever the TAP's start level holds.
    * - ``reg_rst_n``
      - From the third ``reg_clk`` edge that samples it low, ``cfg_ack``,
        ``cfg_rdata`` and ``cfg_error`` are 0 and no request is taken. A
@@ -1132,3 +1162,12 @@ that samples the new level.
        ``tap_tms`` = 0, and a DR scan then returns IDCODE. The BIST status
        reads 0 for two ``tck`` edges after the reset and then shows the core's
        results again.
+
+A register request is answered once across a core reset. A request raised
+after ``core_rst_n`` falls is taken, answered and carried out after the reset.
+A request that is still unanswered when ``core_rst_n`` falls is answered during
+or after the reset, and ``cfg_ack`` can rise while ``core_rst_n`` is still low.
+Its access is made before the reset acts, after the reset, or both. The reset
+undoes a write made before it, and a write made after it takes effect. The
+answer carries the result of one of these accesses, so a read can return a
+value from before the reset. A testbench must accept each of these outcomes.

@@ -425,7 +425,10 @@ epoch closed after its last acknowledgement, because its barrier came later or
 waited for an earlier write of its host to enter a bank, completes from the
 check that follows the close. That completion did not follow an
 acknowledgement, so it ranks with the other completions, and its time is set by
-the barrier rather than the media.
+the barrier rather than the media. We give it no bound, because every
+completion that follows an acknowledgement goes ahead of it, one a cycle, and
+the other completions take their turns round robin. A run of acknowledgements
+that complete other epochs therefore delays it by a cycle each.
 
 The completion check needs flags that every bank has echoed, so the bound also
 needs the last acknowledgement to come after the echo of any event of the
@@ -527,10 +530,11 @@ of this kind takes the next epoch number like a barrier, so E still bounds the
 live epochs, and the port stays not ready, so the new epoch stays empty. The
 banks then serve the host's flushable lines before all others (``drain_lost``),
 epoch by epoch in each context, while the other hosts keep writing. No
-completion is reported to the lost host from the fall until its drain ends. The
-drain ends when the D epochs that the loss closed, and every earlier epoch of
-the host, have completed. The port becomes
-ready again when the drain has ended and the link is up.
+completion is reported to the lost host from shortly after the fall until its
+drain ends, at the edges given under Completions in the engine interface note.
+The drain ends when the D epochs that the loss closed, and every earlier epoch
+of the host, have completed. The port becomes ready again when the drain has
+ended and the link is up.
 
 Drain time-out
 ~~~~~~~~~~~~~~
@@ -651,10 +655,13 @@ banks are out of reset. The barrier log SRAM keeps its words.
 
 While the core is in reset, ``host_ready``, ``host_cmp_valid`` and
 ``media_valid`` are 0, and media acknowledgements are ignored. The register
-domain keeps running and holds a request without an answer until the core is
-out of reset. The TAP keeps running, and a BIST status scan reads the cleared
-results. The BIST start edge detector is held so that the end of a core reset
-never starts a run, whatever the TAP's start level holds.
+domain keeps running, and the core takes no request until it is out of reset.
+A core reset leaves the ``reg_clk`` side of the register port as it is, so a
+request in flight can be answered from an access made before the reset or
+after it, as given under Resets in the engine interface note. The TAP keeps
+running, and a BIST status scan reads the cleared results. The BIST start edge
+detector is held so that the end of a core reset never starts a run, whatever
+the TAP's start level holds.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -1181,8 +1188,9 @@ Other epochs are reported and not judged:
 
 * An epoch closed after its last acknowledgement, or one with no line,
   completes from the check after its close and ranks with the other
-  completions. The specification gives it no bound. It is measured from the
-  later of the close's edge and the completion of the epoch ahead of it.
+  completions (see Epoch release). It takes m - c + 1 cycles, where c is the
+  later of the close's edge and the edge after which the completion of the
+  epoch ahead of it is first seen.
 * An epoch gives no measurement when it has no host completion (closed by a
   link loss, completed while its host was lost, or dropped by a core reset),
   or when a reset, BIST or a link loss held ``host_ready`` low and so hid the

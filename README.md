@@ -224,8 +224,9 @@ partition's power rose by 0.2%, about half of it in its clock tree.
   (specification, Epoch release). A change to the partition's flag, the staging buffer or the
   media port must keep that margin, and an assertion checks it. An epoch closed after its
   last acknowledgement completes from the check after its close and ranks with the other
-  completions. The specification gives it no bound, and the testbench reports it
-  (`release_after_close_cycles`, at most 8 in the bench's runs).
+  completions. The specification gives it no bound, because every completion that follows
+  an acknowledgement goes ahead of it, and the testbench reports it
+  (`release_after_close_cycles`).
 - The cell count is about 74% above the requirements' estimate (runs/sizing.rst).
 
 ## Building and testing
