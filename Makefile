@@ -13,13 +13,15 @@ BUILD := build
 -include flow/gpf_bank/bank.mk
 -include flow/gpf_top/top.mk
 -include eco/eco.mk
+-include eco/host.mk
 
-# RELEASE 1.3
-# The released top is release 1.2's routed top with the drain time-out added by the ECO
-# stage of eco/eco.mk. Its own checks read the patched RTL and testbench.
-RELEASE_TOP_RESULTS = $(ECO_RESULTS)
-RELEASE_TOP_SIGNOFF := gpf_top_eco
-RELEASE_TOP_TARGET  := top-eco
+# RELEASE 1.4
+# The released top is release 1.3's routed top with the host port mends added by the ECO
+# stage of eco/host.mk. Release 1.3 is release 1.2's routed top with the drain time-out
+# added by the stage of eco/eco.mk. Its own checks read the patched RTL and testbench.
+RELEASE_TOP_RESULTS = $(HOST_RESULTS)
+RELEASE_TOP_SIGNOFF := gpf_top_host
+RELEASE_TOP_TARGET  := top-eco-host
 
 .PHONY: help model lint unit ci signoff signoff-gpf_bank signoff-gpf_top clean signoff-function-gpf_top signoff-function-gpf_bank floorplan-check-bank floorplan-check-top
 
@@ -81,8 +83,8 @@ signoff-function-gpf_bank:
 # CI LANES
 # The top's function checks, whose mutants set the length of CI, run beside two lanes: the
 # bank's placement with the checks on its netlist, and the RTL checks with the bank's bench,
-# the top's early sign-off and the new runs of the patched testbench of release 1.3. Each lane runs its targets in turn at fixed thread counts, 14
-# in all, and goes on past a failure. Its log is kept in build/ci and printed whole when the
+# the top's early sign-off, the ECOs' run of the patched testbench and its run at D = 16. Each
+# lane runs its targets in turn at fixed thread counts, 14 in all, and goes on past a failure. Its log is kept in build/ci and printed whole when the
 # lane ends, and make ci fails when any lane failed.
 # The early sign-off times three modes at three corners and then audits the three modes, so
 # the lanes that run it get 3 threads.
@@ -96,7 +98,8 @@ CI_TARGETS_bank      := bank-ci floorplan-check-bank check-slvt-bank check-gatin
   check-faults-static check-faults-sim check-faults-synth
 CI_THREADS_bank      := SYNTH_THREADS=3 FLOW_THREADS=3 CHECK_SIM_THREADS=3
 
-CI_TARGETS_rtl       := lint unit check-reset-rtl check-reset-bank-rtl signoff-function-gpf_bank top-early-synth eco-lint eco-bench-new
+CI_TARGETS_rtl       := lint unit check-reset-rtl check-reset-bank-rtl signoff-function-gpf_bank top-early-synth host-lint host-bench-new \
+  host-bench-d16
 CI_THREADS_rtl       := UNIT_THREADS=3 SIGNOFF_THREADS=3 SYNTH_THREADS=3 FLOW_THREADS=3 CHECK_SIM_THREADS=3
 
 .PHONY: $(addprefix ci-lane-,$(CI_LANES))
@@ -118,20 +121,20 @@ $(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
 	exit $$status
 
 # SIGN-OFF OF EVERY LEVEL
-# From a clean checkout: the partition to GDS and its views, release 1.2's top to GDS and the
-# ECO on it, then two chains side by side. One runs the sign-off command on the partition and
+# From a clean checkout: the partition to GDS and its views, release 1.2's top to GDS, release
+# 1.3's ECO on it and release 1.4's on that, then two chains side by side. One runs the sign-off command on the partition and
 # on the released top (the partition first, since the top takes its power from that run),
 # the bump check, flat timing and the checks that read the command's reports. The other
 # proves the routed netlists equal to their RTL and runs the project's own checks that need
 # only those netlists. Release 1.2's top gets no sign-off run of its own here. The hand-off
 # folder comes last, since it copies their reports. Every step runs even when an earlier one
 # fails, and the target fails if any of them did.
-SIGNOFF_NETLIST_CHECKS := bank-equiv-routed eco-equiv eco-equiv-routed check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-scan-bank check-scan-top \
+SIGNOFF_NETLIST_CHECKS := bank-equiv-routed host-equiv host-equiv-routed check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-scan-bank check-scan-top \
   check-reset-rtl check-reset-bank check-reset-top check-mbist check-faults-mbist check-power
-SIGNOFF_REPORT_CHECKS := check-ir check-ir-top check-ir-flat check-faults-ir-flat check-drc-nested eco-frozen-check
+SIGNOFF_REPORT_CHECKS := check-ir check-ir-top check-ir-flat check-faults-ir-flat check-drc-nested check-faults-flat host-frozen-check
 SIGNOFF_CHECKS := $(SIGNOFF_NETLIST_CHECKS) $(SIGNOFF_REPORT_CHECKS)
 ROUTED_NETLISTS = BANK_CHECK_NETLIST=$(abspath $(BANK_RESULTS))/6_final.v TOP_CHECK_NETLIST=$(abspath $(RELEASE_TOP_RESULTS))/6_final.v \
-  CHECK_DESIGN=$(ECO_DESIGN) \
+  CHECK_DESIGN=$(HOST_DESIGN) \
   POWER_SPEF='u_bank0 $(abspath $(BANK_RESULTS))/6_final.spef u_bank1 $(abspath $(BANK_RESULTS))/6_final.spef u_bank2 $(abspath $(BANK_RESULTS))/6_final.spef u_bank3 $(abspath $(BANK_RESULTS))/6_final.spef - $(abspath $(RELEASE_TOP_RESULTS))/6_final.spef'
 
 .PHONY: signoff-reports signoff-netlist-checks
@@ -141,6 +144,7 @@ signoff:
 	$(MAKE) bank-views
 	$(MAKE) top-gds
 	$(MAKE) top-eco
+	$(MAKE) top-eco-host
 	status=0; \
 	$(MAKE) -k -j 2 signoff-reports signoff-netlist-checks || status=1; \
 	$(MAKE) handoff || status=1; \

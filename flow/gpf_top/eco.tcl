@@ -1,8 +1,11 @@
-# RELEASE 1.3 ECO ON THE ROUTED TOP
-# Release 1.2's routed top takes the cones that eco_cones.py lists. Start cells stay where
-# they are, the new cells take free sites near their logic, new flops join the scan chains,
-# and the changed nets are routed again. The result is the eco variant's 6_1_fill database,
-# which the flow's finishing step takes to the final views and the GDS.
+# ECO ON THE ROUTED TOP
+# A routed top takes the cones that eco_cones.py lists: release 1.2's for release 1.3 (the
+# eco variant), and release 1.3's for release 1.4 (the eco_host variant). Start cells stay
+# where they are, the new cells take free sites near their logic, new flops join the scan
+# chains, and the changed nets are routed again. The result is the variant's 6_1_fill
+# database, which the flow's finishing step takes to the final views and the GDS. Every cell
+# and net that a stage makes is named with the prefix of its cones file, so that a second
+# stage never meets the names of the first.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 source $::env(ECO_CONES)
@@ -57,11 +60,25 @@ puts "ECO: [llength $created] cells made"
 # NETS OF THE PATCH
 # Outputs first, so that every new net has its driver before its loads join it.
 proc patch_net {name} {
-  set net [$::block findNet eco_$name]
+  set net [$::block findNet ${::eco_prefix}_$name]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block eco_$name]
+    set net [odb::dbNet_create $::block ${::eco_prefix}_$name]
   }
   return $net
+}
+
+# An input port that drives only its own buffer is read behind that buffer, so that the
+# port's existing paths keep their single buffer and its input budget.
+proc port_buffer_output {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return $net
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    return $net
+  }
+  return [[$buffer findITerm Y] getNet]
 }
 
 proc boundary_net {kind} {
@@ -78,7 +95,7 @@ proc boundary_net {kind} {
       set iterm [$inst findITerm $pin]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block eco_open_[string map {/ _} [$inst getName]]_$pin]
+        set net [odb::dbNet_create $::block ${::eco_prefix}_open_[string map {/ _} [$inst getName]]_$pin]
         $iterm connect $net
       }
       return $net
@@ -90,7 +107,7 @@ proc boundary_net {kind} {
         set net [odb::dbNet_create $::block [lindex $kind 1]]
         $bterm connect $net
       }
-      return $net
+      return [port_buffer_output $net]
     }
   }
   error "eco.tcl: unknown connection $kind"
@@ -156,8 +173,8 @@ puts "ECO: [llength $removed] dead gates removed"
 
 # FIRST PLACES
 # A new register or clock gate starts at the mean place of the start cells of its module
-# (u_regs, u_reg_port), so that its logic gathers there and not beside the sources that it
-# reads from across the die. Copied gates start at the mean of their placed neighbours, and
+# (u_regs and u_reg_port for release 1.3, unless ECO_MODULES names others), so that its
+# logic gathers there and not beside the sources that it reads from across the die. Copied gates start at the mean of their placed neighbours, and
 # then every new cell moves a few times to the mean of all its neighbours.
 proc neighbours_mean {inst {placed_only 1}} {
   set xs {}
@@ -182,10 +199,25 @@ proc neighbours_mean {inst {placed_only 1}} {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 }
 
+set modules {u_regs u_reg_port}
+if {[info exists ::env(ECO_MODULES)]} {
+  set modules $::env(ECO_MODULES)
+}
+proc module_of {name} {
+  set name [string map {\\ {}} $name]
+  foreach module $::modules {
+    if {[string first $module. $name] == 0} {
+      return $module
+    }
+  }
+  return {}
+}
+
 set module_places {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_status [$inst getName]]} continue
-  if {![regexp {^(u_regs|u_reg_port)\.} [$inst getName] -> module]} continue
+  set module [module_of [$inst getName]]
+  if {$module eq ""} continue
   lassign [$inst getLocation] x y
   dict lappend module_places $module [list $x $y]
 }
@@ -201,7 +233,8 @@ foreach module [dict keys $module_places] {
 
 set unplaced {}
 foreach inst $created {
-  if {[regexp {^(u_regs|u_reg_port)\.} [$inst getName] -> module]} {
+  set module [module_of [$inst getName]]
+  if {$module ne "" && [dict exists $module_centre $module]} {
     $inst setLocation {*}[dict get $module_centre $module]
     $inst setPlacementStatus PLACED
   } else {
@@ -351,8 +384,8 @@ foreach inst $gates {
       lappend sinks $iterm
     }
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] eco_clock_buffer_$clock_buffers]
-  set output [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] ${eco_prefix}_clock_buffer_$clock_buffers]
+  set output [odb::dbNet_create $block ${eco_prefix}_clock_net_$clock_buffers]
   $output setSigType CLOCK
   $gated setSigType CLOCK
   set xs {}
@@ -447,8 +480,8 @@ foreach leaf [dict keys $enable_groups] {
   set feed [[$driver findITerm A] getNet]
   for {set first 0} {$first < [llength $pins]} {incr first 24} {
     set group [lrange $pins $first [expr {$first + 23}]]
-    set twin [odb::dbInst_create $block [$driver getMaster] eco_scan_enable_$twins]
-    set output [odb::dbNet_create $block eco_scan_enable_net_$twins]
+    set twin [odb::dbInst_create $block [$driver getMaster] ${eco_prefix}_scan_enable_$twins]
+    set output [odb::dbNet_create $block ${eco_prefix}_scan_enable_net_$twins]
     [$twin findITerm A] connect $feed
     [$twin findITerm Y] connect $output
     set xs {}
@@ -585,7 +618,7 @@ foreach inst $ordered {
   [$inst findITerm SI] connect $previous_net
   set output [[$inst findITerm QN] getNet]
   if {$output eq "NULL"} {
-    set output [odb::dbNet_create $block eco_scan_[$inst getName]]
+    set output [odb::dbNet_create $block ${eco_prefix}_scan_[$inst getName]]
     [$inst findITerm QN] connect $output
   }
   if {[llength $follower]} {
@@ -607,22 +640,84 @@ puts "ECO: new scan flops by chain: $added"
 
 # PORT BUFFERS
 # As in the top's final hook, every input that now reaches anything but a buffer or an
-# inverter gets a buffer of its own (the register port's write data bits 8 to 23).
+# inverter gets a buffer of its own (the register port's write data bits 8 to 23). Where the
+# port also feeds start cells, the buffer takes only the new loads, so that the port's
+# existing paths keep their timing (the host inputs, whose repair left an inverter there).
+# With ECO_TAP_OLD_NETS set, the taps below serve such ports.
+set tap_old [expr {[info exists ::env(ECO_TAP_OLD_NETS)] && $::env(ECO_TAP_OLD_NETS)}]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set bare 0
+  set bare {}
+  set old 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend bare [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+    if {[dict exists $start_status [$inst getName]]} {
+      set old 1
     }
   }
-  if {$bare} {
-    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_port_buffer \
-      -net_name eco_port_net
+  if {![llength $bare] || ($old && $tap_old)} continue
+  if {$old} {
+    insert_buffer -load_pins $bare -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${eco_prefix}_port_buffer \
+      -net_name ${eco_prefix}_port_net
+    puts "ECO: buffer on input [$bterm getName] for [llength $bare] new loads"
+  } else {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${eco_prefix}_port_buffer \
+      -net_name ${eco_prefix}_port_net
     puts "ECO: buffer on input [$bterm getName]"
   }
 }
+
+# TAPS ON OLD NETS
+# With ECO_TAP_OLD_NETS set, a net that a start cell or an input port drives, and that feeds
+# start cells and new cells, reaches its new loads through one buffer placed beside its
+# driver. The old net then keeps its wire and is held through repair, which works on the new
+# side alone. In the release 1.4 stage, repair without taps put a hold buffer on
+# host_link_up[0] ahead of its old inverter, which cost the input clock gate's enable 32 ps,
+# and holding the old nets with the new loads on them left host_valid[0] with 21 fF.
+set taps 0
+if {$tap_old} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver {}
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [$bterm getBBox]
+      }
+    }
+    set old_load 0
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set start [dict exists $start_status [$inst getName]]
+      if {[$iterm isOutputSignal]} {
+        if {$start} {
+          set driver [$inst getBBox]
+        }
+      } elseif {$start} {
+        set old_load 1
+      } elseif {[[$iterm getMTerm] getName] ni {SI SE} && ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend new_loads $iterm
+      }
+    }
+    if {$driver eq "" || !$old_load || ![llength $new_loads]} continue
+    set pins [lmap iterm $new_loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${eco_prefix}_tap -net_name ${eco_prefix}_tap_net
+    set tap_net [[lindex $new_loads 0] getNet]
+    foreach iterm [$tap_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tap [$iterm getInst]
+      }
+    }
+    $tap setLocation [$driver xMin] [$driver yMin]
+    $tap setPlacementStatus PLACED
+    incr taps
+  }
+}
+puts "ECO: $taps taps on old nets"
 
 # REPAIR OF THE NEW LOGIC
 # The copied gates come with the sizes that synthesis gave them without wires. The changed
@@ -640,17 +735,25 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+# With taps, every net that a start cell or an input port drives is held wherever it still
+# feeds a start cell.
 set held_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set own 1
+  set old_driver [expr {[llength [$net getBTerms]] > 0}]
+  set old_load 0
   foreach iterm [$net getITerms] {
-    if {![dict exists $start_status [[$iterm getInst] getName]]} {
+    set start [dict exists $start_status [[$iterm getInst] getName]]
+    if {!$start} {
       set own 0
-      break
+    } elseif {[$iterm isOutputSignal]} {
+      set old_driver 1
+    } else {
+      set old_load 1
     }
   }
-  if {$own} {
+  if {$own || ($tap_old && $old_driver && $old_load)} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
@@ -694,33 +797,54 @@ report_checks -path_delay max -through [get_pins -of_objects [get_cells u_regs.*
 # The top's final hook gives a hold cell to every scan data pin with less than 15 ps of hold
 # slack once the wires are extracted. The same rule holds here for the links that the ECO
 # made: the new flops' scan pins and the pins that now follow a new flop.
-set hold_pins {}
-foreach scene {slow fast} {
-  foreach path [find_timing_paths -path_delay min -to [get_pins -hierarchical */SI] -scenes $scene \
-                  -group_path_count 5000 -endpoint_path_count 1 -slack_max 15] {
-    set pin [get_full_name [get_property $path endpoint]]
-    set start [get_full_name [get_property $path startpoint]]
-    set owner [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    set from [$block findInst [string range $start 0 [expr {[string last / $start] - 1}]]]
-    if {$owner eq "NULL" || $from eq "NULL"} {
-      error "eco.tcl: the cells of the hold path to $pin are not found"
-    }
-    if {![dict exists $start_status [$owner getName]] || ![dict exists $start_status [$from getName]]} {
-      if {$pin ni $hold_pins} {
-        lappend hold_pins $pin
+# The timer gives names without the escapes that the database may hold. A path from a port
+# counts as an old link at its start.
+proc pin_owner {name} {
+  set slash [string last / $name]
+  if {$slash < 0} {
+    return PORT
+  }
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  return $inst
+}
+
+proc is_start {inst} {
+  expr {$inst eq "PORT" || [dict exists $::start_status [$inst getName]]}
+}
+
+# A link still below 15 ps once its cell is routed gets another, up to three in all. One
+# cell left the release 1.4 stage's new flop in_held of host 2 at -5.5 ps, on 58 ps of skew
+# from host 0's gated tree.
+for {set round 0} {$round < 3} {incr round} {
+  set hold_pins {}
+  foreach scene {slow fast} {
+    foreach path [find_timing_paths -path_delay min -to [get_pins -hierarchical */SI] -scenes $scene \
+                    -group_path_count 5000 -endpoint_path_count 1 -slack_max 15] {
+      set pin [get_full_name [get_property $path endpoint]]
+      set start [get_full_name [get_property $path startpoint]]
+      set owner [pin_owner $pin]
+      set from [pin_owner $start]
+      if {$owner eq "NULL" || $owner eq "PORT" || $from eq "NULL"} {
+        error "eco.tcl: the cells of the hold path from $start to $pin are not found"
+      }
+      if {![is_start $owner] || ![is_start $from]} {
+        if {$pin ni $hold_pins} {
+          lappend hold_pins $pin
+        }
       }
     }
   }
-}
-if {[llength $hold_pins]} {
+  if {![llength $hold_pins]} break
   eco_open
-}
-foreach pin $hold_pins {
-  insert_buffer -load_pins [get_pins $pin] -buffer_cell HB1xp67_ASAP7_75t_R -buffer_name eco_link_hold \
-    -net_name eco_link_hold_net
-  puts "ECO: hold cell ahead of $pin"
-}
-if {[llength $hold_pins]} {
+  foreach pin $hold_pins {
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell HB1xp67_ASAP7_75t_R -buffer_name ${eco_prefix}_link_hold \
+      -net_name ${eco_prefix}_link_hold_net
+    puts "ECO: hold cell ahead of $pin"
+  }
   eco_route
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
   report_worst_slack -max -digits 1

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Lists the cells that the ECO copies from the patched top's synthesized netlist into the
-# routed database: the new registers and clock gates, the registers whose function the patch
-# changes, and the whole combinational fan-in of their data and enable pins. The cones end at
+# routed database: the new registers and clock gates, the registers and clock gates whose
+# function the patch changes, and the whole combinational fan-in of their data and enable pins. The cones end at
 # registers, clock gates, macros, partitions, ports and tie cells, so every boundary net has
 # a namesake in the routed database. The result is a Tcl file of lists for eco.tcl.
 import argparse
@@ -10,6 +10,7 @@ import sys
 
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ICG)")
+DATA = ("D", "ENA")
 TIE = re.compile(r"^TIE(HI|LO)")
 CELL = re.compile(r"_ASAP7_75t_[RLS]+L?$")
 
@@ -70,9 +71,10 @@ def expand(value):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("base", help="release 1.2's synthesized top")
+    parser.add_argument("base", help="the synthesized top that the routed start database was made from")
     parser.add_argument("patched", help="the patched top's synthesized netlist")
     parser.add_argument("--changed", nargs="*", default=[], help="register name patterns whose function changed")
+    parser.add_argument("--prefix", default="eco", help="name prefix of the copied gates and new nets")
     parser.add_argument("-o", "--out", required=True)
     options = parser.parse_args()
 
@@ -96,13 +98,33 @@ def main():
     def is_register(name):
         return bool(SEQUENTIAL.match(patched[name][0]))
 
-    new = sorted(name for name in patched if is_register(name) and name not in base)
-    changed = sorted(name for name in patched if is_register(name) and name in base
+    # A register keeps its name from the RTL, but synthesis appends the kind of flop that it
+    # inferred, which changes when the patch takes an enable off or puts one on. Such a
+    # register is the base's own under the base's name.
+    def stem(name):
+        return name.split("$", 1)[0]
+
+    base_registers = {stem(name): name for name in base if SEQUENTIAL.match(base[name][0])}
+    renamed = {}
+    for name in patched:
+        if is_register(name) and name not in base and stem(name) in base_registers \
+                and base_registers[stem(name)] not in patched:
+            renamed[name] = base_registers[stem(name)]
+
+    def routed(name):
+        return renamed.get(name, name)
+
+    new = sorted(name for name in patched if is_register(name) and routed(name) not in base)
+    changed = sorted(name for name in patched if is_register(name) and routed(name) in base
                      and any(re.fullmatch(pattern.replace(".", r"\.").replace("*", ".*").replace("[", r"\[").replace("]", r"\]"), name)
                              for pattern in options.changed))
+    kept = {routed(name) for name in patched}
     for name in base:
-        if SEQUENTIAL.match(base[name][0]) and name not in patched:
-            sys.exit(f"eco_cones.py: register {name} of release 1.2 is gone, which this ECO does not handle")
+        if SEQUENTIAL.match(base[name][0]) and name not in kept:
+            sys.exit(f"eco_cones.py: register {name} of the base is gone, which this ECO does not handle")
+    for name in renamed:
+        if name not in changed:
+            sys.exit(f"eco_cones.py: {name} changed its kind of flop but is not listed as changed")
 
     # FAN-IN CONES
     cone = set()
@@ -111,7 +133,7 @@ def main():
     for name in new + changed:
         master, pins = patched[name]
         for pin, net in pins.items():
-            if pin in OUTPUTS or pin in ("CLK", "SE", "SI") or (name in changed and pin != "D"):
+            if pin in OUTPUTS or pin in ("CLK", "SE", "SI") or (name in changed and pin not in DATA):
                 continue
             stack.append(net)
     seen = set()
@@ -130,9 +152,9 @@ def main():
         name, pin = drivers[net]
         master, pins = patched[name]
         if not CELL.search(master) or SEQUENTIAL.match(master):
-            if name not in base and name not in new:
+            if routed(name) not in base and name not in new:
                 sys.exit(f"eco_cones.py: {name} drives the cone and is in neither netlist")
-            boundary[net] = ("pin", name, pin)
+            boundary[net] = ("pin", routed(name), pin)
             continue
         cone.add(name)
         if TIE.match(master):
@@ -169,14 +191,15 @@ def main():
 
     with open(options.out, "w") as out:
         out.write("# Written by flow/gpf_top/eco_cones.py from the patched top's synthesized netlist\n")
+        out.write(f"set eco_prefix {tcl_word(options.prefix)}\n")
         out.write(f"set eco_new_registers {{{tcl_list(new)}}}\n")
-        out.write(f"set eco_changed_registers {{{tcl_list(changed)}}}\n")
+        out.write(f"set eco_changed_registers {{{tcl_list([routed(name) for name in changed])}}}\n")
         out.write("set eco_cells {\n")
         for name in sorted(new + changed) + sorted(cone):
             master, pins = patched[name]
             connections = []
             for pin, net in sorted(pins.items()):
-                if name in changed and pin != "D":
+                if name in changed and pin not in DATA:
                     kind = ("keep",)
                 elif pin == "CLK" and name in clocks:
                     kind = clocks[name]
@@ -193,7 +216,7 @@ def main():
                 connections.append(f"{pin} {{{tcl_list(kind)}}}")
             role = "new" if name in new else ("changed" if name in changed else "cone")
             # Gate names of synthesis come again in every run, so the copied gates take a prefix.
-            placed_name = f"eco{name}" if role == "cone" else name
+            placed_name = f"{options.prefix}{name}" if role == "cone" else routed(name)
             out.write(f"  {{{tcl_word(placed_name)} {master} {role} {{{' '.join(connections)}}}}}\n")
         out.write("}\n")
     print(f"eco_cones.py: {len(new)} new and {len(changed)} changed registers and gates, {len(cone)} cone cells, "

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Compares the ECO's final DEF with release 1.2's and writes the [frozen] except list of the
+# Compares an ECO's final DEF with the DEF it started from and writes the [frozen] except list of the
 # ECO's sign-off configuration from it: every start cell that the ECO removed or moved, and
 # every flop, latch, clock gate and clock buffer that it added, each group under a comment
 # that gives its reason. With --check it only fails when the list in the configuration differs.
@@ -48,10 +48,14 @@ def clock_cells(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("start", help="release 1.2's final DEF")
+    parser.add_argument("start", help="the final DEF that the ECO started from")
     parser.add_argument("final", help="the ECO's final DEF")
-    parser.add_argument("config", help="signoff/gpf_top_eco.toml")
+    parser.add_argument("config", help="the ECO's sign-off configuration")
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--removed-reason",
+                        default="gates of the old read data and error cones and of old scan links, left without a load")
+    parser.add_argument("--added-reason",
+                        default="flops and clock gates of the drain time-out, and the register port's write data bits 8 to 23")
     options = parser.parse_args()
 
     start = components(options.start)
@@ -66,11 +70,9 @@ def main():
     removed = [name for name in removed if not FILL.match(start[name][0])]
     moved = [name for name in moved if not FILL.match(start[name][0])]
     groups = [
-        ("gates of the old read data and error cones and of old scan links, left without a load",
-         [name for name in removed if not FILL.match(start[name][0])]),
+        (options.removed_reason, [name for name in removed if not FILL.match(start[name][0])]),
         ("start cells that moved", moved),
-        ("flops and clock gates of the drain time-out, and the register port's write data bits 8 to 23",
-         added_sequential),
+        (options.added_reason, added_sequential),
         ("clock buffers between the new clock gates and their flops", added_clock),
     ]
     lines = ["except = ["]
