@@ -9,15 +9,21 @@ and the scan controls on the south edge. The protocols at the pins are given
 in the engine interface note. These notes say what the hand-off folder holds
 and what the chip must do with it.
 
-Release 1.3 (commit ``d09cd8f``) adds the drain time-out registers
+Release 1.4 (commit ``b8d4e80``) mends four faults of the host port as a
+second ECO, on release 1.3's routed top (runs/gpf_top/17_host_port_eco.rst).
+A transfer is judged by the domain enables in force at the edge that accepts
+it, a lost host whose drain has ended reads idle while its link stays down,
+so BIST can start, a link loss abandons a dropped first beat, and a build at
+D = 16 moves data. No port, pin, outline or partition changes, and every start
+cell keeps its place. ``make handoff`` writes release 1.4's top. Its release
+run gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, open
+only on the DRC ``tool:`` row (see Known misses), with top hold at +5.9 ps, so
+the top is not signed off and its views are preliminary. The figures below are
+release 1.2's unless the README gives release 1.4's.
+
+Release 1.3 (commit ``d09cd8f``) added the drain time-out registers
 ``DRAIN_LIMIT`` and ``DRAIN_OVERRUN`` as an ECO on release 1.2's routed top
-(runs/gpf_top/16_drain_timeout_eco.rst). No port, pin, outline or partition
-changes, and every start cell keeps its place. ``make handoff`` writes the
-ECO's top. Its top is not signed off: its release run ended SIGNOFF FAIL on a
-stale row of the pending list, since removed, with every check of the layout
-passing or open only on the DRC ``tool:`` row, and its hold margins are
-+5.3 ps at the top and +7.2 ps flat, so its views are preliminary. The figures
-below are release 1.2's unless the README gives release 1.3's.
+(runs/gpf_top/16_drain_timeout_eco.rst).
 
 Release 1.2 is commit ``9476d36``. Its ``make signoff`` run from a clean
 checkout (runs/gpf_top/15_release_1_2.rst) gave SIGNOFF PASS for the
@@ -308,11 +314,11 @@ port registers earlier, at a mean of 583.6 ps at SS, 402.7 ps at TT and
 against its limit of 58.8 ps. Its figures are the judged ones. Scan outputs
 are launched inside the partitions, so they have no port register at the top.
 
-Over every register of both levels (``flat/flat_func_SS.txt``), core_clk arrives
-from 593.0 to 652.0 ps at SS and from 303.0 to 338.3 ps at FF. The partitions'
-registers spread by 39.0 ps at SS inside 593.0 to 634.2 ps. The latest
-arrival at SS is the clock pin of the staging SRAM ``g_sram[0]``, which is an
-estimate.
+Over every register of both levels in release 1.4 (``flat/flat_func_SS.txt``),
+core_clk arrives from 581.4 to 717.0 ps at SS and from 306.7 to 369.0 ps at
+FF, with the mode's derates applied. The partitions' registers spread by
+38.0 ps at SS inside 608.2 to 650.6 ps. The latest arrival at SS is the clock
+pin of the staging SRAM ``g_sram[0]``, which is an estimate.
 
 Resets
 ------
@@ -726,3 +732,8 @@ Known misses
    * - cell count
      - about 145,000 at synthesis, 29% over the requirements' estimate
      - runs/sizing.rst
+   * - ``DOMAINS_PER_HOST`` other than a power of two
+     - contexts are numbered {host, domain} in arrays of 4·D entries, so D of
+       5 to 7 or 9 to 15 indexes past them (read from the RTL, not simulated)
+     - build with D = 4, 8 or 16; D = 4 is delivered and D = 16 is simulated
+       in CI

@@ -1160,6 +1160,35 @@ the top's limits, a ``[frozen]`` table that holds pins, pin order, outline,
 placement and clock tree to release 1.2's routed top except for the listed
 cells, and goals on the cells added and nets rerouted.
 
+Release 1.4 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 mends four faults of the host port, as a second ECO on release
+1.3's routed top. The behaviour that it gives is the one that the engine
+interface note states (Dropped transfers, Where requests meet, Register map
+notes):
+
+* ``eco/host_rtl.patch`` changes ``gpf_host_port.sv`` only, and
+  ``eco/host_tb.patch`` adds the testbench's cases. The Makefile applies them
+  after release 1.3's patches to a copy under ``build/eco_host``.
+* The domain compare is one bit wider than the 4-bit domain field, so that a
+  build at D = 16 accepts every domain. A D = 16 build of the patched sources,
+  with only ``DOMAINS_PER_HOST`` changed in ``gpf_pkg``, runs in CI.
+* A transfer that stays in the input register keeps the verdict of its first
+  cycle there (one ``in_held`` flop a port). Only a transfer that passed the
+  check can be held, since a dropped one always leaves at once.
+* A port in ``PORT_DRAIN`` whose drain has ended is idle, and every
+  ``PORT_FLUSH`` cycle clears the skip flag of a dropped first beat.
+* The stage starts from release 1.3's routed top and copies in the cones of
+  the 45 registers and clock gates whose function changes. An old net that
+  reaches new cells does so through one buffer placed beside its driver, and
+  the old nets are held while repair works on the new side, so the paths of
+  release 1.3 keep their wires.
+
+The ECO has its own sign-off configuration (``signoff/gpf_top_host.toml``)
+with the top's limits, a ``[frozen]`` table against release 1.3's routed top
+and goals of its own.
+
 Testbench
 ---------
 

@@ -76,4 +76,12 @@ gpf_top/16_drain_timeout_eco, run 8      ECO routed +75.1     0        +7.8   22
 gpf_top/16_drain_timeout_eco, run 9      ECO routed +74.1     0        +7.7   34        0     not recorded
 gpf_top/16_drain_timeout_eco, run 10     ECO routed +74.0     0        +7.8   20        0     not recorded
 gpf_top/16_drain_timeout_eco, release 2  ECO routed +73.6     0        +5.3   n/a       0     10,673.6 (cells)
+gpf_top/17_host_port_eco, run 2          ECO routed +62.9     0        +7.8   3         0     not recorded
+gpf_top/17_host_port_eco, run 3          ECO routed +49.8     0        +7.8   9         0     not recorded
+gpf_top/17_host_port_eco, run 4          ECO routed -33.3     -56.9    -4.7   0         0     not recorded
+gpf_top/17_host_port_eco, run 5          ECO routed +71.9     0        -17.7  12        0     not recorded
+gpf_top/17_host_port_eco, run 6          ECO routed +71.9     0        -5.5   0         0     not recorded
+gpf_top/17_host_port_eco, run 7          ECO routed +71.9     0        +5.3   0         0     not recorded
+gpf_top/17_host_port_eco, run 8          ECO routed +71.9     0        +8.3   0         0     not recorded
+gpf_top/17_host_port_eco, release        ECO routed +70.5     0        +5.9   n/a       0     10,774.3 (cells)
 ======================================== ========== ========= ======== ====== ========= ===== ===================

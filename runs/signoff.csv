@@ -74,3 +74,29 @@ gpf_top_eco,setup_slack_ns,0.073563
 gpf_top_eco,synth_cells,41716
 gpf_top_eco,timed_endpoints,108582
 gpf_top_eco,wire_length_um,925591
+gpf_top_host,bench_drain_overrun_cycle,37
+gpf_top_host,bench_host_line_cycles,2
+gpf_top_host,bench_idle_end_ns,3297
+gpf_top_host,bench_idle_start_ns,2995.9
+gpf_top_host,bench_mbist_cycles,2625
+gpf_top_host,bench_power_end_ns,778
+gpf_top_host,bench_power_start_ns,507.5
+gpf_top_host,bench_release_after_close_cycles,0
+gpf_top_host,bench_release_cycles,6
+gpf_top_host,bench_release_epochs,12
+gpf_top_host,bench_release_unmeasured_epochs,4
+gpf_top_host,bench_workload_drain_lines_per_cycle,0.5
+gpf_top_host,bench_workload_host_lines_per_cycle,0.5
+gpf_top_host,cell_area_um2,10774.3
+gpf_top_host,core_area_um2,28637.5
+gpf_top_host,die_area_um2,92935.8
+gpf_top_host,excepted_endpoints,1844
+gpf_top_host,exceptions,22
+gpf_top_host,hold_slack_ns,0.0059
+gpf_top_host,max_delays_ns,51.176
+gpf_top_host,period_ns,1.176
+gpf_top_host,power_mw,181.321
+gpf_top_host,setup_slack_ns,0.070507
+gpf_top_host,synth_cells,42413
+gpf_top_host,timed_endpoints,108606
+gpf_top_host,wire_length_um,940104

@@ -8,109 +8,113 @@ built in ASAP7 at 850 MHz as a top level (`gpf_top`) and four instances of one h
 partition (`gpf_bank`), with 31 SRAM macros, sixteen scan chains, March C- memory BIST and an
 IEEE 1149.1 TAP.
 
-![top, routed](runs/gpf_top/routed_eco.png)
+![top, routed](runs/gpf_top/routed_eco_host.png)
 
-The routed top of release 1.3 (the ECO stage's layout from the release run of `d09cd8f`):
-the four bank partitions (blue) in two rows either side of the spine, the barrier log and
-staging SRAMs (green) at the east end of the spine, and the port groups marked along the
-edges, host ports west (yellow), media port east (red), and the register port, TAP, scan and
-clocks south (green).
+The routed top of release 1.4 (the second ECO stage's layout, identical in the release run
+of `b8d4e80` and in the working build): the four bank partitions (blue) in two rows either
+side of the spine, the barrier log and staging SRAMs (green) at the east end of the spine,
+and the port groups marked along the edges, host ports west (yellow), media port east (red),
+and the register port, TAP, scan and clocks south (green).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 adds a drain time-out for each host: `DRAIN_LIMIT` (0x028) sets how many core
-cycles a loss drain may run, and `DRAIN_OVERRUN` (0x02C, write one to clear) reports each host
-whose drain ran longer (doc/interface.rst, Drain time-out). Its code is commit `d09cd8f`, and
-its records follow it. It is made as an ECO on release 1.2's routed top:
+Release 1.4 mends four faults of the host port, each at its cause, with a testbench case
+that fails on release 1.3 and passes now (runs/gpf_top/17_host_port_eco.rst):
 
-- release 1.2's RTL, testbench and scripts are unchanged, so `make` still rebuilds release
-  1.2's databases; `eco/rtl.patch` and `eco/tb.patch` are applied to a copy under `build/eco`
-- the patched top is synthesized with release 1.2's settings, and `make top-eco`
-  (`flow/gpf_top/eco.tcl`) copies the changed and new registers' fan-in cones into release
-  1.2's routed database, removes the gates that fall dead, places the new cells beside the
-  register file with every start cell locked, gives each new clock gate a buffer level,
-  stitches the new flops into the chains, repairs and routes the changed nets and writes the
-  GDS; it is not metal-only, since release 1.2 has no spare cells
-- `signoff/gpf_top_eco.toml` signs the result off with the top's locked limits, a `[frozen]`
-  table (pins, pin order, outline, placement and clock tree of release 1.2, except the listed
-  cells) and goals on the ECO's figures (runs/gpf_top/16_drain_timeout_eco.rst)
+- a build at D = 16 dropped every line and barrier, since the domain compare cast 16 into
+  the 4-bit field
+- a `DOMAIN_EN_h` write while a first beat was held in the input register dropped the held
+  line, and its barrier still completed; a transfer is now judged by the enables in force at
+  the edge that accepts it
+- a lost host whose drain had ended read not idle while its link stayed down, so every BIST
+  start was refused
+- after a loss cut a line to a disabled domain, the next lone second beat was not counted
 
-`make signoff SIGNOFF_ARGS=--record` ran from a fresh clone of `d09cd8f` with an empty build
-folder, beside the locked limits, in 2 h 21 min (8,449 s), and exited 2. It rebuilt the
-partition, release 1.2's top and the ECO, and ran the command on the partition and on the
-ECO's top. Release 1.2's top got no sign-off run of its own.
+Its code is commit `b8d4e80`, and its records follow it. It is made as a second ECO, on
+release 1.3's routed top:
+
+- release 1.2's RTL, testbench and scripts and release 1.3's patches are unchanged;
+  `eco/host_rtl.patch` and `eco/host_tb.patch` are applied after them to a copy under
+  `build/eco_host`
+- `make top-eco-host` (`flow/gpf_top/eco.tcl`, variant `eco_host`) copies the cones of the
+  45 registers and clock gates whose function changes into release 1.3's routed database,
+  reaches every old net through one tap buffer beside its driver, holds the old nets while
+  repair works on the new side, stitches the four new flops into the chains and routes the
+  changed nets
+- `signoff/gpf_top_host.toml` signs the result off with the top's locked limits, a `[frozen]`
+  table against release 1.3's routed top and goals on the ECO's figures
+- the testbench's D = 16 run needs its own build, so the sign-off's bench check cannot run
+  it; `make host-bench-d16` runs it in CI
+
+`make signoff SIGNOFF_ARGS=--record` ran from a fresh clone of `b8d4e80` with an empty build
+folder, beside the locked limits, in 1 h 21 min (4,886 s), and exited 0. It rebuilt the
+partition, release 1.2's top and both ECOs, and ran the command on the partition and on
+release 1.4's top. Release 1.2's and 1.3's tops got no sign-off run of their own.
 
 **The partition `gpf_bank` is signed off: SIGNOFF PASS, 28 checks, the lock check among them.**
-**The ECO's top is not signed off: SIGNOFF FAIL, 28 checks passed, `clocks` failed and `drc` open.**
+**The top is not signed off: SIGNOFF OPEN, 29 checks passed, `drc` open on a `tool:` row.**
 
-- `clocks` failed only on a row of `signoff/pending` that the previous release run had
-  needed (`gpf_top_eco:clocks:slew/*`). The clock slew now passes at every pin, and the
-  command fails a row that nothing fails under. The row is removed, but no run of the
-  command has been made since.
-- `drc` is open on the 220 markers of M4.W.3 that release 1.2's top also gives, under the
-  `tool:` row `gpf_top_eco:drc:rule/M4.W.3`. `make check-drc-nested` stands in and places
-  every marker on an SRAM pin inside `gpf_bank`.
-- Every own check passed on the ECO's netlists and reports, and the equivalence tool proved
-  the ECO's synthesized and routed top equal to the patched RTL.
+- `drc` gives the 220 markers of M4.W.3 that every release's top gives, under the `tool:`
+  row `gpf_top_host:drc:rule/M4.W.3`. `make check-drc-nested` stands in and places every
+  marker on an SRAM pin inside `gpf_bank`, whose own run passes.
+- Every other check of the command passed, `frozen` and `goals` among them, and every own
+  check of `make signoff` passed.
 
-| target | limit | release 1.3 | run |
+| target | limit | release 1.4 | run |
 |---|---|---|---|
 | host port line interval, no bank conflict | 2.0 cycles | 2.000 | bench `+test=burst` |
 | epoch release | 6 cycles | 6 | bench, `release_cycles` |
-| drain time-out bit | cycle L + 1 | drain cycle 37 at L = 36 on a 37-cycle drain | bench `+test=drain_timeout` |
 | BIST on all 31 macros through the TAP | 40,000 core cycles | 2,625, every macro passed | release run, `make check-mbist` |
-| setup at SS, bank / top / flat | met | +100.0 / +73.6 / +93.3 ps | release run, `make top-flat-timing` |
-| hold at FF, bank / top / flat | met | +13.4 / +5.3 / +7.2 ps | release run |
-| clock slew at the top | 60 ps | passed at every pin | release run, `clocks` |
-| SLVT cells | at most 25% | 0.00% of 197,943 | release run |
-| flops behind clock gates | at least 92% | bank 99.97%, top 94.06% | release run |
+| setup at SS, bank / top | met | +100.0 / +70.5 ps, every mode | release run |
+| hold, bank / top | met | +13.4 / +5.9 ps at FF, every mode | release run |
+| setup and hold flat, every mode, SS and FF | met | setup +66.3 ps (func, SS), hold +1.4 ps (shift, SS) | release run, `make top-flat-timing` |
+| clock slew at the top | 60 ps | 42.3 ps at worst | release run, `clocks` |
+| SLVT cells | at most 25% | 0.00% of 199,236 | release run |
+| flops behind clock gates | at least 92% | bank 99.97%, top 94.04% | release run |
 | scan chains | 16, within 3% | 2,866 to 2,874 flops (0.28%) | release run, `make check-scan-top` |
 | static IR drop, bank | 0.8% | VDD 0.515%, VSS 0.547% | release run |
-| static IR drop, top | 1.6% | VDD 1.368%, VSS 1.437% at the lumped node; own nodes 0.916% and 0.918% | release run |
-| static IR drop, summed at 1.25 x | 3% | 2.480% on the worst rail | `make check-ir` |
-| static IR drop, flat at 1.25 x | 3% | VDD 1.654%, VSS 1.736% | `make check-ir-flat` |
+| static IR drop, top | 1.6% | VDD 1.368%, VSS 1.437% at the lumped node; own nodes 0.916% and 0.918% | release run, `make check-ir-top` |
+| static IR drop, summed at 1.25 x | 3% | 2.480% on the worst rail | release run, `make check-ir` |
+| static IR drop, flat at 1.25 x | 3% | VDD 1.654%, VSS 1.736% | release run, `make check-ir-flat` |
 | DRC, top | no rule beyond a stock block's | 220 markers of M4.W.3, all on the partitions' SRAM pins | release run, `make check-drc-nested`, `tool:` row |
-| idle standard-cell power | at most 15% | 4.11% (estimate) | `make check-power` |
+| idle standard-cell power | at most 15% | 4.12% (estimate) | release run, `make check-power` |
+| mutants caught, all and control, top | 85% and 70% | 30 of 30, 16 of 20 | release run |
 | outline | 92,940 um2 top (locked) | 92,936 um2, release 1.2's | release run |
-| frozen layout | release 1.2's pins, outline, placement, clock tree | passed: 2,014 cells added, 379 removed (listed), 0 moved, 3,533 nets rerouted | release run, `frozen`, `goals` |
+| frozen layout | release 1.3's pins, outline, placement, clock tree | passed: 1,590 cells added, 297 removed (listed), 0 moved, 3,119 nets rerouted | release run, `frozen`, `goals` |
 
 The IR and power figures rest on the specification's typical SRAM powers, and timing through
 the SRAMs on typical-only views, so they are estimates. The patched RTL passed the command's
-design, bench, coverage, mutants and gate-simulation checks in the ECO's configuration. The
-equivalence tool proved the ECO's synthesized and routed top equal to the patched RTL
-(`make eco-equiv`, `make eco-equiv-routed`), and the command's `equiv` and `rtl` checks passed
-on them.
+design, bench, coverage, mutants and gate-simulation checks in the ECO's configuration, and
+the equivalence tool proved the ECO's synthesized and routed top equal to the patched RTL
+(`make host-equiv`, `make host-equiv-routed`).
 
-### Against release 1.2
+### Against release 1.3
 
-| figure | release 1.2 | release 1.3 |
+| figure | release 1.3 | release 1.4 |
 |---|---|---|
-| top cells routed / cell area | 64,048 / 10,487.2 um2 | 65,683 / 10,673.6 um2 |
-| top power at the workload (TT) | 181.05 mW | 181.19 mW |
-| idle share | 4.03% | 4.11% |
-| setup at SS, top / flat | +72.4 / +94.0 ps | +73.6 / +93.3 ps |
-| hold at FF, top / flat | +6.1 / +7.5 ps | +5.3 / +7.2 ps |
-| IR, top's lumped node VDD / VSS | 1.368% / 1.437% | 1.368% / 1.437% |
-| IR flat at 1.25 x, VDD / VSS | 1.654% / 1.736% | 1.654% / 1.736% |
-| chains | 2,857 to 2,859 | 2,866 to 2,874 |
-| flops behind gates, top | 94.25% | 94.06% |
+| top cells routed / cell area | 65,683 / 10,673.6 um2 | 66,976 / 10,774.3 um2 |
+| top power at the workload (TT) | 181.19 mW | 181.32 mW |
+| idle share | 4.11% | 4.12% |
+| setup at SS, top | +73.6 ps | +70.5 ps |
+| hold at FF, top | +5.3 ps | +5.9 ps |
+| flat, func: setup at SS / hold at FF | +93.3 / +7.2 ps | +66.3 / +8.3 ps |
+| flat, shift: hold at SS | +5.6 ps | +1.4 ps |
+| chains | 2,866 to 2,874 | 2,866 to 2,874 |
+| flops behind gates, top | 94.06% | 94.04% |
 
-The ECO's target was no figure below release 1.2's. Top setup meets it, and three figures
-fall short, each on a path of release 1.2 whose cells the ECO keeps locked:
+The flat figures of release 1.3 come from the new flat timing step run on its layout. Top
+setup keeps release 1.3's path (`host_valid[0]` to the host port's input gate), which now
+also feeds one tap. The flat setup path is `host_ready[2]` at the output, from an `SDFHx1`
+whose output now also drives the tap of the new cones (1.9 to 6.0 fF). Flat shift hold is
+`scan_in[3]` into the staging buffer's first flop, on no changed cell: flat timing counts
+the port budgets from the register clock pin nearest the mean arrival of both levels, which
+moved 5.1 ps later with the new flops.
 
-- top hold (+5.3 against +6.1 ps), on `return_data[93]` to the staging SRAM's `wd_in[93]`,
-  whose clock arrives 2.5 ps later than in release 1.2 through nets above the leaves that the
-  new clock pins load;
-- flat hold (+7.2 against +7.5 ps), on `host_link_up[0]` to `g_host[0].u_host_port.link_q`,
-  whose leaf buffers now also drive the four count gates and the overrun flags;
-- flat setup (+93.3 against +94.0 ps), on `host_valid[0]` to the host port's input gate,
-  whose budget counts from a reference clock pin that the new registers moved 0.9 ps later.
-
-Giving the new clock pins twins of their leaf buffers (runs 9 and 10 of the record) restored
-flat hold but cost 1.5 ps of flat setup, so it was not kept.
-
-Releases 1.0, 1.1 and 1.2 are commits `fea7dc8`, `df6ac6f` and `9476d36`; `make signoff` on a
-checkout of any of them rebuilds it.
+Release 1.3 is commit `d09cd8f`, with its records at `4f4193d`; its release run ended SIGNOFF
+FAIL only on a stale row of `signoff/pending` (runs/gpf_top/16_drain_timeout_eco.rst), and
+it is rebuilt here unchanged as the start of release 1.4. Releases 1.0, 1.1 and 1.2 are
+commits `fea7dc8`, `df6ac6f` and `9476d36`; `make signoff` on a checkout of any of them
+rebuilds it.
 
 ## Release 1.2
 
@@ -196,20 +200,28 @@ partition's power rose by 0.2%, about half of it in its clock tree.
 
 ## What is open
 
-- Release 1.3's top ended SIGNOFF FAIL only on a stale row of `signoff/pending`, which is
-  now removed. A run of `make signoff` with the corrected list has not been made.
-- Release 1.3's hold is +5.3 ps at the top and +7.2 ps flat, and its flat setup +93.3 ps,
-  each below release 1.2's (above).
+- `gpf_top_host:drc:rule/M4.W.3` (`tool:`). The deck leaves the SRAMs inside the partitions'
+  GDS empty at the top, so the partition grid's via landings on the tag SRAMs' M4 pins read
+  as M4.W.3. `make check-drc-nested` finds all 220 on those pins, and the partition's own run
+  passes. This row keeps the top at SIGNOFF OPEN, as in every release.
+- Thin hold margins. Hold at FF is +13.4 ps in the partition and +5.9 ps at the top, and flat
+  shift hold at SS is +1.4 ps, each on a scan shift path, an SRAM's write data or a port
+  register. Flat timing uses the router's timer and the flow's parasitics, and counts the
+  port budgets from a reference pin chosen over both levels, so its port figures differ from
+  the sign-off's by that pin's offset (5 to 21 ps at SS).
+- Flat timing does not read the TT corner, the slew, capacitance, fanout, pulse width and port
+  skew limits, or the partition's own constraints; the sign-off judges each of these level by
+  level.
+- The D = 16 build is simulated (one bench run) but not synthesized or laid out. The RTL
+  numbers contexts as {host, domain} in arrays of 4·D entries, so a D that is not a power of
+  two (5 to 7, 9 to 15) would index past them. This was found by reading the RTL and was not
+  simulated; the specification accepts D from 4 to 16.
 - The testbench leaves two cases of the drain time-out untested: a clear in exactly the
-  drain's last cycle, and a count held at 2^24 (runs/gpf_top/16_drain_timeout_eco.rst).
-- The twelve bench runs took 41.6 to 43.5 s together on a loaded machine, above the
-  command's 40 s; its bench check passed.
-- `gpf_top:drc:rule/M4.W.3` (`tool:`). The deck leaves the SRAMs inside the partitions' GDS
-  empty at the top, so the partition grid's via landings on the tag SRAMs' M4 pins read as
-  M4.W.3. `make check-drc-nested` finds all 220 on those pins, and the partition's own run
-  passes. This row keeps the top at SIGNOFF OPEN.
-- Thin hold margins. Hold at FF is +13.4 ps in the partition, +6.1 ps at the top and +7.5 ps
-  flat, each on a scan shift path or a port register.
+  drain's last cycle, and a count held at 2^24 (runs/gpf_top/16_drain_timeout_eco.rst). Its
+  drain time-out case expects equal drains to take equal cycles, which fails at D = 16 (38
+  against 37 cycles) and is run at D = 4 only.
+- A barrier held in the input register behind a pending close cannot be made at the pins,
+  since ready falls with every barrier, so that case of the domain check has no test.
 - The partition's RTL check still lists every register as moved, so 952 of its 1,618 compare points rest on random runs. The
   equivalence tool proves the partition's netlists in full.
 - The top proofs run with the control rule off, since the top has three clocks, so glitches
@@ -240,18 +252,20 @@ lock,design,bench,coverage,mutants` on the top; the partition's flow through glo
 with its layout checks, an equivalence proof and `signoff run --early`, and the project's own
 checks on its netlist with the damaged inputs each must fail on; and the RTL lint, the unit
 testbenches, the RTL reset checks, the partition's testbench, the top's early sign-off on its
-synthesized netlist, and the lint and the new `drain_timeout` run of the patched copy of release 1.3. On clean clones it passed in 1,288 s at `7fe6eda`, in 1,115 s at `46bdb5c`, and in 1,283 s at `d09cd8f` (its longest lane, beside a run of the ECO stage), the last commit that changes code or make rules. On a clean clone of `9476d36`, the last commit that changes code or tests,
-it passed in 1,163 s (19.4 minutes) beside the release run of `make signoff` on the same machine. The top's
-mutants set the length.
+synthesized netlist, and the lint of release 1.4's patched copy, its `host_port` run and its
+run at D = 16. On a clean clone of `b8d4e80`, the last commit that changes code or make
+rules, it passed in 805 s (its longest lane, the top's mutants), beside the first hour of the
+release run of `make signoff` on the same machine.
 
-`make signoff` rebuilds both levels to GDS, runs the sign-off command on the partition and then
-on the top, the bump check, flat timing and the checks that read the command's reports, and
+`make signoff` rebuilds both levels to GDS with both ECOs, runs the sign-off command on the
+partition and then on the released top, the bump check, flat timing of every mode with its
+damaged cases and the checks that read the command's reports, and
 beside them the equivalence proofs of the partition's routed netlist and of the top's
 synthesized and routed netlists and the project's own checks on the routed netlists (SLVT
 share, clock gating, scan shift, reset from an unknown start, BIST through the TAP with its
 damaged case, idle power, summed IR, the top's own IR nodes, the flat IR analysis with its
 damaged case, and the placing of the top's DRC markers on the SRAM pins), and last the
-hand-off folder. It ran whole in 2 h 3 min (7,376 s) for release 1.2. `make signoff SIGNOFF_ARGS=--record`
+hand-off folder. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv` after a change that moves the sign-off's figures.
 
 `make handoff` writes `build/handoff/` with each level's GDS (the top's with its four
@@ -260,9 +274,11 @@ and IR reports of both levels, flat timing and flat IR, the BIST and scan result
 manifest; doc/integration.rst describes each file. Other targets: `make bench`, `make unit`,
 `make model` (the Murphi models, outside CI), `make bank-gds`, `make top-gds`,
 `make top-flat-timing`, `make bank-equiv-routed`, `make top-equiv`, `make top-equiv-routed`,
-`make check-mbist`, `make check-power`, `make eco-src`, `make eco-bench`, `make top-eco`,
-`make eco-equiv`, `make eco-equiv-routed`, `make eco-frozen-list`, and `tests/proofs/run.sh NAME`
-for the mutant proofs.
+`make check-mbist`, `make check-power`, `make check-faults-flat`, `make eco-src`,
+`make eco-bench`, `make top-eco`, `make eco-equiv`, `make eco-equiv-routed`,
+`make eco-frozen-list`, `make eco-host-src`, `make host-bench`, `make host-bench-d16`,
+`make top-eco-host`, `make host-equiv`, `make host-equiv-routed`, `make host-frozen-list`, and
+`tests/proofs/run.sh NAME` for the mutant proofs.
 
 ## Tools
 
