@@ -183,6 +183,10 @@ Mutant                       Proof                  Environment                 
 gpf_host_port.sv:185, host 0 ``host_hold_send``     the crossbar grants only a      k-induction passed, 8 s
 send1 stuck at 1                                    requesting port
 (lemma of the above)         ``xbar_grant_request`` none, every state of gpf_xbar   SAT, no model, under 1 s
+gpf_host_port.sv:394 (403 in ``host_kept_leaves``   reset in the first cycle; no    k-induction passed, 6 s
+release 1.4), host 0, the                           other rule                      (both RTL copies)
+held second beat's term of
+kept_leaves stuck at 1
 gpf_staging.sv:335, entry 48 ``staging_entry_gate`` none                            k-induction passed, 3 s
 grant_decide stuck at 1
 gpf_bank_lines.sv:178, event ``lines_event_match``  event fields change only with   induction passed, 852 s
@@ -431,3 +435,26 @@ Not checked
   functional read at step 11 and a returned second beat at step 17, so the environment leaves
   traffic possible. The join of the two parts rests on the fanout query, not on a proof of a
   pair of banks.
+
+Release 1.4
+-----------
+
+The mutant check of release 1.4's top (``signoff/gpf_top_host.toml``) passed at 30 of 30 and
+16 of 20 control mutants, on the same draw. Its survivors are 90, 94 and 104, proved above,
+and 100, the held second beat's term of ``kept_leaves`` stuck at 1, which the command's search
+had found equivalent in release 1.2's run. Here that search left the mutant's log empty
+under its 20 s CPU limit, so it stands as a survivor. ``run.sh host_kept_leaves`` proves it:
+the term is read only while a second beat stays in the input register, which needs
+``half`` and ``hold1_busy`` with ``send1`` low, and, as in mutant 94's proof, that state is
+never reached. The proof takes only a reset in the first cycle, with every other input of
+port 0 free. It passes on release 1.2's RTL and on the patched copy
+(``RTL_DIR=build/eco_host/src/rtl``), where ``host_hold_send`` passes too. With the first
+beat's term set to 1 as well, a bounded check finds an output difference at step 7, and
+without the proof's two invariants the induction step fails, so the proof can fail.
+
+``sram_address_swap`` failed at the start of this release, because the SRAM model had
+gained a line of its own package that the proof's copy did not remove. ``run.sh`` now removes
+it, and the proof passes again. The proofs of ``lines_event_match``, ``bank_data_reads`` and
+the fanout query were run on release 1.2's RTL only, which release 1.4 does not change in
+those units.
+

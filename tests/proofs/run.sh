@@ -6,9 +6,12 @@ work=${2:-build/proofs}/$name
 proofs=tests/proofs
 mkdir -p "$work"
 
+# RTL_DIR names another copy of the RTL, such as the patched one of an ECO.
+rtl=${RTL_DIR:-rtl}
+
 # The SystemVerilog reader takes no concurrent assertions, so the copies leave them out.
 strip() {
-  awk '/assert property \(/ {skip=1} !skip {print} skip && /\);[ ]*$/ {skip=0}' "rtl/$1.sv" > "$work/$1.sv"
+  awk '/assert property \(/ {skip=1} !skip {print} skip && /\);[ ]*$/ {skip=0}' "$rtl/$1.sv" > "$work/$1.sv"
 }
 
 # The mutant is the stripped copy with one edit, under a module name of its own.
@@ -76,9 +79,19 @@ case $name in
   host_hold_send)
     strip gpf_host_port
     mutate gpf_host_port 's/^  assign hold1_free = ~hold1_busy | send1;/  assign hold1_free = ~hold1_busy | 1'"'"'b1;/'
-    flatten host_hold_send rtl/gpf_pkg.sv rtl/gpf_addr_hash.sv rtl/gpf_clock_gate.sv \
+    flatten host_hold_send $rtl/gpf_pkg.sv $rtl/gpf_addr_hash.sv $rtl/gpf_clock_gate.sv \
       "$work/gpf_host_port.sv" "$work/gpf_host_port_mutant.sv" $proofs/host_hold_send.sv
     induct enabled.il host_hold_send
+    ;;
+
+  # Mutant: host port 0, the held second beat's leave term stuck at 1 in kept_leaves
+  # (gpf_host_port.sv:394, and 403 in the host port ECO's copy).
+  host_kept_leaves)
+    strip gpf_host_port
+    mutate gpf_host_port 's/^      kept_leaves = ~half_next | hold1_free_next;/      kept_leaves = 1'"'"'b1;/'
+    flatten host_kept_leaves $rtl/gpf_pkg.sv $rtl/gpf_addr_hash.sv $rtl/gpf_clock_gate.sv \
+      "$work/gpf_host_port.sv" "$work/gpf_host_port_mutant.sv" $proofs/host_kept_leaves.sv
+    induct enabled.il host_kept_leaves
     ;;
 
   # Lemma of host_hold_send: the crossbar grants only a requesting port, in every state.
@@ -86,7 +99,7 @@ case $name in
     strip gpf_xbar
     cat > "$work/prove.ys" <<EOF
 read_verilog -lib sim/ICGx1_ASAP7_75t_R.v
-read_slang --top xbar_grant_request rtl/gpf_pkg.sv rtl/gpf_clock_gate.sv $work/gpf_xbar.sv $proofs/xbar_grant_request.sv
+read_slang --top xbar_grant_request $rtl/gpf_pkg.sv $rtl/gpf_clock_gate.sv $work/gpf_xbar.sv $proofs/xbar_grant_request.sv
 hierarchy -top xbar_grant_request
 proc
 flatten
@@ -102,7 +115,7 @@ EOF
   # The mutant's entry stands in the proof module beside the RTL, which is the rest of the mutant.
   staging_entry_gate)
     strip gpf_staging
-    flatten staging_entry_gate rtl/gpf_pkg.sv rtl/gpf_clock_gate.sv rtl/gpf_sram_64x256.sv \
+    flatten staging_entry_gate $rtl/gpf_pkg.sv $rtl/gpf_clock_gate.sv $rtl/gpf_sram_64x256.sv \
       "$work/gpf_staging.sv" $proofs/staging_entry_gate.sv
     induct enabled.il staging_entry_gate
     ;;
@@ -113,7 +126,7 @@ EOF
     strip gpf_bank_lines
     mutate gpf_bank_lines 's/if (event_valid \&\& line_valid\[line\] \&\& line_ctx\[line\] == event_ctx) begin/if (1'"'"'b1 \&\& line_ctx[line] == event_ctx) begin/'
     cat > "$work/prove.ys" <<EOF
-read_slang --top lines_event_match rtl/gpf_pkg.sv rtl/gpf_bank_pkg.sv $work/gpf_bank_lines.sv $work/gpf_bank_lines_mutant.sv $proofs/lines_event_match.sv
+read_slang --top lines_event_match $rtl/gpf_pkg.sv $rtl/gpf_bank_pkg.sv $work/gpf_bank_lines.sv $work/gpf_bank_lines_mutant.sv $proofs/lines_event_match.sv
 prep -top lines_event_match
 flatten
 memory_map
@@ -134,7 +147,7 @@ EOF
     strip gpf_tap
     strip gpf_bist_top
     strip gpf_mbist
-    flatten bist_fail_write rtl/gpf_pkg.sv rtl/gpf_clock_gate.sv rtl/gpf_sync.sv "$work/gpf_mbist.sv" \
+    flatten bist_fail_write $rtl/gpf_pkg.sv $rtl/gpf_clock_gate.sv $rtl/gpf_sync.sv "$work/gpf_mbist.sv" \
       "$work/gpf_tap.sv" "$work/gpf_bist_top.sv" $proofs/bist_fail_write.sv
     induct enabled.il bist_fail_write
     ;;
@@ -148,7 +161,7 @@ EOF
       gpf_bank_return gpf_bank_flags gpf_bank_memories gpf_mbist gpf_sram_256x128 gpf_sram_32x46 gpf_sram_128x64; do
       strip $unit
     done
-    flatten bank_data_reads rtl/gpf_pkg.sv rtl/gpf_bank_pkg.sv rtl/gpf_clock_gate.sv \
+    flatten bank_data_reads $rtl/gpf_pkg.sv $rtl/gpf_bank_pkg.sv $rtl/gpf_clock_gate.sv \
       "$work"/gpf_bank*.sv "$work/gpf_mbist.sv" "$work"/gpf_sram_*.sv $proofs/bank_data_reads.sv
     if [ "$name" = bank_data_reads ]; then
       induct enabled.il bank_data_reads 3 free
@@ -177,12 +190,12 @@ EOF
     ;;
 
   # Part two: under the reads of part one, the wrapper and its mutant give the same output.
-  # The SRAM model is taken without its fault hooks, which only the testbench switches on.
+  # The SRAM model is taken without its fault and clock-edge hooks, which only the testbench uses.
   sram_address_swap)
     strip gpf_sram_256x128
     # The wrapper's header carries its port list, so the rename is part of the edit.
     mutate gpf_sram_256x128 's/^module gpf_sram_256x128 (/module gpf_sram_256x128_mutant (/; s/^  assign macro_addr = bist_sel ? bist_addr : addr;/  assign macro_addr = bist_sel ? bist_addr : {addr[7:2], ~addr[1], addr[0]};/'
-    sed -e '/`include/d' -e '/int  *macro;/d' -e '/initial macro/d' -e '/injected fault/,/^        end$/d' \
+    sed -e '/`include/d' -e '/int  *macro;/d' -e '/initial macro/d' -e '/injected fault/,/^        end$/d' -e '/gpf_sram_clock_pkg/d' \
       sim/fakeram_256x128.v > "$work/fakeram_256x128.v"
     cat > "$work/prove.sby" <<EOF
 [options]
@@ -216,7 +229,7 @@ EOF
     cat > "$work/fanout.ys" <<EOF
 read_verilog -lib sim/ICGx1_ASAP7_75t_R.v
 read_verilog -lib $proofs/macro_boxes.v
-read_slang --top gpf_bank rtl/gpf_pkg.sv rtl/gpf_bank_pkg.sv rtl/gpf_clock_gate.sv $(ls "$work"/gpf_*.sv | tr '\n' ' ')
+read_slang --top gpf_bank $rtl/gpf_pkg.sv $rtl/gpf_bank_pkg.sv $rtl/gpf_clock_gate.sv $(ls "$work"/gpf_*.sv | tr '\n' ' ')
 hierarchy -top gpf_bank
 proc
 flatten

@@ -230,8 +230,8 @@ partition's power rose by 0.2%, about half of it in its clock tree.
 - Mutants. Every survivor has a test that catches it or a proof that ends (runs/mutants.rst).
   The proofs assume environments that were read from the RTL and the interface note, not proved
   at the top, and the partition's root gate bound of three cycles was measured in the
-  testbench, not proved. The proofs were not run again for release 1.2, whose RTL and
-  testbench are those of release 1.0.
+  testbench, not proved. For release 1.4 the host port proofs ran on the patched copy, and the
+  partition's proofs on the unchanged RTL.
 - The epoch release holds six cycles with one edge to spare on the path of a forced line
   (specification, Epoch release). A change to the partition's flag, the staging buffer or the
   media port must keep that margin, and an assertion checks it. An epoch closed after its
