@@ -40,17 +40,19 @@ lint:
 
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
 UNIT_THREADS ?= 2
+UNIT_SRC     ?= tb/unit
+UNIT_BUILD   ?= $(BUILD)/unit
 
 unit: $(addprefix unit-,$(UNIT_BENCHES))
 
 unit-%:
-	mkdir -p $(BUILD)/unit/$*
+	mkdir -p $(UNIT_BUILD)/$*
 	verilator --binary --timing --assert -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  --Mdir $(CURDIR)/$(BUILD)/unit/$* --top-module $* $(RTL_FILES) sim/*.v tb/unit/$*.sv >$(BUILD)/unit/$*/build.log 2>&1 \
-	  || { tail -20 $(BUILD)/unit/$*/build.log; exit 1; }
-	$(BUILD)/unit/$*/V$* >$(BUILD)/unit/$*/run.log 2>&1; status=$$?; grep -E '^BENCH (PASS|FAIL)' $(BUILD)/unit/$*/run.log | tail -1; \
-	  test $$status -eq 0 && test "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/unit/$*/run.log | tail -1)" = "BENCH PASS" \
-	  && ! grep -qE '^BENCH FAIL|%Error|Assertion failed' $(BUILD)/unit/$*/run.log
+	  --Mdir $(abspath $(UNIT_BUILD))/$* --top-module $* $(RTL_FILES) sim/*.v $(UNIT_SRC)/$*.sv >$(UNIT_BUILD)/$*/build.log 2>&1 \
+	  || { tail -20 $(UNIT_BUILD)/$*/build.log; exit 1; }
+	$(UNIT_BUILD)/$*/V$* >$(UNIT_BUILD)/$*/run.log 2>&1; status=$$?; grep -E '^BENCH (PASS|FAIL)' $(UNIT_BUILD)/$*/run.log | tail -1; \
+	  test $$status -eq 0 && test "$$(grep -E '^BENCH (PASS|FAIL)' $(UNIT_BUILD)/$*/run.log | tail -1)" = "BENCH PASS" \
+	  && ! grep -qE '^BENCH FAIL|%Error|Assertion failed' $(UNIT_BUILD)/$*/run.log
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check-bank: bank-global
@@ -83,8 +85,9 @@ signoff-function-gpf_bank:
 # CI LANES
 # The top's function checks, whose mutants set the length of CI, run beside two lanes: the
 # bank's placement with the checks on its netlist, and the RTL checks with the bank's bench,
-# the top's early sign-off, the ECOs' run of the patched testbench and its run at D = 16. Each
-# lane runs its targets in turn at fixed thread counts, 14 in all, and goes on past a failure. Its log is kept in build/ci and printed whole when the
+# the top's early sign-off, and the ECOs' run of the patched testbench, its unit testbenches
+# and its runs at D = 16 and D = 6. Each lane runs its targets in turn at fixed thread counts,
+# 14 in all, and goes on past a failure. Its log is kept in build/ci and printed whole when the
 # lane ends, and make ci fails when any lane failed.
 # The early sign-off times three modes at three corners and then audits the three modes, so
 # the lanes that run it get 3 threads.
@@ -99,7 +102,7 @@ CI_TARGETS_bank      := bank-ci floorplan-check-bank check-slvt-bank check-gatin
 CI_THREADS_bank      := SYNTH_THREADS=3 FLOW_THREADS=3 CHECK_SIM_THREADS=3
 
 CI_TARGETS_rtl       := lint unit check-reset-rtl check-reset-bank-rtl signoff-function-gpf_bank top-early-synth host-lint host-bench-new \
-  host-bench-d16
+  host-unit host-bench-d16 host-bench-d6
 CI_THREADS_rtl       := UNIT_THREADS=3 SIGNOFF_THREADS=3 SYNTH_THREADS=3 FLOW_THREADS=3 CHECK_SIM_THREADS=3
 
 .PHONY: $(addprefix ci-lane-,$(CI_LANES))
@@ -129,7 +132,7 @@ $(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
 # only those netlists. Release 1.2's top gets no sign-off run of its own here. The hand-off
 # folder comes last, since it copies their reports. Every step runs even when an earlier one
 # fails, and the target fails if any of them did.
-SIGNOFF_NETLIST_CHECKS := bank-equiv-routed host-equiv host-equiv-routed check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-scan-bank check-scan-top \
+SIGNOFF_NETLIST_CHECKS := bank-equiv-routed host-equiv host-equiv-routed host-bank-equiv-routed check-slvt-bank check-slvt-top check-gating-bank check-gating-top check-scan-bank check-scan-top \
   check-reset-rtl check-reset-bank check-reset-top check-mbist check-faults-mbist check-power
 SIGNOFF_REPORT_CHECKS := check-ir check-ir-top check-ir-flat check-faults-ir-flat check-drc-nested check-faults-flat host-frozen-check
 SIGNOFF_CHECKS := $(SIGNOFF_NETLIST_CHECKS) $(SIGNOFF_REPORT_CHECKS)

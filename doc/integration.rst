@@ -9,17 +9,23 @@ and the scan controls on the south edge. The protocols at the pins are given
 in the engine interface note. These notes say what the hand-off folder holds
 and what the chip must do with it.
 
+Release 1.5 numbers every context ``{host, domain}`` in every unit, so that
+each D from 4 to 16 works as D = 4 does (runs/gpf_top/18_context_numbering.rst).
+It changes no logic at D = 4, and its layout, netlists and views are release
+1.4's, which the equivalence tool proves equal to its RTL. ``make handoff``
+writes that top. The engine interface note gives the numbering under Top ports.
+
 Release 1.4 (commit ``b8d4e80``) mends four faults of the host port as a
 second ECO, on release 1.3's routed top (runs/gpf_top/17_host_port_eco.rst).
 A transfer is judged by the domain enables in force at the edge that accepts
 it, a lost host whose drain has ended reads idle while its link stays down,
 so BIST can start, a link loss abandons a dropped first beat, and a build at
 D = 16 moves data. No port, pin, outline or partition changes, and every start
-cell keeps its place. ``make handoff`` writes release 1.4's top. Its release
-run gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, open
-only on the DRC ``tool:`` row (see Known misses), with top hold at +5.9 ps, so
-the top is not signed off and its views are preliminary. The figures below are
-release 1.2's unless the README gives release 1.4's.
+cell keeps its place. Its release run gave SIGNOFF PASS for the partition and
+SIGNOFF OPEN for the top, open only on the DRC ``tool:`` row (see Known
+misses), with top hold at +5.9 ps, so the top is not signed off and its views
+are preliminary. The figures below are release 1.2's unless the README gives
+release 1.4's or 1.5's.
 
 Release 1.3 (commit ``d09cd8f``) added the drain time-out registers
 ``DRAIN_LIMIT`` and ``DRAIN_OVERRUN`` as an ECO on release 1.2's routed top
@@ -732,8 +738,3 @@ Known misses
    * - cell count
      - about 145,000 at synthesis, 29% over the requirements' estimate
      - runs/sizing.rst
-   * - ``DOMAINS_PER_HOST`` other than a power of two
-     - contexts are numbered {host, domain} in arrays of 4·D entries, so D of
-       5 to 7 or 9 to 15 indexes past them (read from the RTL, not simulated)
-     - build with D = 4, 8 or 16; D = 4 is delivered and D = 16 is simulated
-       in CI

@@ -257,6 +257,14 @@ context that is open when its first beat is accepted. A barrier closes the open
 epoch of its context and opens the next one. Writes and barriers of one host
 are taken in the order in which the port accepts them.
 
+A context's number is the bit field ``{host, domain}``, with a domain field of
+ceil(log2 D) bits (CTX_W = 2 + ceil(log2 D)). The number is therefore
+host * 2^ceil(log2 D) + domain, which is host * D + domain only where D is a
+power of two. ``CTX_SELECT``, the barrier log's word address and its records
+all use this number. Where D is not a power of two, the numbers of domains D
+and above belong to no context (at D = 6, numbers 6, 7, 14, 15, 22, 23, 30 and
+31), and ``CTX_STATUS`` reads its reset value for them.
+
 Address hash
 ~~~~~~~~~~~~
 
@@ -489,7 +497,7 @@ Register map
      - ``CTX_SELECT``
      - RW
      - 0
-     - [CTX_W-1:0] context for ``CTX_STATUS`` (host * D + domain)
+     - [CTX_W-1:0] context number ``{host, domain}`` for ``CTX_STATUS``
    * - 0x054
      - ``CTX_STATUS``
      - RO
@@ -615,7 +623,7 @@ Barrier log
 -----------
 
 The barrier log holds two 64-bit records for every live epoch of every context,
-at word ``{ctx, epoch, kind}``, which is 8 bits for D = 4, 8 and 16. The barrier record (kind 0) is written
+at word ``{ctx, epoch, kind}``, which is 8 bits for every D from 4 to 16. The barrier record (kind 0) is written
 when the close of the epoch is applied. The completion record (kind 1) is
 written when the epoch completes. Each is one whole-word write.
 
@@ -741,7 +749,8 @@ Bank partition ports
 Every ``gpf_bank`` port is on ``core_clk`` and on the partition's spine-facing
 edge. Every input is registered at the pin inside the partition, every output
 comes from a flop inside it, and the top drives every bank input from a flop.
-Widths are given for D = 4 (CONTEXTS = 16, CTX_W = 4, EPOCH_W = 3).
+Widths are given for D = 4 (CONTEXTS = 16, CTX_W = 4, EPOCH_W = 3). At any D,
+CONTEXTS is 4 * 2^ceil(log2 D), one bit for each context number.
 
 .. list-table::
    :header-rows: 1

@@ -25,7 +25,7 @@ gives the design behind them.
    * - flush domains per host (D)
      - 4, set by the first synthesis (accepted range 4 to 16)
    * - contexts
-     - 4D = 16
+     - 4D = 16, numbered ``{host, domain}``
    * - live epochs per context (E)
      - 8, the largest power of two with 8·D·E ≤ 256
    * - bank partitions
@@ -972,6 +972,14 @@ counts, the top's state per context, and E. The barrier log needs two words for
 each live epoch of each context, 8·D·E words, which sets E as the largest power
 of two with 8·D·E ≤ 256: E = 8 at D = 4, 4 at D = 8 and 2 at D = 16.
 
+Every unit numbers a context by the bit field ``{host, domain}``, with a
+domain field of ceil(log2 D) bits, and reads a context's host from its top two
+bits. The tables therefore hold 4 · 2^ceil(log2 D) contexts (``CONTEXTS`` in
+``gpf_pkg``), and the numbers of domains D and above stay unused where D is not
+a power of two. The log still fits, because for every D from 4 to 16 the
+largest E with 8·D·E ≤ 256 also gives 8 · 2^ceil(log2 D) · E ≤ 256, so the word
+address ``{ctx, epoch, kind}`` is 8 bits wide (E = 4 at D = 6, 2 at D = 12).
+
 D was planned at 8 and set after the first synthesis to come nearest 113,000
 cells in all (24,000 per partition and 17,000 at the top).
 
@@ -1188,6 +1196,23 @@ notes):
 The ECO has its own sign-off configuration (``signoff/gpf_top_host.toml``)
 with the top's limits, a ``[frozen]`` table against release 1.3's routed top
 and goals of its own.
+
+Release 1.5 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5 numbers contexts one way in every unit, as Sizing gives, so that
+every D from 4 to 16 works as D = 4 does:
+
+* ``eco/context_rtl.patch`` sizes ``CONTEXTS`` from the domain field in
+  ``gpf_pkg``, and takes each host's contexts at ``host * 2^ceil(log2 D)`` in
+  ``gpf_top`` (the open epochs that each host port reads) and in
+  ``gpf_epoch_ctrl`` (each host's drained flag). ``eco/context_tb.patch``
+  numbers contexts the same way in the testbench and adds the run of a D = 6
+  build. The Makefile applies both after release 1.4's patches.
+* At D = 4 the change moves no logic. The patched top and partition synthesize
+  to netlists identical to release 1.4's, and the equivalence tool proves
+  release 1.4's routed top and partition equal to the patched RTL. Release
+  1.5's layout is therefore release 1.4's, and no new stage is run.
 
 Testbench
 ---------

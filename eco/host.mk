@@ -2,10 +2,13 @@
 # The host port patches apply after release 1.3's to a copy of release 1.2's RTL and
 # testbench under build/eco_host/src. The stage starts from release 1.3's routed top and
 # copies in the cones of the registers whose function the mends change.
+# The context patches come last. They number every context {host, domain} at any D, and
+# change no logic at D = 4: the patched top synthesizes to the same netlist, and
+# host-equiv-routed and host-bank-equiv-routed prove the routed netlists equal to them.
 
 HOST_BUILD   := $(BUILD)/eco_host
 HOST_SRC     := $(HOST_BUILD)/src
-HOST_PATCHES := $(ECO_PATCHES) eco/host_rtl.patch eco/host_tb.patch
+HOST_PATCHES := $(ECO_PATCHES) eco/host_rtl.patch eco/host_tb.patch eco/context_rtl.patch eco/context_tb.patch
 HOST_DESIGN  := $(HOST_SRC)/design.json
 HOST_TESTS   := +test=host_port
 
@@ -26,6 +29,11 @@ HOST_BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.loa
 
 host-lint: $(HOST_STAMP)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module gpf_top sim/lint.vlt $(HOST_FILES) sim/*.v
+
+# The unit testbenches of the patched copy, on its RTL.
+.PHONY: host-unit
+host-unit: $(HOST_STAMP)
+	$(MAKE) --no-print-directory unit RTL_FILES='$(HOST_FILES)' UNIT_SRC=$(HOST_SRC)/tb/unit UNIT_BUILD=$(HOST_BUILD)/unit
 
 # PATCHED TESTBENCH
 HOST_BENCH_DIR := $(HOST_BUILD)/bench
@@ -111,6 +119,12 @@ host-equiv: $(HOST_NETLIST)
 host-equiv-routed:
 	$(call prove,gpf_top,$(HOST_FILES),$(HOST_RESULTS)/6_final.v,$(HOST_SYNTH)/stages,$(HOST_BUILD)/equiv_routed,$(TOP_VT),$(TOP_MACROS),$(TOP_CLOCKS),gpf_bank,gpf_bank/scan_in,$(TOP_EQUIV_BUDGET))
 
+# The partition is built from release 1.2's RTL. Its routed netlist against the patched
+# copy of the partition's RTL, from the partition's own hints.
+.PHONY: host-bank-equiv-routed
+host-bank-equiv-routed: $(HOST_STAMP)
+	$(call prove,gpf_bank,$(patsubst rtl/%,$(HOST_SRC)/rtl/%,$(BANK_FILES)),$(BANK_RESULTS)/6_final.v,$(BANK_SYNTH)/stages,$(HOST_BUILD)/bank_equiv_routed,$(BANK_VT),$(BANK_MACROS),core_clk)
+
 # SIGN-OFF OF THE RELEASED TOP
 signoff-gpf_top_host:
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/gpf_top_host.toml -D bank_views=$(BANK_VIEWS)
@@ -130,48 +144,55 @@ top-eco-host-picture:
 	$(call draw,flow/gpf_top/picture.tcl,$(HOST_RESULTS)/6_final.def,runs/gpf_top/routed_eco_host.png,$(TOP_LEFS),600x)
 	python3 flow/common/port_marks.py $(HOST_RESULTS)/6_final.def runs/gpf_top/routed_eco_host.png
 
-# BENCH AT D = 16
-# A copy of the patched sources with DOMAINS_PER_HOST set to 16 in gpf_pkg, and nothing else
-# changed. The bench cannot read the package, because a netlist has none, so every run here
-# is told the same D with +domains.
-D16_DOMAINS    ?= 16
-D16_FROM       ?= $(HOST_SRC)
-D16_FROM_STAMP ?= $(HOST_STAMP)
-D16_BUILD      ?= $(HOST_BUILD)/d16
-D16_SRC        := $(D16_BUILD)/src
-D16_DESIGN     := $(D16_SRC)/design.json
-D16_TESTS      ?= +test=sixteen_domains
+# BENCH AT ANOTHER D
+# A copy of the patched sources with only DOMAINS_PER_HOST changed in gpf_pkg. The bench
+# cannot read the package, because a netlist has none, so every run here is told the same D
+# with +domains. host-bench-d16 runs at D = 16, and host-bench-d6 at D = 6, which is not a
+# power of two.
+OTHER_D           ?= 16
+OTHER_D_FROM      ?= $(HOST_SRC)
+OTHER_D_FROM_STAMP ?= $(HOST_STAMP)
+OTHER_D_BUILD     ?= $(HOST_BUILD)/d$(OTHER_D)
+OTHER_D_SRC       := $(OTHER_D_BUILD)/src
+OTHER_D_DESIGN    := $(OTHER_D_SRC)/design.json
+OTHER_D_TESTS     ?= +test=sixteen_domains
 
-.PHONY: host-src-d16 host-bench-d16
+.PHONY: host-src-other-d host-bench-other-d host-bench-d16 host-bench-d6
 
-D16_STAMP := $(D16_SRC)/.applied
-$(D16_STAMP): $(D16_FROM_STAMP) eco/host.mk
-	rm -rf $(D16_SRC) && mkdir -p $(D16_SRC)
-	cp -r $(D16_FROM)/rtl $(D16_FROM)/tb $(D16_SRC)/
-	sed -i 's/\(localparam int DOMAINS_PER_HOST = \)[0-9]*;/\1$(D16_DOMAINS);/' $(D16_SRC)/rtl/gpf_pkg.sv
-	test "$$(diff $(D16_FROM)/rtl/gpf_pkg.sv $(D16_SRC)/rtl/gpf_pkg.sv | grep -c '^>')" = 1
-	grep -q 'localparam int DOMAINS_PER_HOST = $(D16_DOMAINS);' $(D16_SRC)/rtl/gpf_pkg.sv
-	python3 eco/design.py design.json $(D16_SRC) > $(D16_DESIGN)
+OTHER_D_STAMP := $(OTHER_D_SRC)/.applied
+$(OTHER_D_STAMP): $(OTHER_D_FROM_STAMP) eco/host.mk
+	rm -rf $(OTHER_D_SRC) && mkdir -p $(OTHER_D_SRC)
+	cp -r $(OTHER_D_FROM)/rtl $(OTHER_D_FROM)/tb $(OTHER_D_SRC)/
+	sed -i 's/\(localparam int DOMAINS_PER_HOST = \)[0-9]*;/\1$(OTHER_D);/' $(OTHER_D_SRC)/rtl/gpf_pkg.sv
+	test "$$(diff $(OTHER_D_FROM)/rtl/gpf_pkg.sv $(OTHER_D_SRC)/rtl/gpf_pkg.sv | grep -c '^>')" = 1
+	grep -q 'localparam int DOMAINS_PER_HOST = $(OTHER_D);' $(OTHER_D_SRC)/rtl/gpf_pkg.sv
+	python3 eco/design.py design.json $(OTHER_D_SRC) > $(OTHER_D_DESIGN)
 	touch $@
 
-host-src-d16: $(D16_STAMP)
+host-src-other-d: $(OTHER_D_STAMP)
 
-D16_FILES = $(call design_files,$(D16_DESIGN))
-D16_BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(D16_DESIGN))
+OTHER_D_FILES = $(call design_files,$(OTHER_D_DESIGN))
+OTHER_D_BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(OTHER_D_DESIGN))
 
-D16_BENCH_DIR := $(D16_BUILD)/bench
-D16_BENCH_BIN := $(D16_BENCH_DIR)/obj/gpf_tb
+OTHER_D_BENCH_DIR := $(OTHER_D_BUILD)/bench
+OTHER_D_BENCH_BIN := $(OTHER_D_BENCH_DIR)/obj/gpf_tb
 
-$(D16_BENCH_BIN): $(D16_STAMP) $(wildcard sim/*.v)
-	mkdir -p $(D16_BENCH_DIR)
+$(OTHER_D_BENCH_BIN): $(OTHER_D_STAMP) $(wildcard sim/*.v)
+	mkdir -p $(OTHER_D_BENCH_DIR)
 	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module gpf_tb -Mdir $(D16_BENCH_DIR)/obj -o gpf_tb \
-	  $(D16_FILES) $(wildcard sim/*.v) $(D16_BENCH_FILES) > $(D16_BENCH_DIR)/build.log 2>&1 \
-	  || { tail -30 $(D16_BENCH_DIR)/build.log; exit 1; }
+	  --top-module gpf_tb -Mdir $(OTHER_D_BENCH_DIR)/obj -o gpf_tb \
+	  $(OTHER_D_FILES) $(wildcard sim/*.v) $(OTHER_D_BENCH_FILES) > $(OTHER_D_BENCH_DIR)/build.log 2>&1 \
+	  || { tail -30 $(OTHER_D_BENCH_DIR)/build.log; exit 1; }
 
 # Each run passes only on BENCH PASS, as the patched bench's runs do.
-host-bench-d16: ECO_BENCH_DIR = $(D16_BENCH_DIR)
-host-bench-d16: ECO_BENCH_BIN = $(D16_BENCH_BIN)
-host-bench-d16: $(D16_BENCH_BIN)
-	for run in $(D16_TESTS); do echo "$$run +domains=$(D16_DOMAINS)"; done > $(D16_BENCH_DIR)/runs.txt
-	$(call eco_bench_runs,$(D16_BENCH_DIR)/runs.txt)
+host-bench-other-d: ECO_BENCH_DIR = $(OTHER_D_BENCH_DIR)
+host-bench-other-d: ECO_BENCH_BIN = $(OTHER_D_BENCH_BIN)
+host-bench-other-d: $(OTHER_D_BENCH_BIN)
+	for run in $(OTHER_D_TESTS); do echo "$$run +domains=$(OTHER_D)"; done > $(OTHER_D_BENCH_DIR)/runs.txt
+	$(call eco_bench_runs,$(OTHER_D_BENCH_DIR)/runs.txt)
+
+host-bench-d16:
+	$(MAKE) --no-print-directory host-bench-other-d OTHER_D=16 OTHER_D_TESTS=+test=sixteen_domains
+
+host-bench-d6:
+	$(MAKE) --no-print-directory host-bench-other-d OTHER_D=6 OTHER_D_TESTS=+test=six_domains
