@@ -16,6 +16,23 @@ side of the spine, the barrier log and staging SRAMs (green) at the east end of 
 and the port groups marked along the edges, host ports west (yellow), media port east (red),
 and the register port, TAP, scan and clocks south (green).
 
+## Release 1.5
+
+Release 1.5 numbers every context as the bit field `{host, domain}`, with a domain field of
+ceil(log2 D) bits, in every unit, so that each D from 4 to 16 moves data and completions as
+D = 4 does. Before it, a D that is not a power of two completed barriers before their lines
+reached the media and then hung (runs/gpf_top/18_context_numbering.rst). `CTX_SELECT`, the
+barrier log's word address and its records use the same number (doc/interface.rst, Top
+ports).
+
+- `eco/context_rtl.patch` and `eco/context_tb.patch` apply after release 1.4's patches. The
+  testbench case `six_domains` runs in a build at D = 6 (`make host-bench-d6`, in CI). It
+  fails on release 1.4's RTL and passes now.
+- At D = 4 the change moves no logic. The patched top and partition synthesize to netlists
+  identical to release 1.4's, and the equivalence tool proves release 1.4's routed top and
+  partition equal to the patched RTL (`make host-equiv-routed`, `make host-bank-equiv-routed`).
+  Release 1.5's layout is therefore release 1.4's, built by the same stages.
+
 ## Release 1.4
 
 Release 1.4 mends four faults of the host port, each at its cause, with a testbench case
@@ -212,10 +229,9 @@ partition's power rose by 0.2%, about half of it in its clock tree.
 - Flat timing does not read the TT corner, the slew, capacitance, fanout, pulse width and port
   skew limits, or the partition's own constraints; the sign-off judges each of these level by
   level.
-- The D = 16 build is simulated (one bench run) but not synthesized or laid out. The RTL
-  numbers contexts as {host, domain} in arrays of 4·D entries, so a D that is not a power of
-  two (5 to 7, 9 to 15) would index past them. This was found by reading the RTL and was not
-  simulated; the specification accepts D from 4 to 16.
+- Builds at D = 6 and D = 16 are simulated (one bench run each) but not synthesized or laid
+  out, and no D besides these and 4 was run. At D = 6 the engine keeps state for 32 context
+  numbers, of which 8 stay unused.
 - The testbench leaves two cases of the drain time-out untested: a clear in exactly the
   drain's last cycle, and a count held at 2^24 (runs/gpf_top/16_drain_timeout_eco.rst). Its
   drain time-out case expects equal drains to take equal cycles, which fails at D = 16 (38
@@ -276,8 +292,9 @@ manifest; doc/integration.rst describes each file. Other targets: `make bench`, 
 `make top-flat-timing`, `make bank-equiv-routed`, `make top-equiv`, `make top-equiv-routed`,
 `make check-mbist`, `make check-power`, `make check-faults-flat`, `make eco-src`,
 `make eco-bench`, `make top-eco`, `make eco-equiv`, `make eco-equiv-routed`,
-`make eco-frozen-list`, `make eco-host-src`, `make host-bench`, `make host-bench-d16`,
-`make top-eco-host`, `make host-equiv`, `make host-equiv-routed`, `make host-frozen-list`, and
+`make eco-frozen-list`, `make eco-host-src`, `make host-bench`, `make host-unit`,
+`make host-bench-d16`, `make host-bench-d6`, `make top-eco-host`, `make host-equiv`,
+`make host-equiv-routed`, `make host-bank-equiv-routed`, `make host-frozen-list`, and
 `tests/proofs/run.sh NAME` for the mutant proofs.
 
 ## Tools
