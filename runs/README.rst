@@ -84,4 +84,5 @@ gpf_top/17_host_port_eco, run 6          ECO routed +71.9     0        -5.5   0 
 gpf_top/17_host_port_eco, run 7          ECO routed +71.9     0        +5.3   0         0     not recorded
 gpf_top/17_host_port_eco, run 8          ECO routed +71.9     0        +8.3   0         0     not recorded
 gpf_top/17_host_port_eco, release        ECO routed +70.5     0        +5.9   n/a       0     10,774.3 (cells)
+gpf_top/18_context_numbering, release    ECO routed +70.5     0        +5.9   n/a       0     10,774.3 (cells)
 ======================================== ========== ========= ======== ====== ========= ===== ===================

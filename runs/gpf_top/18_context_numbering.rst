@@ -85,9 +85,18 @@ partition, routed (``gpf_bank`` ``6_final.v``)  ``make host-bank-equiv-routed`` 
 The routed top's proof was also run once against a damaged copy of the patched RTL in
 which each host port reads the next host's open epochs. It ended NOT-EQUIVALENT (exit 1).
 
-Release 1.5's layout is therefore release 1.4's, and no layout stage was run. The release run
-of ``make signoff`` on the new commit rebuilt it from an empty build folder, and its figures
-are in the README.
+Release 1.5's layout is therefore release 1.4's, and no layout stage was changed. The release
+run, ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of ``4d2c4fa`` with an empty
+build folder, took 4,584 s and exited 0. Every final DEF of both levels and both ECO stages,
+and the released top's routed netlist, came out byte for byte as in release 1.4's release
+run, and ``runs/signoff.csv`` did not change::
+
+   SIGNOFF PASS gpf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN gpf_top_host (not signed off): 29 passed; open: drc; not applicable: antenna, rebuilt, faults, record
+
+``drc`` is open on the same 220 markers of M4.W.3 under the ``tool:`` row, and the mutant
+check caught 30 of 30 and 16 of 20 control mutants, with the same four survivors as release
+1.4.
 
 Not done
 --------

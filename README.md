@@ -10,9 +10,9 @@ IEEE 1149.1 TAP.
 
 ![top, routed](runs/gpf_top/routed_eco_host.png)
 
-The routed top of release 1.4 (the second ECO stage's layout, identical in the release run
-of `b8d4e80` and in the working build): the four bank partitions (blue) in two rows either
-side of the spine, the barrier log and staging SRAMs (green) at the east end of the spine,
+The routed top of release 1.5, which is release 1.4's second ECO stage's layout (identical
+in the release runs of `b8d4e80` and `4d2c4fa`): the four bank partitions (blue) in two rows
+either side of the spine, the barrier log and staging SRAMs (green) at the east end of the spine,
 and the port groups marked along the edges, host ports west (yellow), media port east (red),
 and the register port, TAP, scan and clocks south (green).
 
@@ -32,6 +32,51 @@ ports).
   identical to release 1.4's, and the equivalence tool proves release 1.4's routed top and
   partition equal to the patched RTL (`make host-equiv-routed`, `make host-bank-equiv-routed`).
   Release 1.5's layout is therefore release 1.4's, built by the same stages.
+
+`make signoff SIGNOFF_ARGS=--record` ran from a fresh clone of `4d2c4fa` with an empty build
+folder, beside the locked limits, in 1 h 16 min (4,584 s), and exited 0. It rebuilt the
+partition, release 1.2's top and both ECOs, and ran the command on the partition and on the
+released top. Release 1.2's and 1.3's tops got no sign-off run of their own. Every final DEF
+and the released top's routed netlist came out byte for byte as in release 1.4's release
+run, and `runs/signoff.csv` did not change.
+
+**The partition `gpf_bank` is signed off: SIGNOFF PASS, 28 checks, the lock check among them.**
+**The top is not signed off: SIGNOFF OPEN, 29 checks passed, `drc` open on a `tool:` row.**
+
+- `drc` gives the 220 markers of M4.W.3 that every release's top gives, under the `tool:`
+  row `gpf_top_host:drc:rule/M4.W.3`, tried again in this run. `make check-drc-nested`
+  stands in and places every marker on an SRAM pin inside `gpf_bank`, whose own run passes.
+- Every other check of the command passed, `frozen` and `goals` among them, and every own
+  check of `make signoff` passed.
+
+| target | limit | release 1.5 | run |
+|---|---|---|---|
+| host port line interval, no bank conflict | 2.0 cycles | 2.000 | bench `+test=burst` |
+| epoch release | 6 cycles | 6 | bench, `release_cycles` |
+| BIST on all 31 macros through the TAP | 40,000 core cycles | 2,625, every macro passed | release run, `make check-mbist` |
+| setup at SS, bank / top | met | +100.0 / +70.5 ps, every mode | release run |
+| hold, bank / top | met | +13.4 / +5.9 ps at FF, every mode | release run |
+| setup and hold flat, every mode, SS and FF | met | setup +66.3 ps (func, SS), hold +1.4 ps (shift, SS) | release run, `make top-flat-timing` |
+| clock slew at the top | 60 ps | 42.3 ps at worst | release run, `clocks` |
+| SLVT cells | at most 25% | 0.00% of 199,236 | release run |
+| flops behind clock gates | at least 92% | bank 99.97%, top 94.04% | release run |
+| scan chains | 16, within 3% | 2,866 to 2,874 flops (0.28%) | release run, `make check-scan-top` |
+| static IR drop, bank | 0.8% | VDD 0.515%, VSS 0.547% | release run |
+| static IR drop, top | 1.6% | VDD 1.368%, VSS 1.437% at the lumped node; own nodes 0.916% and 0.918% | release run, `make check-ir-top` |
+| static IR drop, summed at 1.25 x | 3% | 2.480% on the worst rail | release run, `make check-ir` |
+| static IR drop, flat at 1.25 x | 3% | VDD 1.654%, VSS 1.736% | release run, `make check-ir-flat` |
+| DRC, top | no rule beyond a stock block's | 220 markers of M4.W.3, all on the partitions' SRAM pins | release run, `make check-drc-nested`, `tool:` row |
+| idle standard-cell power | at most 15% | 4.12% (estimate) | release run, `make check-power` |
+| mutants caught, all and control, top | 85% and 70% | 30 of 30, 16 of 20 | release run |
+| outline | 92,940 um2 top (locked) | 92,936 um2, release 1.2's | release run |
+| frozen layout | release 1.3's pins, outline, placement, clock tree | passed: 1,590 cells added, 297 removed (listed), 0 moved, 3,119 nets rerouted | release run, `frozen`, `goals` |
+
+The IR and power figures rest on the specification's typical SRAM powers, and timing through
+the SRAMs on typical-only views, so they are estimates. The patched RTL passed the command's
+design, bench, coverage, mutants and gate-simulation checks in the ECO's configuration, and
+the equivalence tool proved the ECO's synthesized and routed top and the routed partition
+equal to the patched RTL (`make host-equiv`, `make host-equiv-routed`,
+`make host-bank-equiv-routed`).
 
 ## Release 1.4
 
@@ -63,47 +108,8 @@ release 1.3's routed top:
 - the testbench's D = 16 run needs its own build, so the sign-off's bench check cannot run
   it; `make host-bench-d16` runs it in CI
 
-`make signoff SIGNOFF_ARGS=--record` ran from a fresh clone of `b8d4e80` with an empty build
-folder, beside the locked limits, in 1 h 21 min (4,886 s), and exited 0. It rebuilt the
-partition, release 1.2's top and both ECOs, and ran the command on the partition and on
-release 1.4's top. Release 1.2's and 1.3's tops got no sign-off run of their own.
-
-**The partition `gpf_bank` is signed off: SIGNOFF PASS, 28 checks, the lock check among them.**
-**The top is not signed off: SIGNOFF OPEN, 29 checks passed, `drc` open on a `tool:` row.**
-
-- `drc` gives the 220 markers of M4.W.3 that every release's top gives, under the `tool:`
-  row `gpf_top_host:drc:rule/M4.W.3`. `make check-drc-nested` stands in and places every
-  marker on an SRAM pin inside `gpf_bank`, whose own run passes.
-- Every other check of the command passed, `frozen` and `goals` among them, and every own
-  check of `make signoff` passed.
-
-| target | limit | release 1.4 | run |
-|---|---|---|---|
-| host port line interval, no bank conflict | 2.0 cycles | 2.000 | bench `+test=burst` |
-| epoch release | 6 cycles | 6 | bench, `release_cycles` |
-| BIST on all 31 macros through the TAP | 40,000 core cycles | 2,625, every macro passed | release run, `make check-mbist` |
-| setup at SS, bank / top | met | +100.0 / +70.5 ps, every mode | release run |
-| hold, bank / top | met | +13.4 / +5.9 ps at FF, every mode | release run |
-| setup and hold flat, every mode, SS and FF | met | setup +66.3 ps (func, SS), hold +1.4 ps (shift, SS) | release run, `make top-flat-timing` |
-| clock slew at the top | 60 ps | 42.3 ps at worst | release run, `clocks` |
-| SLVT cells | at most 25% | 0.00% of 199,236 | release run |
-| flops behind clock gates | at least 92% | bank 99.97%, top 94.04% | release run |
-| scan chains | 16, within 3% | 2,866 to 2,874 flops (0.28%) | release run, `make check-scan-top` |
-| static IR drop, bank | 0.8% | VDD 0.515%, VSS 0.547% | release run |
-| static IR drop, top | 1.6% | VDD 1.368%, VSS 1.437% at the lumped node; own nodes 0.916% and 0.918% | release run, `make check-ir-top` |
-| static IR drop, summed at 1.25 x | 3% | 2.480% on the worst rail | release run, `make check-ir` |
-| static IR drop, flat at 1.25 x | 3% | VDD 1.654%, VSS 1.736% | release run, `make check-ir-flat` |
-| DRC, top | no rule beyond a stock block's | 220 markers of M4.W.3, all on the partitions' SRAM pins | release run, `make check-drc-nested`, `tool:` row |
-| idle standard-cell power | at most 15% | 4.12% (estimate) | release run, `make check-power` |
-| mutants caught, all and control, top | 85% and 70% | 30 of 30, 16 of 20 | release run |
-| outline | 92,940 um2 top (locked) | 92,936 um2, release 1.2's | release run |
-| frozen layout | release 1.3's pins, outline, placement, clock tree | passed: 1,590 cells added, 297 removed (listed), 0 moved, 3,119 nets rerouted | release run, `frozen`, `goals` |
-
-The IR and power figures rest on the specification's typical SRAM powers, and timing through
-the SRAMs on typical-only views, so they are estimates. The patched RTL passed the command's
-design, bench, coverage, mutants and gate-simulation checks in the ECO's configuration, and
-the equivalence tool proved the ECO's synthesized and routed top equal to the patched RTL
-(`make host-equiv`, `make host-equiv-routed`).
+Release 1.4's own release run, `make signoff` from a fresh clone of `b8d4e80` in 4,886 s,
+gave the verdicts and figures that release 1.5's run repeats above.
 
 ### Against release 1.3
 
@@ -268,16 +274,17 @@ lock,design,bench,coverage,mutants` on the top; the partition's flow through glo
 with its layout checks, an equivalence proof and `signoff run --early`, and the project's own
 checks on its netlist with the damaged inputs each must fail on; and the RTL lint, the unit
 testbenches, the RTL reset checks, the partition's testbench, the top's early sign-off on its
-synthesized netlist, and the lint of release 1.4's patched copy, its `host_port` run and its
-run at D = 16. On a clean clone of `b8d4e80`, the last commit that changes code or make
-rules, it passed in 805 s (its longest lane, the top's mutants), beside the first hour of the
-release run of `make signoff` on the same machine.
+synthesized netlist, and the lint of the released patched copy, its `host_port` run, its unit
+testbenches and its runs at D = 16 and D = 6. On a clean clone of `4d2c4fa` it passed in
+793 s (its longest lane, the RTL checks), beside the first part of the release run of
+`make signoff` on the same machine.
 
 `make signoff` rebuilds both levels to GDS with both ECOs, runs the sign-off command on the
 partition and then on the released top, the bump check, flat timing of every mode with its
 damaged cases and the checks that read the command's reports, and
-beside them the equivalence proofs of the partition's routed netlist and of the top's
-synthesized and routed netlists and the project's own checks on the routed netlists (SLVT
+beside them the equivalence proofs of the partition's routed netlist (against release 1.2's
+RTL and against the patched copy) and of the top's synthesized and routed netlists and the
+project's own checks on the routed netlists (SLVT
 share, clock gating, scan shift, reset from an unknown start, BIST through the TAP with its
 damaged case, idle power, summed IR, the top's own IR nodes, the flat IR analysis with its
 damaged case, and the placing of the top's DRC markers on the SRAM pins), and last the
