@@ -1,6 +1,6 @@
 diff -ruN a/tb/gpf_ref_model.sv b/tb/gpf_ref_model.sv
---- a/tb/gpf_ref_model.sv	2026-12-25 13:54:51.044657005 +0000
-+++ b/tb/gpf_ref_model.sv	2026-12-25 13:54:51.049064273 +0000
+--- a/tb/gpf_ref_model.sv	2026-12-25 15:23:37.436163148 +0000
++++ b/tb/gpf_ref_model.sv	2026-12-25 15:23:37.440600862 +0000
 @@ -354,8 +354,17 @@
        bad_ack_count = 0;
      endfunction
@@ -21,8 +21,8 @@ diff -ruN a/tb/gpf_ref_model.sv b/tb/gpf_ref_model.sv
  
      function epoch_record epoch_of(int ctx, longint epoch);
 diff -ruN a/tb/gpf_tb.sv b/tb/gpf_tb.sv
---- a/tb/gpf_tb.sv	2026-12-25 13:54:51.044466138 +0000
-+++ b/tb/gpf_tb.sv	2026-12-25 13:54:51.048834312 +0000
+--- a/tb/gpf_tb.sv	2026-12-25 15:23:37.435416807 +0000
++++ b/tb/gpf_tb.sv	2026-12-25 15:23:37.440231289 +0000
 @@ -1598,8 +1598,8 @@
        int media_before;
        longint target;
@@ -114,6 +114,19 @@ diff -ruN a/tb/gpf_tb.sv b/tb/gpf_tb.sv
        check_recent_logs(6, "registers");
        check_quiet_registers("after the registers");
      endtask
+@@ -3614,10 +3614,10 @@
+       end
+       disable_inside_line(line, "second beat held by the host");
+ 
+-      // staging buffer full
++      // staging buffer full, the slots shared out over the domains whatever D is
+       acks_held = 1'b1;
+       for (int d = 0; d < domains; d++) begin
+-        for (int i = 0; i < STAGING_SLOTS / domains; i++) void'(push_write(3, d, random_addr()));
++        for (int i = 0; i < STAGING_SLOTS / domains + int'(d < STAGING_SLOTS % domains); i++) void'(push_write(3, d, random_addr()));
+         void'(push_barrier(3, d));
+       end
+       waited = 0;
 @@ -3780,6 +3780,123 @@
        check_quiet_registers("after lone second beats");
      endtask
@@ -247,8 +260,8 @@ diff -ruN a/tb/gpf_tb.sv b/tb/gpf_tb.sv
        "host_port": begin
          runner.test_drain_timeout();
 diff -ruN a/tb/unit/gpf_back_unit_tb.sv b/tb/unit/gpf_back_unit_tb.sv
---- a/tb/unit/gpf_back_unit_tb.sv	2026-12-25 13:54:51.044848254 +0000
-+++ b/tb/unit/gpf_back_unit_tb.sv	2026-12-25 13:54:51.049452030 +0000
+--- a/tb/unit/gpf_back_unit_tb.sv	2026-12-25 15:23:37.436588295 +0000
++++ b/tb/unit/gpf_back_unit_tb.sv	2026-12-25 15:23:37.441518934 +0000
 @@ -381,7 +381,7 @@
              if (entry_valid[bank][entry] && entry_state[bank][entry] == 1
                  && entry_tag[bank][entry] == table_oldest[bank][entry_ctx[bank][entry]]) begin
@@ -412,8 +425,8 @@ diff -ruN a/tb/unit/gpf_back_unit_tb.sv b/tb/unit/gpf_back_unit_tb.sv
      close_epoch(5, 1'b0);
      wait_edges(25);
 diff -ruN a/tb/unit/gpf_bank_unit_tb.sv b/tb/unit/gpf_bank_unit_tb.sv
---- a/tb/unit/gpf_bank_unit_tb.sv	2026-12-25 13:54:51.044946549 +0000
-+++ b/tb/unit/gpf_bank_unit_tb.sv	2026-12-25 13:54:51.049537601 +0000
+--- a/tb/unit/gpf_bank_unit_tb.sv	2026-12-25 15:23:37.437022710 +0000
++++ b/tb/unit/gpf_bank_unit_tb.sv	2026-12-25 15:23:37.441652384 +0000
 @@ -198,7 +198,7 @@
    endfunction
  
@@ -424,8 +437,8 @@ diff -ruN a/tb/unit/gpf_bank_unit_tb.sv b/tb/unit/gpf_bank_unit_tb.sv
  
    task automatic write_line(input int ctx, input logic [ADDR_W-1:0] addr, output int id);
 diff -ruN a/tb/unit/gpf_front_unit_tb.sv b/tb/unit/gpf_front_unit_tb.sv
---- a/tb/unit/gpf_front_unit_tb.sv	2026-12-25 13:54:51.045026038 +0000
-+++ b/tb/unit/gpf_front_unit_tb.sv	2026-12-25 13:54:51.049255472 +0000
+--- a/tb/unit/gpf_front_unit_tb.sv	2026-12-25 15:23:37.437269563 +0000
++++ b/tb/unit/gpf_front_unit_tb.sv	2026-12-25 15:23:37.440920973 +0000
 @@ -137,7 +137,7 @@
        .close_domain     (close_domain[h]),
        .close_cause      (close_cause[h]),

@@ -66,6 +66,26 @@ all four then passed.
 The D = 6 run stops at its error limit in the first phase, so on release 1.4 it never
 reached host 3, whose numbers lay past the tables, and no RTL assertion fired there.
 
+Other values of D
+-----------------
+
+Nine of the bench's runs (``burst``, ``barriers``, ``same_address``, ``host_loss``,
+``resets``, ``registers``, ``media_errors``, ``random`` and ``host_port``) were run once by
+hand in builds at further D, made as ``make host-bench-other-d OTHER_D=N`` makes them. The
+``host_port`` run first failed at D = 5, 6, 7 and 12 because its staging-full step sent
+``64 / D`` lines for each domain, which leaves slots free where D does not divide 64; the
+patch now shares the 64 slots out over the domains, which sends the same lines at D = 4.
+
+==================== ======================== ===================================================
+D                    release 1.4's RTL        release 1.5's RTL
+==================== ======================== ===================================================
+5, 12                all nine fail            all nine pass
+6, 7, 9, 10          not run                  all nine pass
+13, 15               not run                  eight pass; ``host_port`` fails on the drain
+                                              time-out case's equal-twin assumption (38 against
+                                              37 cycles at D = 13), as at D = 16
+==================== ======================== ===================================================
+
 The logic at D = 4
 ------------------
 
@@ -103,8 +123,8 @@ Not done
 
 * The case runs at one seed, and its held-line status read comes after a fixed 60 cycles,
   so a slower return path would fail it.
-* Only D = 6 is simulated among the D that are not a power of two. No build other than
-  D = 4 was synthesized.
+* Only ``six_domains`` at D = 6 runs in CI among the D that are not a power of two; the
+  other D above were run once. No build other than D = 4 was synthesized.
 * At D = 6 the engine keeps state for 32 context numbers, of which 8 stay unused. Their
   flops stay at reset because no line, barrier or loss close can name a domain at or above
   D.

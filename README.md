@@ -235,13 +235,14 @@ partition's power rose by 0.2%, about half of it in its clock tree.
 - Flat timing does not read the TT corner, the slew, capacitance, fanout, pulse width and port
   skew limits, or the partition's own constraints; the sign-off judges each of these level by
   level.
-- Builds at D = 6 and D = 16 are simulated (one bench run each) but not synthesized or laid
-  out, and no D besides these and 4 was run. At D = 6 the engine keeps state for 32 context
+- CI simulates builds at D = 6 and D = 16 (one bench run each). Nine bench runs were run
+  once by hand at D = 5, 6, 7, 9, 10, 12, 13 and 15 (runs/gpf_top/18_context_numbering.rst).
+  No D but 4 was synthesized or laid out. At D = 6 the engine keeps state for 32 context
   numbers, of which 8 stay unused.
 - The testbench leaves two cases of the drain time-out untested: a clear in exactly the
   drain's last cycle, and a count held at 2^24 (runs/gpf_top/16_drain_timeout_eco.rst). Its
-  drain time-out case expects equal drains to take equal cycles, which fails at D = 16 (38
-  against 37 cycles) and is run at D = 4 only.
+  drain time-out case expects equal drains to take equal cycles, which fails at D = 13, 15
+  and 16 (38 against 37 cycles at D = 16) and is run at D = 4 only.
 - A barrier held in the input register behind a pending close cannot be made at the pins,
   since ready falls with every barrier, so that case of the domain check has no test.
 - The partition's RTL check still lists every register as moved, so 952 of its 1,618 compare points rest on random runs. The
