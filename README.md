@@ -38,7 +38,9 @@ folder, beside the locked limits, in 1 h 16 min (4,584 s), and exited 0. It rebu
 partition, release 1.2's top and both ECOs, and ran the command on the partition and on the
 released top. Release 1.2's and 1.3's tops got no sign-off run of their own. Every final DEF
 and the released top's routed netlist came out byte for byte as in release 1.4's release
-run, and `runs/signoff.csv` did not change.
+run, and `runs/signoff.csv` did not change. Commit `a794fc8` then changed one step of the
+testbench, which sends the same lines at D = 4. The command's lock, design and bench checks
+passed again on it; its other checks were not run again.
 
 **The partition `gpf_bank` is signed off: SIGNOFF PASS, 28 checks, the lock check among them.**
 **The top is not signed off: SIGNOFF OPEN, 29 checks passed, `drc` open on a `tool:` row.**
@@ -276,9 +278,8 @@ with its layout checks, an equivalence proof and `signoff run --early`, and the 
 checks on its netlist with the damaged inputs each must fail on; and the RTL lint, the unit
 testbenches, the RTL reset checks, the partition's testbench, the top's early sign-off on its
 synthesized netlist, and the lint of the released patched copy, its `host_port` run, its unit
-testbenches and its runs at D = 16 and D = 6. On a clean clone of `4d2c4fa` it passed in
-793 s (its longest lane, the RTL checks), beside the first part of the release run of
-`make signoff` on the same machine.
+testbenches and its runs at D = 16 and D = 6. On a clean clone of `a794fc8`, the last commit
+that changes code or make rules, it passed in 829 s (its longest lane, the RTL checks).
 
 `make signoff` rebuilds both levels to GDS with both ECOs, runs the sign-off command on the
 partition and then on the released top, the bump check, flat timing of every mode with its
